@@ -1,0 +1,49 @@
+// Sousse-ARD cache copy crossbar
+
+module ard_copy (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         copy_en,
+  input  logic [7:0]   copy_parent,
+  input  logic [255:0] cap_word0,
+  input  logic [255:0] cap_word1,
+  input  logic [255:0] cap_word2,
+  input  logic [255:0] cap_word3,
+  output logic [255:0] copy_word0,
+  output logic [255:0] copy_word1,
+  output logic [255:0] copy_word2,
+  output logic [255:0] copy_word3
+);
+
+  logic [255:0] source [4];
+  logic [255:0] selected [4];
+  logic         copy_gclk;
+
+  assign source[0] = cap_word0;
+  assign source[1] = cap_word1;
+  assign source[2] = cap_word2;
+  assign source[3] = cap_word3;
+
+  // Pick each lane's parent word
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      selected[lane] = source[copy_parent[2*lane +: 2]];
+    end
+  end
+
+  ard_clock_gate u_copy_gate (
+    .clk     (clk),
+    .en      (copy_en | rst),
+    .test_en (scan_en),
+    .gclk    (copy_gclk)
+  );
+
+  always_ff @(posedge copy_gclk) begin
+    copy_word0 <= selected[0];
+    copy_word1 <= selected[1];
+    copy_word2 <= selected[2];
+    copy_word3 <= selected[3];
+  end
+
+endmodule

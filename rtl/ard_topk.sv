@@ -1,0 +1,641 @@
+// Top-k, CTC link and beam merge
+
+module ard_topk (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             score_valid,
+  input  logic [1:0]       score_lane,
+  input  logic [9:0]       score_index,
+  input  logic [23:0]      score_value,
+  input  logic             score_dest,
+  input  logic             tk_clear,
+  input  logic             tk_send,
+  input  logic             first_step,
+  input  logic [3:0][23:0] beam_score,
+  input  logic [7:0]       lambda_att,
+  input  logic [7:0]       lambda_ctc,
+  input  logic [23:0]      watchdog,
+  input  logic             abort,
+  input  logic [3:0][23:0] L_value,
+  output logic             tk_done,
+  output logic [3:0][1:0]  surv_parent,
+  output logic [3:0][9:0]  surv_token,
+  output logic [3:0][23:0] surv_score,
+  output logic             tk_fail,
+  output logic             tk_draining,
+  output logic             err_score_index,
+  output logic             err_watchdog,
+  output logic [7:0]       merge_cycles,
+  output logic             ctc_cand_valid,
+  input  logic             ctc_cand_ready,
+  output logic [3:0]       ctc_cand_index,
+  output logic [9:0]       ctc_cand_token,
+  input  logic             ctc_score_valid,
+  output logic             ctc_score_ready,
+  input  logic [3:0]       ctc_score_index,
+  input  logic [23:0]      ctc_score_value,
+  output logic             ctc_surv_valid,
+  input  logic             ctc_surv_ready,
+  output logic [15:0]      ctc_surv_index
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PREPARE,
+    STATE_SEND,
+    STATE_WAIT,
+    STATE_MERGE,
+    STATE_SURV,
+    STATE_DRAIN
+  } state_t;
+
+  state_t state;
+
+  // Per-beam lists, candidate c = 4 * beam + rank
+  logic [15:0]       list_valid;
+  logic [15:0][23:0] list_value;
+  logic [15:0][9:0]  list_token;
+
+  // Compare with the lane's list as the score arrives; ties keep the earlier (lower) token.
+  // The insert lands a cycle later, so scores of one beam must be at least two cycles apart.
+  logic [3:0] arrival_beats;
+
+  always_comb begin
+    for (int rank = 0; rank < 4; rank++) begin
+      arrival_beats[rank] = ~list_valid[4 * score_lane + rank]
+                            | ($signed(score_value) > $signed(list_value[4 * score_lane + rank]));
+    end
+  end
+
+  // Capture the vocabulary stream
+  logic        capture_valid;
+  logic [1:0]  capture_beam;
+  logic [9:0]  capture_token;
+  logic [23:0] capture_value;
+  logic [3:0]  insert_beats;
+
+  always_ff @(posedge clk) begin
+    if (rst || tk_clear) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= score_valid & score_dest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_beam <= score_lane;
+    capture_token <= score_index;
+    capture_value <= score_value;
+    insert_beats <= arrival_beats;
+  end
+
+  // Replace z by attlp = sat(z - L, 24); each beam list rotates once over four cycles
+  logic [1:0] prepare_rank;
+  logic       prepare_load;
+
+  assign prepare_load = (state == STATE_PREPARE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prepare_rank <= 2'd0;
+    end else if (state == STATE_IDLE) begin
+      prepare_rank <= 2'd0;
+    end else if (prepare_load) begin
+      prepare_rank <= prepare_rank + 2'd1;
+    end
+  end
+
+  // Candidate send
+  logic [3:0] send_count;
+  logic       send_loaded;
+  logic [3:0] send_last;
+  logic       send_load;
+  logic       cand_handshake;
+
+  assign cand_handshake = ctc_cand_valid & ctc_cand_ready;
+  assign send_load = (state == STATE_SEND) & ~send_loaded & (~ctc_cand_valid | ctc_cand_ready);
+
+  // List registers, one gate per beam
+  for (genvar beam = 0; beam < 4; beam++) begin : g_list
+    logic             insert_load;
+    logic             gated_clk;
+    logic [23:0]      beam_limit;
+    logic [24:0]      prepare_difference;
+    logic [23:0]      prepare_attlp;
+    logic [3:0]       beam_valid;
+    logic [3:0][23:0] beam_value;
+    logic [3:0][9:0]  beam_token;
+
+    assign insert_load = capture_valid & (capture_beam == beam);
+    assign beam_limit = L_value[beam];
+    assign prepare_difference = {beam_value[0][23], beam_value[0]} - {beam_limit[23], beam_limit};
+
+    always_comb begin
+      if (prepare_difference[24] != prepare_difference[23]) begin
+        prepare_attlp = prepare_difference[24] ? 24'h800000 : 24'h7fffff;
+      end else begin
+        prepare_attlp = prepare_difference[23:0];
+      end
+    end
+
+    ard_clock_gate u_gate (
+      .clk     (clk),
+      .en      (insert_load | prepare_load | tk_clear | rst),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst || tk_clear) begin
+        beam_valid <= 4'd0;
+      end else if (insert_load) begin
+        beam_valid <= {beam_valid[2:0], 1'b1};
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (insert_load) begin
+        for (int rank = 0; rank < 4; rank++) begin
+          if (insert_beats[rank]) begin
+            if (rank == 0 || !insert_beats[(rank + 3) % 4]) begin
+              beam_value[rank] <= capture_value;
+              beam_token[rank] <= capture_token;
+            end else begin
+              beam_value[rank] <= beam_value[(rank + 3) % 4];
+              beam_token[rank] <= beam_token[(rank + 3) % 4];
+            end
+          end
+        end
+      end else if (prepare_load) begin
+        beam_value[0] <= beam_value[1];
+        beam_value[1] <= beam_value[2];
+        beam_value[2] <= beam_value[3];
+        beam_value[3] <= prepare_attlp;
+      end
+    end
+
+    assign list_valid[4 * beam +: 4] = beam_valid;
+    assign list_value[4 * beam +: 4] = beam_value;
+    assign list_token[4 * beam +: 4] = beam_token;
+  end
+
+  // Candidate output registers
+  logic cand_gated_clk;
+
+  ard_clock_gate u_cand_gate (
+    .clk     (clk),
+    .en      (send_load | rst),
+    .test_en (scan_en),
+    .gclk    (cand_gated_clk)
+  );
+
+  always_ff @(posedge cand_gated_clk) begin
+    if (send_load) begin
+      ctc_cand_index <= send_count;
+      ctc_cand_token <= list_token[send_count];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctc_cand_valid <= 1'b0;
+    end else if (send_load) begin
+      ctc_cand_valid <= 1'b1;
+    end else if (cand_handshake) begin
+      ctc_cand_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_count <= 4'd0;
+      send_loaded <= 1'b0;
+      send_last <= 4'd0;
+    end else if (state == STATE_IDLE && tk_send) begin
+      send_count <= 4'd0;
+      send_loaded <= 1'b0;
+      send_last <= first_step ? 4'd3 : 4'd15;
+    end else if (send_load) begin
+      send_count <= send_count + 4'd1;
+      send_loaded <= (send_count == send_last);
+    end
+  end
+
+  // Score capture at the port
+  logic        link_valid;
+  logic [3:0]  link_index;
+  logic [23:0] link_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctc_score_ready <= 1'b0;
+      link_valid <= 1'b0;
+    end else begin
+      ctc_score_ready <= 1'b1;
+      link_valid <= ctc_score_valid & ctc_score_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_index <= ctc_score_index;
+    link_value <= ctc_score_value;
+  end
+
+  // Check the index against the sent and received masks
+  logic [15:0] sent_mask;
+  logic [15:0] received_mask;
+  logic [15:0] link_onehot;
+  logic        link_accept;
+  logic        link_merge;
+  logic [15:0] expected_mask;
+  logic        link_complete;
+
+  assign link_onehot = 16'd1 << link_index;
+  assign link_accept = link_valid & sent_mask[link_index] & ~received_mask[link_index];
+  assign link_merge = link_accept & ((state == STATE_SEND) | (state == STATE_WAIT));
+  assign expected_mask = (send_last == 4'd3) ? 16'h000f : 16'hffff;
+  assign link_complete = link_merge & ((received_mask | link_onehot) == expected_mask);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_mask <= 16'd0;
+    end else if (state == STATE_IDLE && tk_send) begin
+      sent_mask <= 16'd0;
+    end else if (cand_handshake) begin
+      sent_mask[ctc_cand_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      received_mask <= 16'd0;
+    end else if (state == STATE_IDLE && tk_send) begin
+      received_mask <= 16'd0;
+    end else if (link_accept) begin
+      received_mask[link_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_score_index <= 1'b0;
+    end else begin
+      err_score_index <= link_valid & ~link_accept;
+    end
+  end
+
+  // Watchdog, counted from the last candidate handshake
+  logic        last_handshake;
+  logic [23:0] watch_count;
+  logic        watch_expired;
+  logic        watch_fire;
+  logic        step_abort;
+  logic        step_fail;
+  logic        pipe_flush;
+
+  assign last_handshake = cand_handshake & (ctc_cand_index == send_last) & (state == STATE_SEND);
+  assign watch_fire = (state == STATE_WAIT) & watch_expired & ~link_complete;
+  assign step_abort = abort & (state != STATE_IDLE) & (state != STATE_SURV) & (state != STATE_DRAIN);
+  assign step_fail = watch_fire | step_abort;
+  assign pipe_flush = watch_fire | step_abort;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      watch_count <= 24'd0;
+      watch_expired <= 1'b0;
+    end else if (last_handshake) begin
+      watch_count <= 24'd1;
+      watch_expired <= 1'b0;
+    end else if (state == STATE_WAIT) begin
+      watch_count <= watch_count + 24'd1;
+      watch_expired <= (watchdog != 24'd0) & (watch_count == watchdog);
+    end else begin
+      watch_expired <= 1'b0;
+    end
+  end
+
+  // Merge stage 1: attlp lookup
+  logic        m2_valid;
+  logic        m2_last;
+  logic [3:0]  m2_index;
+  logic [23:0] m2_attlp;
+  logic [23:0] m2_ctc;
+
+  always_ff @(posedge clk) begin
+    if (rst || pipe_flush) begin
+      m2_valid <= 1'b0;
+      m2_last <= 1'b0;
+    end else begin
+      m2_valid <= link_merge;
+      m2_last <= link_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m2_index <= link_index;
+    m2_attlp <= list_value[link_index];
+    m2_ctc <= link_value;
+  end
+
+  // Merge stage 2: weight products, split by weight nibble for timing
+  logic               m3_valid;
+  logic               m3_last;
+  logic [3:0]         m3_index;
+  logic signed [28:0] m3_att_low;
+  logic signed [28:0] m3_att_high;
+  logic signed [28:0] m3_ctc_low;
+  logic signed [28:0] m3_ctc_high;
+
+  always_ff @(posedge clk) begin
+    if (rst || pipe_flush) begin
+      m3_valid <= 1'b0;
+      m3_last <= 1'b0;
+    end else begin
+      m3_valid <= m2_valid;
+      m3_last <= m2_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m3_index <= m2_index;
+    m3_att_low <= $signed({1'b0, lambda_att[3:0]}) * $signed(m2_attlp);
+    m3_att_high <= $signed({1'b0, lambda_att[7:4]}) * $signed(m2_attlp);
+    m3_ctc_low <= $signed({1'b0, lambda_ctc[3:0]}) * $signed(m2_ctc);
+    m3_ctc_high <= $signed({1'b0, lambda_ctc[7:4]}) * $signed(m2_ctc);
+  end
+
+  // Merge stage 3: weighted sum, exact in 34 bits
+  logic               s3_valid;
+  logic               s3_last;
+  logic [3:0]         s3_index;
+  logic signed [33:0] s3_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst || pipe_flush) begin
+      s3_valid <= 1'b0;
+      s3_last <= 1'b0;
+    end else begin
+      s3_valid <= m3_valid;
+      s3_last <= m3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_index <= m3_index;
+    s3_sum <= 34'(m3_att_low) + 34'(m3_ctc_low) + (34'(m3_att_high) <<< 4) + (34'(m3_ctc_high) <<< 4);
+  end
+
+  // Merge stage 4: round half to even by 8 bits
+  logic signed [25:0] s3_quotient;
+  logic               s3_round_up;
+
+  assign s3_quotient = s3_sum[33:8];
+  assign s3_round_up = (s3_sum[7:0] > 8'd128) | ((s3_sum[7:0] == 8'd128) & s3_sum[8]);
+
+  logic               m4_valid;
+  logic               m4_last;
+  logic [3:0]         m4_index;
+  logic signed [25:0] m4_rounded;
+  logic [23:0]        m4_beam_score;
+
+  always_ff @(posedge clk) begin
+    if (rst || pipe_flush) begin
+      m4_valid <= 1'b0;
+      m4_last <= 1'b0;
+    end else begin
+      m4_valid <= s3_valid;
+      m4_last <= s3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m4_index <= s3_index;
+    m4_rounded <= s3_quotient + 26'(s3_round_up);
+    m4_beam_score <= beam_score[s3_index[3:2]];
+  end
+
+  // Merge stage 5: joint = sat(score_b + weighted, 24)
+  logic signed [26:0] m4_sum;
+  logic [23:0]        m4_joint;
+
+  assign m4_sum = 27'($signed(m4_beam_score)) + 27'(m4_rounded);
+
+  always_comb begin
+    if (m4_sum[26:23] != 4'b0000 && m4_sum[26:23] != 4'b1111) begin
+      m4_joint = m4_sum[26] ? 24'h800000 : 24'h7fffff;
+    end else begin
+      m4_joint = m4_sum[23:0];
+    end
+  end
+
+  logic        m5_valid;
+  logic        m5_last;
+  logic [3:0]  m5_index;
+  logic [23:0] m5_joint;
+
+  always_ff @(posedge clk) begin
+    if (rst || pipe_flush) begin
+      m5_valid <= 1'b0;
+      m5_last <= 1'b0;
+    end else begin
+      m5_valid <= m4_valid;
+      m5_last <= m4_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m5_index <= m4_index;
+    m5_joint <= m4_joint;
+  end
+
+  // Merge stage 6: insert into the survivor list; ties go to the lower index
+  logic [3:0]       survivor_valid;
+  logic [3:0][3:0]  survivor_index;
+  logic [3:0][23:0] survivor_joint;
+  logic [3:0]       merge_beats;
+
+  always_comb begin
+    for (int rank = 0; rank < 4; rank++) begin
+      merge_beats[rank] = ~survivor_valid[rank]
+                          | ($signed(m5_joint) > $signed(survivor_joint[rank]))
+                          | ((m5_joint == survivor_joint[rank]) & (m5_index < survivor_index[rank]));
+    end
+  end
+
+  logic survivor_gated_clk;
+  logic survivor_clear;
+
+  assign survivor_clear = (state == STATE_IDLE) & tk_send;
+
+  ard_clock_gate u_survivor_gate (
+    .clk     (clk),
+    .en      (m5_valid | survivor_clear | rst),
+    .test_en (scan_en),
+    .gclk    (survivor_gated_clk)
+  );
+
+  always_ff @(posedge survivor_gated_clk) begin
+    if (rst || survivor_clear) begin
+      survivor_valid <= 4'd0;
+    end else if (m5_valid) begin
+      survivor_valid <= {survivor_valid[2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge survivor_gated_clk) begin
+    if (m5_valid) begin
+      for (int rank = 0; rank < 4; rank++) begin
+        if (merge_beats[rank]) begin
+          if (rank == 0 || !merge_beats[(rank + 3) % 4]) begin
+            survivor_index[rank] <= m5_index;
+            survivor_joint[rank] <= m5_joint;
+          end else begin
+            survivor_index[rank] <= survivor_index[(rank + 3) % 4];
+            survivor_joint[rank] <= survivor_joint[(rank + 3) % 4];
+          end
+        end
+      end
+    end
+  end
+
+  assign ctc_surv_index = survivor_index;
+
+  for (genvar rank = 0; rank < 4; rank++) begin : g_survivor
+    assign surv_parent[rank] = survivor_index[rank][3:2];
+    assign surv_score[rank] = survivor_joint[rank];
+  end
+
+  // Survivor transfer
+  logic surv_handshake;
+
+  assign surv_handshake = ctc_surv_valid & ctc_surv_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctc_surv_valid <= 1'b0;
+    end else if (m5_valid && m5_last && !pipe_flush) begin
+      ctc_surv_valid <= 1'b1;
+    end else if (surv_handshake) begin
+      ctc_surv_valid <= 1'b0;
+    end
+  end
+
+  logic token_gated_clk;
+
+  ard_clock_gate u_token_gate (
+    .clk     (clk),
+    .en      (surv_handshake | rst),
+    .test_en (scan_en),
+    .gclk    (token_gated_clk)
+  );
+
+  always_ff @(posedge token_gated_clk) begin
+    if (surv_handshake) begin
+      for (int rank = 0; rank < 4; rank++) begin
+        surv_token[rank] <= list_token[survivor_index[rank]];
+      end
+    end
+  end
+
+  // Merge interval, handshake cycle counted as 0
+  logic merge_gated_clk;
+  logic merge_count_load;
+
+  assign merge_count_load = link_complete | (state == STATE_MERGE);
+
+  ard_clock_gate u_merge_gate (
+    .clk     (clk),
+    .en      (merge_count_load | rst),
+    .test_en (scan_en),
+    .gclk    (merge_gated_clk)
+  );
+
+  always_ff @(posedge merge_gated_clk) begin
+    if (rst) begin
+      merge_cycles <= 8'd0;
+    end else if (link_complete) begin
+      merge_cycles <= 8'd2;
+    end else if (state == STATE_MERGE && merge_cycles != 8'd255) begin
+      merge_cycles <= merge_cycles + 8'd1;
+    end
+  end
+
+  // Step state
+  logic drain_done;
+
+  assign drain_done = ~ctc_cand_valid & ~ctc_surv_valid & ((sent_mask & ~received_mask) == 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (tk_send) begin
+            state <= STATE_PREPARE;
+          end
+        end
+        STATE_PREPARE: begin
+          if (step_abort) begin
+            state <= STATE_IDLE;
+          end else if (prepare_rank == 2'd3) begin
+            state <= STATE_SEND;
+          end
+        end
+        STATE_SEND: begin
+          if (step_abort) begin
+            state <= STATE_DRAIN;
+          end else if (link_complete) begin
+            state <= STATE_MERGE;
+          end else if (last_handshake) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (pipe_flush) begin
+            state <= STATE_DRAIN;
+          end else if (link_complete) begin
+            state <= STATE_MERGE;
+          end
+        end
+        STATE_MERGE: begin
+          if (step_abort) begin
+            state <= STATE_DRAIN;
+          end else if (m5_valid && m5_last) begin
+            state <= STATE_SURV;
+          end
+        end
+        STATE_SURV: begin
+          if (surv_handshake) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_DRAIN: begin
+          if (drain_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Step events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tk_done <= 1'b0;
+      tk_fail <= 1'b0;
+      err_watchdog <= 1'b0;
+    end else begin
+      tk_done <= surv_handshake & (state == STATE_SURV);
+      tk_fail <= step_fail;
+      err_watchdog <= watch_fire;
+    end
+  end
+
+  assign tk_draining = (state == STATE_DRAIN);
+
+endmodule
