@@ -6,7 +6,7 @@ package ard_pkg;
 `ifdef ARD_LANE_MULTS
   localparam int ARD_LANE_MULTS = `ARD_LANE_MULTS;
 `else
-  localparam int ARD_LANE_MULTS = 8;
+  localparam int ARD_LANE_MULTS = 6;
 `endif
   localparam int ARD_BEAMS = 4;
   localparam int ARD_DMODEL = 128;

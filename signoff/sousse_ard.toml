@@ -1,0 +1,73 @@
+# Sousse-ARD sign-off configuration
+
+include = "signoff/sousse_ard.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes, one SDC with a section for each
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sousse_ard.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sousse_ard.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# SRAM macros with the project's behavioural models
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan added after placement
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; scan_out is tied low in the RTL"
+
+# Resets and the APB crossing
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released by their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q_reg", "apb_rst_reg"]
+reason = "APB request and APB reset state into the core domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_reg", "rst_reg", "irq_reg"]
+reason = "acknowledge, core reset state and interrupt into the APB domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write_reg", "req_addr*", "req_wdata*"]
+reason = "request held by the bridge from before req rises until after ack is seen; the core samples it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rdata*"]
+reason = "read data held by the core from ack until the next accepted request; the bridge samples it on the synchronized acknowledge"

@@ -1,0 +1,961 @@
+// Test sequences of the top-level testbench
+
+  // sustained workload: the figures and the activity for power
+
+  task automatic test_workload();
+    run_limit_cycles = 600_000;
+    power_on();
+    case_begin("workload", -1);
+    measure_steps = 1'b1;
+    for (int s = 0; s < u_case.step_count; s++)
+      run_step(s);
+    $display("FIGURE step_cycles %0d", max_step_cycles);
+    $display("FIGURE lane_mults %0d", lane_mults);
+  endtask
+
+  // 24 tokens, then the refused 25th step
+
+  task automatic test_full_utterance();
+    run_limit_cycles = 1_600_000;
+    power_on();
+    case_begin("full_utterance", -1);
+    measure_steps = 1'b1;
+    for (int s = 0; s < u_case.step_count; s++)
+      run_step(s);
+    $display("FIGURE step_cycles %0d", max_step_cycles);
+    $display("FIGURE lane_mults %0d", lane_mults);
+  endtask
+
+  // CTC link faults
+
+  // a score that no step asked for is dropped with ERR.SCORE_INDEX
+  task automatic stray_score(input logic [3:0] index, input logic [23:0] value, input string what);
+    u_ctc.late_go = 1'b1;
+    u_ctc.add_late(index, value);
+    wait_cycles(40);
+    if (u_ctc.late_index.size() != 0)
+      fail($sformatf("%s: stray score not taken", what));
+    check_err(E_SCORE_INDEX, what);
+    clear_irq(what);
+  endtask
+
+  // the last score lands in cycle WATCHDOG + late after the last candidate: 0 completes, 1 fails
+  task automatic watchdog_boundary(input int s, input int late);
+    logic [31:0] saved;
+    saved = watchdog_value;
+    reg_write(R_WATCHDOG, 32'd300);
+    option_score_latency = 300 - (u_case.score_count(s) - 1) + late;
+    if (late > 0) begin
+      option_outcome = int'(O_WATCHDOG);
+      option_state_step = s - 1;
+    end
+    note($sformatf("step %0d with its last score in cycle WATCHDOG + %0d", s, late));
+    start_step(s);
+    finish_step(s);
+    option_outcome = -1;
+    option_state_step = -1;
+    option_score_latency = 100;
+    reg_write(R_WATCHDOG, saved);
+  endtask
+
+  task automatic test_ctc_faults();
+    run_limit_cycles = 900_000;
+    power_on();
+    case_begin("score_errors", -1);
+
+    // back-pressure on the candidate and survivor channels throughout
+    u_ctc.cand_ready_percent = 60;
+    u_ctc.surv_ready_delay = 12;
+
+    // step 0: missing score, watchdog, START refused while draining, late score drained
+    option_late_delay = 200;
+    run_step(0);
+
+    // step 1: duplicated and unsent indices on a first step
+    run_step(1);
+    stray_score(4'd9, 24'h123456, "stray score while idle");
+
+    // step 2: slow scorer and slow AXI slave
+    note("step 2 with a slow scorer (700 cycles) and a slow AXI slave");
+    option_score_latency = 700;
+    option_score_gap = 30;
+    u_axi.first_latency = 200;
+    u_axi.gap_percent = 25;
+    run_step(2);
+    default_options();
+
+    // step 3: two missing scores; in the drain an ABORT is ignored and a second answer is an error
+    option_late_delay = 600;
+    option_drain_extras = 1'b1;
+    option_extra_err = E_SCORE_INDEX;
+    run_step(3);
+    default_options();
+
+    // step 4: the watchdog boundary, one cycle late and then exactly in time
+    watchdog_boundary(4, 1);
+    watchdog_boundary(4, 0);
+
+    // step 5: a duplicate, and each score sent as soon as its candidate is out
+    u_ctc.cand_ready_percent = 50;
+    u_ctc.early_scores = 1'b1;
+    run_step(5);
+    default_options();
+  endtask
+
+  // AXI faults
+
+  // wait for the AXI drain after an error or an abort
+  task automatic check_axi_drain_body(input string what);
+    wait_status_body(S_BUSY, 1'b0, 20000, what);
+    wait_status_body(S_DRAINING, 1'b0, 20000, what);
+    if (u_axi.outstanding != 0)
+      fail($sformatf("%s: DRAINING low with %0d bursts outstanding", what, u_axi.outstanding));
+    wait_cycles(200);
+    if (u_axi.outstanding != 0 || axi_arvalid)
+      fail($sformatf("%s: AXI not idle after the drain", what));
+  endtask
+
+  // state after a failed or aborted step: beams and TOKEN_POS of step s - 1, no DONE, no interrupt status
+  task automatic check_ended_step(input int s, input bit aborted, input logic [31:0] err, input string what);
+    logic [31:0] status;
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || status[S_DRAINING] || status[S_DONE] || status[S_ABORTED] != aborted
+        || status[12:8] != 5'(u_case.token_pos(s - 1)))
+      fail($sformatf("%s: STATUS 0x%08h, expected ABORTED %0d TOKEN_POS %0d, BUSY DRAINING DONE low", what, status,
+                     aborted, u_case.token_pos(s - 1)));
+    reg_expect(R_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    check_err(err, what);
+    clear_irq(what);
+    check_beams_unchanged(s - 1, what);
+  endtask
+
+  // beam registers still as after step s
+  task automatic check_beams_unchanged_body(input int s, input string what);
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(R_BEAM_TOKEN + 12'(4 * n), u_case.beam[4 * s + n][63:32], 32'hFFFF_FFFF,
+                 $sformatf("%s BEAM_TOKEN[%0d]", what, n));
+      reg_expect(R_BEAM_SCORE + 12'(4 * n), u_case.beam[4 * s + n][31:0], 32'hFFFF_FFFF,
+                 $sformatf("%s BEAM_SCORE[%0d]", what, n));
+    end
+  endtask
+
+  // a step ended by an error response on the given burst and beat
+  task automatic axi_error_step(input int s, input int burst, input int beat);
+    string what;
+    what = $sformatf("step %0d error on burst %0d beat %0d", s, burst, beat);
+    u_axi.error_burst = burst;
+    u_axi.error_beat = beat;
+    apply_step_regs(s);
+    start_step(s);
+    check_axi_drain(what);
+    if (!u_axi.error_sent)
+      fail($sformatf("%s: error beat never taken", what));
+    if (u_ctc.cands_got != 0)
+      fail($sformatf("%s: candidates sent after the error", what));
+    check_ended_step(s, 1'b0, E_AXI, what);
+    u_axi.error_burst = -1;
+    note($sformatf("%s: drained, %0d bursts issued", what, u_axi.step_bursts));
+  endtask
+
+  // ABORT while weights stream; an error response in the drain is ignored
+  task automatic abort_streaming(input int s, input int after_bursts);
+    longint abort_cycle;
+    longint limit;
+    string what;
+    what = $sformatf("step %0d abort after %0d bursts", s, after_bursts);
+    start_step(s);
+    limit = clk_cycle + 100000;
+    while (u_axi.step_bursts < after_bursts && clk_cycle < limit)
+      wait_cycles(4);
+    u_axi.error_burst = u_axi.step_bursts - 1;
+    u_axi.error_beat = 15;
+    reg_write(R_CTRL, C_ABORT);
+    abort_cycle = clk_cycle;
+    check_axi_drain(what);
+    if (u_axi.arvalid_rise_cycle > abort_cycle)
+      fail($sformatf("%s: a burst was issued %0d cycles after the ABORT write completed", what,
+                     u_axi.arvalid_rise_cycle - abort_cycle));
+    if (!u_axi.error_sent)
+      fail($sformatf("%s: the error beat in the drain was not taken", what));
+    if (u_ctc.cands_got != 0)
+      fail($sformatf("%s: candidates sent after the abort", what));
+    u_axi.error_burst = -1;
+    check_ended_step(s, 1'b1, 0, what);
+    note($sformatf("%s: drained, %0d bursts issued", what, u_axi.step_bursts));
+  endtask
+
+  // ABORT while the scores are awaited: score drain
+  task automatic abort_score_wait(input int s);
+    logic [31:0] status;
+    longint limit;
+    string what;
+    what = $sformatf("step %0d abort in the score wait", s);
+    u_ctc.hold_scores = 1'b1;
+    start_step(s);
+    limit = clk_cycle + 400000;
+    while (!u_ctc.cands_done && clk_cycle < limit)
+      wait_cycles(64);
+    if (!u_ctc.cands_done)
+      fail($sformatf("%s: candidates never came", what));
+    wait_cycles(50);
+    reg_write(R_CTRL, C_ABORT);
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || !status[S_DRAINING] || !status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY 0 DRAINING 1 ABORTED 1", what, status));
+    probe_start_refused(what);
+    u_ctc.hold_scores = 1'b0;
+    wait_status(S_DRAINING, 1'b0, 20000, what);
+    if (u_ctc.send_index.size() != 0)
+      fail($sformatf("%s: DRAINING fell with %0d scores unsent", what, u_ctc.send_index.size()));
+    if (u_ctc.surv_count != 0)
+      fail($sformatf("%s: survivor transfer after the abort", what));
+    check_ended_step(s, 1'b1, 0, what);
+    note($sformatf("%s: scores drained", what));
+  endtask
+
+  // ABORT with a candidate offered and held: it stays offered, no further candidate follows
+  task automatic abort_candidate_offered(input int s);
+    logic [31:0] status;
+    longint limit;
+    string what;
+    what = $sformatf("step %0d abort with a candidate offered", s);
+    u_ctc.cand_ready_percent = 0;
+    start_step(s);
+    limit = clk_cycle + 400000;
+    while (!ctc_cand_valid && clk_cycle < limit)
+      wait_cycles(16);
+    wait_cycles(20);
+    reg_write(R_CTRL, C_ABORT);
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || !status[S_DRAINING] || !status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY 0 DRAINING 1 ABORTED 1", what, status));
+    wait_cycles(100);
+    if (!ctc_cand_valid)
+      fail($sformatf("%s: offered candidate withdrawn", what));
+    u_ctc.cand_ready_percent = 100;
+    wait_cycles(300);
+    if (u_ctc.cands_got != 1 || ctc_cand_valid)
+      fail($sformatf("%s: %0d candidates taken after the abort, 1 expected", what, u_ctc.cands_got));
+    reg_read(R_STATUS, status);
+    if (!status[S_DRAINING])
+      fail($sformatf("%s: DRAINING low with candidate 0 unanswered (STATUS 0x%08h)", what, status));
+
+    // answer the one candidate sent
+    u_ctc.add_late(4'd0, 24'h000001);
+    u_ctc.late_go = 1'b1;
+    wait_status(S_DRAINING, 1'b0, 2000, what);
+    check_ended_step(s, 1'b1, 0, what);
+    note($sformatf("%s: one candidate sent and answered", what));
+  endtask
+
+  // ABORT with the survivor list offered: ignored, the step completes
+  task automatic abort_survivor_offered(input int s);
+    logic [31:0] status;
+    longint limit;
+    string what;
+    what = $sformatf("step %0d abort with the survivors offered", s);
+    u_ctc.surv_ready_delay = 1500;
+    start_step(s);
+    limit = clk_cycle + 400000;
+    while (!u_ctc.surv_pending && clk_cycle < limit)
+      wait_cycles(16);
+    reg_write(R_CTRL, C_ABORT);
+    reg_read(R_STATUS, status);
+    if (!status[S_BUSY] || status[S_DRAINING] || status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY 1 DRAINING 0 ABORTED 0", what, status));
+    finish_step(s);
+    u_ctc.surv_ready_delay = 0;
+    reg_read(R_STATUS, status);
+    if (status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h after the step, ABORTED expected low", what, status));
+    note($sformatf("%s: ABORT ignored, step completed", what));
+  endtask
+
+  task automatic test_axi_faults();
+    logic [31:0] status;
+    longint limit;
+    run_limit_cycles = 1_000_000;
+    power_on();
+    case_begin("short_utterance", -1);
+
+    // core reset with bursts outstanding, then the step again from a fresh start
+    start_step(0);
+    limit = clk_cycle + 100000;
+    while ((u_axi.step_bursts < 60 || u_axi.outstanding < 6) && clk_cycle < limit)
+      wait_cycles(1);
+    note($sformatf("core reset with %0d bursts outstanding", u_axi.outstanding));
+    #(real'($urandom_range(900)) / 1000.0);
+    core_reset_pulse(reset_min_ns);
+    wait_core_ready("reset mid-burst");
+    check_reset_values("reset mid-burst", 0);
+    if (u_axi.outstanding != 0)
+      fail("AXI slave still holds bursts after the link reset");
+    case_begin("short_utterance", -1);
+
+    // step 0 with back-pressure on both AXI channels
+    u_axi.first_latency = 120;
+    u_axi.gap_percent = 40;
+    u_axi.arready_percent = 70;
+    run_step(0);
+    default_options();
+
+    // step 1: error responses in an embedding burst and in a weight burst, then the step again
+    axi_error_step(1, 2, 5);
+    axi_error_step(1, 60, 9);
+    run_step(1);
+
+    // step 2: each kind of abort, an abort while idle, then the step
+    apply_step_regs(2);
+    abort_streaming(2, 100);
+    abort_score_wait(2);
+    abort_candidate_offered(2);
+    default_options();
+    abort_survivor_offered(2);
+    reg_write(R_CTRL, C_ABORT);
+    wait_cycles(100);
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || status[S_DRAINING] || status[S_ABORTED] || u_axi.outstanding != 0)
+      fail($sformatf("ABORT while idle: STATUS 0x%08h, %0d bursts", status, u_axi.outstanding));
+    check_err(0, "ABORT while idle");
+
+    // steps 3 and 4 with a slow slave
+    u_axi.first_latency = 150;
+    u_axi.gap_percent = 20;
+    run_step(3);
+    default_options();
+    run_step(4);
+  endtask
+
+  // resets
+
+  // snapshot of the RW registers
+  logic [31:0] snapshot [0:20];
+
+  function automatic logic [11:0] snapshot_addr(input int i);
+    if (i < 13)
+      return R_RQ_Q + 12'(4 * i);
+    case (i)
+      13: return R_IRQ_EN;
+      14: return R_EBASE;
+      15: return R_WBASE;
+      16: return R_FRAMES;
+      17: return R_ENC_EXPECT;
+      18: return R_WATCHDOG;
+      19: return R_LAMBDA;
+      default: return R_START_TOKEN;
+    endcase
+  endfunction
+
+  task automatic take_snapshot();
+    for (int i = 0; i < 21; i++)
+      reg_read(snapshot_addr(i), snapshot[i]);
+  endtask
+
+  // every RW register except the skipped one still as in the snapshot
+  task automatic check_snapshot(input logic [11:0] skip, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < 21; i++)
+      if (snapshot_addr(i) != skip) begin
+        reg_read(snapshot_addr(i), data);
+        if (data !== snapshot[i])
+          fail($sformatf("%s: register 0x%03h changed from 0x%08h to 0x%08h", what, snapshot_addr(i), snapshot[i],
+                         data));
+      end
+  endtask
+
+  // length of one access in APB cycles, with no reset
+  task automatic measure_access(output int cycles);
+    apb_access(1'b0, R_WBASE, 32'h0);
+    cycles = access_cycles;
+  endtask
+
+  // APB reset in cycle d of an access; the next access starts in the first cycle after the release
+  task automatic access_with_apb_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                       input int d, output bit dropped, output logic [31:0] next_rdata,
+                                       output bit next_slverr);
+    int id;
+    int next_id;
+    @(posedge apb_pclk);
+    apb_issue(write, addr, wdata, id);
+    @(posedge apb_pclk);
+    repeat (d) @(posedge apb_pclk);
+    #(0.3 + real'($urandom_range(1900)) / 1000.0);
+    apb_presetn = 1'b0;
+    #(8.0 * APB_PERIOD);
+    apb_issue(1'b0, addr, 32'h0, next_id);
+    apb_presetn = 1'b1;
+    apb_wait(id);
+    dropped = last_dropped;
+    if (!last_dropped && last_slverr)
+      fail($sformatf("APB reset in cycle %0d: access ended with pslverr", d));
+    apb_wait(next_id);
+    next_rdata = last_rdata;
+    next_slverr = last_slverr || last_dropped;
+  endtask
+
+  // APB reset alone in every cycle of a write and of a read, while a step runs
+  task automatic sweep_apb_reset(input int length);
+    bit dropped;
+    logic [31:0] data;
+    bit slverr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int dropped_count;
+    dropped_count = 0;
+    take_snapshot();
+    for (int d = 0; d <= length; d++) begin
+      old_value = snapshot[20];
+      new_value = 32'((d * 37 + 11) & 10'h3FF);
+      access_with_apb_reset(1'b1, R_START_TOKEN, new_value, d, dropped, data, slverr);
+      dropped_count += dropped;
+      if (slverr)
+        fail($sformatf("APB reset in write cycle %0d: first access after the release failed", d));
+      else if (data !== new_value && (data !== old_value || !dropped))
+        fail($sformatf("APB reset in write cycle %0d: START_TOKEN 0x%08h, expected 0x%08h%s", d, data, new_value,
+                       dropped ? $sformatf(" or 0x%08h", old_value) : ""));
+      snapshot[20] = data;
+      check_snapshot(R_START_TOKEN, $sformatf("APB reset in write cycle %0d", d));
+    end
+    for (int d = 0; d <= length; d++) begin
+      access_with_apb_reset(1'b0, R_WBASE, 32'h0, d, dropped, data, slverr);
+      dropped_count += dropped;
+      if (slverr || data !== snapshot[15])
+        fail($sformatf("APB reset in read cycle %0d: next read 0x%08h pslverr %0d, expected 0x%08h", d, data, slverr,
+                       snapshot[15]));
+    end
+    reg_write(R_START_TOKEN, start_token);
+    note($sformatf("APB reset swept over %0d cycles of a write and a read, %0d accesses dropped", length + 1,
+                   dropped_count));
+  endtask
+
+  // START write cut by an APB reset in each cycle: acted on once or not at all
+  task automatic sweep_apb_reset_start(input int length);
+    bit dropped;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit slverr;
+    int started;
+    int dropped_count;
+    started = 0;
+    dropped_count = 0;
+    for (int d = 0; d <= length; d++) begin
+      u_axi.new_step(beam_token[0], beam_token[1], beam_token[2], beam_token[3]);
+      u_ctc.arm(0, 1'b0, 16'h0);
+      access_with_apb_reset(1'b1, R_CTRL, C_START, d, dropped, data, slverr);
+      dropped_count += dropped;
+      if (slverr)
+        fail($sformatf("APB reset in START cycle %0d: first access after the release failed", d));
+      reg_read(R_ERR, data);
+      if (data != 0)
+        fail($sformatf("APB reset in START cycle %0d: ERR 0x%02h (START acted on twice?)", d, data));
+      reg_read(R_STATUS, status);
+      if (status[S_BUSY]) begin
+        started++;
+        reg_write(R_CTRL, C_ABORT);
+        check_axi_drain($sformatf("APB reset in START cycle %0d", d));
+        check_err(0, $sformatf("APB reset in START cycle %0d abort", d));
+      end
+    end
+    clear_irq("START sweep");
+    note($sformatf("APB reset swept over %0d cycles of a START write, %0d dropped, %0d steps started and aborted",
+                   length + 1, dropped_count, started));
+  endtask
+
+  // core reset in clk cycle d of an access; reads give the old data or pslverr, never a wrong value
+  task automatic sweep_core_reset(input bit write, input int clk_cycles);
+    int id;
+    int next_id;
+    logic [31:0] value;
+    logic [31:0] data;
+    int errors_seen;
+    string kind;
+    errors_seen = 0;
+    kind = "read";
+    if (write)
+      kind = "write";
+    for (int d = 0; d <= clk_cycles; d++) begin
+      value = 32'h1000_0000 + 32'(d) * 32'h100;
+      reg_write(R_EBASE, value);
+      @(posedge apb_pclk);
+      apb_issue(write, R_EBASE, value + 32'h0100_0000, id);
+      @(posedge apb_pclk);
+      #(real'(d) * clk_period + real'($urandom_range(900)) / 1000.0 * clk_period);
+      core_reset_pulse(reset_min_ns);
+      apb_issue(1'b0, R_EBASE, 32'h0, next_id);
+      apb_wait(id);
+      if (last_dropped)
+        fail($sformatf("core reset in cycle %0d: access dropped", d));
+      if (!write && !last_slverr && last_rdata !== value)
+        fail($sformatf("core reset in read cycle %0d: read 0x%08h with pslverr 0, expected 0x%08h or pslverr", d,
+                       last_rdata, value));
+      if (last_slverr && !write && last_rdata !== 32'h0)
+        fail($sformatf("core reset in read cycle %0d: pslverr with read data 0x%08h, 0 expected", d, last_rdata));
+      errors_seen += last_slverr;
+      apb_wait(next_id);
+      if (last_slverr && last_rdata !== 32'h0)
+        fail($sformatf("core reset in cycle %0d: pslverr with read data 0x%08h, 0 expected", d, last_rdata));
+      if (!last_slverr && last_rdata !== 32'h0)
+        fail($sformatf("core reset in %s cycle %0d: first read after the release 0x%08h, expected 0 or pslverr",
+                       kind, d, last_rdata));
+      wait_core_ready($sformatf("core reset in cycle %0d", d));
+      reg_read(R_EBASE, data);
+      if (data !== 32'h0)
+        fail($sformatf("core reset in %s cycle %0d: EBASE 0x%08h after the reset, expected 0", kind, d, data));
+      reg_expect(R_LAMBDA, 32'h8080, 32'hFFFF_FFFF, $sformatf("core reset in cycle %0d", d));
+    end
+    u_axi.ebase = 0;
+    note($sformatf("core reset swept over %0d core cycles of an APB %s, %0d ended with pslverr", clk_cycles + 1,
+                   kind, errors_seen));
+  endtask
+
+  // core reset in mid-step; every port is offered a transfer in the first cycle after the release
+  task automatic core_reset_mid_step(input int s, input int after_cycles);
+    int id;
+    int accepted_before;
+    apply_step_regs(s);
+    start_step(s);
+    wait_cycles(after_cycles);
+    note($sformatf("core reset in step %0d after %0d cycles, %0d bursts outstanding, %0d candidates", s,
+                   after_cycles, u_axi.outstanding, u_ctc.cands_got));
+    #(real'($urandom_range(900)) / 1000.0);
+    core_reset_flags();
+    rst_n = 1'b0;
+    #(reset_min_ns);
+    @(posedge clk);
+    #(0.1);
+    rst_n = 1'b1;
+    accepted_before = u_enc.accepted;
+    u_enc.expect_closed = 1'b0;
+    u_enc.push(9'h1FF, {8{32'hC0DE_0001}});
+    u_ctc.arm(0, 1'b0, 16'h0);
+    u_ctc.late_go = 1'b1;
+    u_ctc.add_late(4'd3, 24'h000100);
+    apb_issue(1'b0, R_STATUS, 32'h0, id);
+    apb_wait(id);
+    if (!last_slverr && last_rdata[12:0] !== 13'h0004)
+      fail($sformatf("first read after the core reset: STATUS 0x%08h with pslverr 0", last_rdata));
+    wait_core_ready("core reset mid-step");
+    wait_cycles(100);
+    if (u_enc.accepted - accepted_before != 1)
+      fail("encoder write offered at the release not taken exactly once");
+    if (u_ctc.late_index.size() != 0)
+      fail("score offered at the release not taken");
+    reg_expect(R_ENC_WORDS, 32'h1, 32'hFFFF_FFFF, "ENC_WORDS after a write at the release");
+    check_err(E_SCORE_INDEX, "score offered at the release");
+    clear_irq("core reset mid-step");
+    check_reset_values("core reset mid-step", 1);
+  endtask
+
+  // both resets from a random state
+  task automatic both_resets_random();
+    int skew;
+    logic [31:0] value;
+    note("random state before both resets");
+    end_utterance();
+    for (int i = 0; i < 13; i++)
+      reg_write(R_RQ_Q + 12'(4 * i), $urandom);
+    reg_write(R_LAMBDA, $urandom);
+    reg_write(R_FRAMES, $urandom);
+    reg_write(R_START_TOKEN, $urandom);
+    reg_write(R_WATCHDOG, 32'h800 + 32'($urandom_range(4000)));
+    reg_write(R_IRQ_EN, $urandom);
+    for (int i = 0; i < 24; i++)
+      u_enc.push(9'($urandom), {8{$urandom}});
+    enc_write_lines(0, 0);
+    reg_read(R_ENC_WORDS, value);
+    reg_write(R_ENC_EXPECT, value);
+    u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    u_ctc.arm(0, 1'b0, 16'h0);
+
+    // the scorer's candidate check is off here, since the configuration is random
+    u_ctc.check_candidates = 1'b0;
+    u_enc.expect_open = 1'b0;
+    reg_write(R_CTRL, C_START | C_FIRST);
+    wait_cycles($urandom_range(40000, 1000));
+    skew = $urandom_range(3000);
+    note($sformatf("both resets, skew %0d ps, %0d bursts outstanding", skew, u_axi.outstanding));
+    core_reset_flags();
+    if ($urandom_range(1) == 0) begin
+      rst_n = 1'b0;
+      #(real'(skew) / 1000.0);
+      apb_presetn = 1'b0;
+      #(reset_min_ns - real'(skew) / 1000.0);
+      rst_n = 1'b1;
+      #(real'(skew) / 1000.0);
+      apb_presetn = 1'b1;
+    end else begin
+      apb_presetn = 1'b0;
+      #(real'(skew) / 1000.0);
+      rst_n = 1'b0;
+      #(reset_min_ns - real'(skew) / 1000.0);
+      apb_presetn = 1'b1;
+      #(real'(skew) / 1000.0);
+      rst_n = 1'b1;
+    end
+    u_ctc.check_candidates = 1'b1;
+    wait_core_ready("both resets");
+    check_reset_values("both resets", 0);
+  endtask
+
+  task automatic test_resets();
+    int length;
+    run_limit_cycles = 900_000;
+    power_on();
+    case_begin("short_utterance", -1);
+    measure_access(length);
+    note($sformatf("one APB access takes %0d APB cycles", length));
+
+    // APB reset alone while step 0 runs
+    start_step(0);
+    sweep_apb_reset(length + 1);
+    finish_step(0);
+
+    // APB reset on START writes between steps
+    sweep_apb_reset_start(length + 1);
+
+    // core reset alone over every core cycle of an APB read and write
+    sweep_core_reset(1'b0, (length + 1) * 6);
+    sweep_core_reset(1'b1, (length + 1) * 6);
+
+    // core reset in mid-step, then the utterance again
+    case_begin("short_utterance", -1);
+    run_step(0);
+    core_reset_mid_step(1, 3000 + $urandom_range(20000));
+    case_begin("short_utterance", -1);
+    run_step(0);
+    run_step(1);
+
+    // both resets together from a random state
+    both_resets_random();
+    case_begin("short_utterance", -1);
+    run_step(0);
+  endtask
+
+  // encoder port
+
+  // an encoder write offered for a while and withdrawn
+  task automatic enc_write_refused(input string what);
+    int accepted_before;
+    int withdrawn_before;
+    logic [31:0] words;
+    reg_read(R_ENC_WORDS, words);
+    accepted_before = u_enc.accepted;
+    withdrawn_before = u_enc.withdrawn;
+    u_enc.give_up_cycles = 200;
+    u_enc.push(9'h005, {8{32'hDEAD_BEEF}});
+    wait_cycles(260);
+    u_enc.give_up_cycles = 0;
+    if (u_enc.accepted != accepted_before || u_enc.withdrawn != withdrawn_before + 1)
+      fail($sformatf("%s: encoder write taken during an utterance", what));
+    reg_expect(R_ENC_WORDS, words, 32'hFFFF_FFFF, {what, " ENC_WORDS"});
+  endtask
+
+  task automatic test_encoder();
+    logic [31:0] status;
+    run_limit_cycles = 900_000;
+    power_on();
+
+    // one write too many: the first START is refused, then accepted with the right count
+    u_enc.gap_percent = 30;
+    case_begin("enc_count", -1);
+    u_enc.gap_percent = 0;
+    run_step(0);
+    run_step(1);
+    enc_write_refused("idle between steps");
+    apply_step_regs(2);
+    start_step(2);
+    enc_write_refused("running step");
+    reg_write(R_CTRL, C_END_UTT);
+    reg_read(R_STATUS, status);
+    if (!status[S_UTT_OPEN])
+      fail($sformatf("END_UTT while BUSY closed the utterance (STATUS 0x%08h)", status));
+    finish_step(2);
+    run_step(3);
+    end_utterance();
+
+    // fewer than 64 frames over stale frames; a short write refuses the first START
+    u_case.load("short_utterance");
+    apply_step_regs(0);
+    enc_write_lines(0, u_case.enc_count - 1);
+    reg_expect(R_ENC_WORDS, 32'(u_case.enc_count - 1), 32'h3FF, "ENC_WORDS after a short write");
+    u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    u_ctc.arm(0, 1'b0, 16'h0);
+    u_enc.expect_open = 1'b0;
+    reg_write(R_CTRL, C_START | C_FIRST);
+    wait_cycles(300);
+    u_enc.expect_open = 1'b1;
+    if (u_axi.step_bursts != 0 || u_ctc.stray_cands != 0)
+      fail("first START after a short write not refused");
+    reg_read(R_STATUS, status);
+    if (status[S_UTT_OPEN] || status[S_BUSY])
+      fail($sformatf("first START after a short write: STATUS 0x%08h", status));
+    check_err(E_ENC_COUNT, "short write");
+    clear_irq("short write");
+    enc_write_lines(u_case.enc_count - 1, 1);
+    reg_expect(R_ENC_WORDS, 32'(u_case.enc_count), 32'h3FF, "ENC_WORDS after the last write");
+    for (int n = 0; n < 4; n++)
+      beam_token[n] = 10'(start_token);
+    for (int s = 0; s < u_case.step_count; s++)
+      run_step(s);
+    end_utterance();
+
+    // ENC_WORDS saturates
+    for (int i = 0; i < 1030; i++)
+      u_enc.push(9'(i), {8{$urandom}});
+    enc_write_lines(0, 0);
+    reg_expect(R_ENC_WORDS, 32'd1023, 32'hFFFF_FFFF, "ENC_WORDS after 1030 writes");
+    end_utterance();
+  endtask
+
+  // register map, configuration latching, interrupts
+
+  task automatic check_register_map();
+    logic [31:0] prior [0:12];
+    logic [11:0] ro [0:12];
+    note("register map");
+
+    // RW fields
+    reg_write(R_IRQ_EN, 32'hFFFF_FFFF);
+    reg_expect(R_IRQ_EN, 32'h7F, 32'hFFFF_FFFF, "IRQ_EN field");
+    reg_write(R_IRQ_EN, 32'h0);
+    reg_write(R_EBASE, 32'hFFFF_FFFF);
+    reg_expect(R_EBASE, 32'hFFFF_FF00, 32'hFFFF_FFFF, "EBASE field");
+    reg_write(R_WBASE, 32'hFFFF_FFFF);
+    reg_expect(R_WBASE, 32'hFFFF_FF00, 32'hFFFF_FFFF, "WBASE field");
+    reg_write(R_FRAMES, 32'hFFFF_FFFF);
+    reg_expect(R_FRAMES, 32'h7F, 32'hFFFF_FFFF, "FRAMES field");
+    reg_write(R_ENC_EXPECT, 32'hFFFF_FFFF);
+    reg_expect(R_ENC_EXPECT, 32'h3FF, 32'hFFFF_FFFF, "ENC_EXPECT field");
+    reg_write(R_WATCHDOG, 32'hFFFF_FFFF);
+    reg_expect(R_WATCHDOG, 32'hFF_FFFF, 32'hFFFF_FFFF, "WATCHDOG field");
+    reg_write(R_START_TOKEN, 32'hFFFF_FFFF);
+    reg_expect(R_START_TOKEN, 32'h3FF, 32'hFFFF_FFFF, "START_TOKEN field");
+    reg_write(R_LAMBDA, 32'hFFFF_FFFF);
+    reg_expect(R_LAMBDA, 32'hFFFF, 32'hFFFF_FFFF, "LAMBDA field");
+    for (int i = 0; i < 13; i++) begin
+      reg_write(R_RQ_Q + 12'(4 * i), 32'hFFFF_FFFF);
+      reg_expect(R_RQ_Q + 12'(4 * i), 32'h1F_FFFF, 32'hFFFF_FFFF, $sformatf("RQ %0d field", i));
+      reg_write(R_RQ_Q + 12'(4 * i), 32'h0);
+    end
+    reg_write(R_EBASE, 32'h0);
+    reg_write(R_WBASE, 32'h0);
+    reg_write(R_FRAMES, 32'h0);
+    reg_write(R_ENC_EXPECT, 32'h0);
+    reg_write(R_WATCHDOG, 32'hFFFF);
+    reg_write(R_START_TOKEN, 32'h0);
+    reg_write(R_LAMBDA, 32'h8080);
+
+    // RO registers ignore writes
+    ro[0] = R_ID;
+    ro[1] = R_STATUS;
+    ro[2] = R_ENC_WORDS;
+    ro[3] = R_STEP_CYCLES;
+    ro[4] = R_MERGE_CYCLES;
+    for (int n = 0; n < 4; n++) begin
+      ro[5 + n] = R_BEAM_TOKEN + 12'(4 * n);
+      ro[9 + n] = R_BEAM_SCORE + 12'(4 * n);
+    end
+    for (int i = 0; i < 13; i++)
+      reg_read(ro[i], prior[i]);
+    for (int i = 0; i < 13; i++)
+      reg_write(ro[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 13; i++)
+      reg_expect(ro[i], prior[i], 32'hFFFF_FFFF, "read-only register after a write");
+
+    // W1C registers stay clear, CTRL reads 0
+    reg_write(R_ERR, 32'hFFFF_FFFF);
+    reg_expect(R_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after a write of ones");
+    reg_write(R_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(R_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a write of ones");
+    reg_expect(R_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL read");
+
+    // unmapped addresses
+    for (int i = 0; i < 7; i++) begin
+      logic [11:0] addr;
+      case (i)
+        0: addr = 12'h074;
+        1: addr = 12'h078;
+        2: addr = 12'h07C;
+        3: addr = 12'h0A0;
+        4: addr = 12'h100;
+        5: addr = 12'h7FC;
+        default: addr = 12'hFFC;
+      endcase
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped 0x%03h", addr));
+    end
+    check_reset_values("after the register map writes", 0);
+  endtask
+
+  // interrupt enables and clearing, one source at a time
+  task automatic check_irq_masks();
+    logic [31:0] words;
+    logic [31:0] expect_saved;
+    note("interrupt enables");
+    reg_write(R_IRQ_EN, 32'h0);
+    clear_irq("masks start");
+
+    // ENC_COUNT from a refused first START, masked then enabled
+    reg_read(R_ENC_WORDS, words);
+    reg_read(R_ENC_EXPECT, expect_saved);
+    reg_write(R_ENC_EXPECT, words + 1);
+    u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    u_ctc.arm(0, 1'b0, 16'h0);
+    reg_write(R_CTRL, C_START | C_FIRST);
+    wait_apb_cycles(20);
+    if (apb_irq)
+      fail("apb_irq high with every enable off");
+    reg_expect(R_ERR, E_ENC_COUNT, 32'hFFFF_FFFF, "masked ENC_COUNT");
+
+    // a second source, then each enable alone
+    u_ctc.late_go = 1'b1;
+    u_ctc.add_late(4'd7, 24'h000001);
+    wait_cycles(40);
+    reg_expect(R_ERR, E_ENC_COUNT | E_SCORE_INDEX, 32'hFFFF_FFFF, "two sources");
+    if (apb_irq)
+      fail("apb_irq high with every enable off");
+    for (int k = 0; k < 7; k++) begin
+      reg_write(R_IRQ_EN, 32'h1 << k);
+      wait_apb_cycles(12);
+      if (apb_irq != (k == 2 || k == 5))
+        fail($sformatf("IRQ_EN 0x%02h: apb_irq %0d", 32'h1 << k, apb_irq));
+    end
+
+    // clearing one source leaves the other
+    reg_write(R_IRQ_EN, 32'h7F);
+    reg_write(R_ERR, E_SCORE_INDEX);
+    wait_apb_cycles(12);
+    if (!apb_irq)
+      fail("apb_irq fell with ENC_COUNT still set");
+    reg_expect(R_ERR, E_ENC_COUNT, 32'hFFFF_FFFF, "ERR after clearing SCORE_INDEX");
+    reg_write(R_ERR, E_ENC_COUNT);
+    check_irq_falls("last ERR bit cleared", 1'b1);
+    reg_write(R_ENC_EXPECT, expect_saved);
+  endtask
+
+  task automatic test_config();
+    run_limit_cycles = 900_000;
+    power_on();
+    check_register_map();
+
+    // FRAMES clamping; each step's writes land while the step before runs
+    case_begin("frames_clamp", -1);
+    for (int s = 0; s < u_case.step_count; s++) begin
+      start_step(s);
+      if (s + 1 < u_case.step_count)
+        apply_step_regs(s + 1);
+      finish_step(s);
+    end
+
+    // saturation; the configuration changes while each step runs and is put back after
+    case_begin("saturation", -1);
+    for (int s = 0; s < u_case.step_count; s++) begin
+      if (s > 0)
+        apply_step_regs(0);
+      if (s == 2)
+        reg_write(R_IRQ_EN, 32'h7E);
+      start_step(s);
+      reg_write(R_LAMBDA, $urandom);
+      reg_write(R_FRAMES, $urandom);
+      reg_write(R_RQ_VOC, $urandom);
+      reg_write(R_RQ_Q, $urandom);
+      reg_write(R_START_TOKEN, $urandom);
+      reg_write(R_WATCHDOG, 32'h10);
+      if (s == 1) begin
+        reg_write(R_CTRL, C_START);
+        option_extra_err = E_BUSY_START;
+      end
+      if (s == 2) begin
+        finish_step_done_masked(s);
+      end else begin
+        finish_step(s);
+      end
+      option_extra_err = 0;
+    end
+    apply_step_regs(0);
+    check_irq_masks();
+    check_command_mix();
+  endtask
+
+  // a START that the test aborts at once
+  task automatic start_and_abort(input logic [31:0] ctrl, input string what);
+    logic [31:0] status;
+    u_axi.new_step(beam_token[0], beam_token[1], beam_token[2], beam_token[3]);
+    u_ctc.arm(0, 1'b0, 16'h0);
+    reg_write(R_CTRL, ctrl);
+    reg_read(R_STATUS, status);
+    if (!status[S_BUSY])
+      fail($sformatf("%s: START not taken (STATUS 0x%08h)", what, status));
+    reg_write(R_CTRL, C_ABORT);
+    check_axi_drain(what);
+  endtask
+
+  // several commands in one CTRL write, each judged against the state before the write
+  task automatic check_command_mix();
+    logic [31:0] status;
+    logic [31:0] words;
+    note("command combinations");
+
+    // START with END_UTT: the START is taken, so END_UTT is not
+    start_and_abort(C_START | C_END_UTT, "START with END_UTT");
+    reg_expect(R_STATUS, 32'h22, 32'h3F, "START with END_UTT");
+    check_err(0, "START with END_UTT");
+
+    // START with ABORT while idle: the ABORT finds no step
+    start_and_abort(C_START | C_ABORT, "START with ABORT");
+    check_err(0, "START with ABORT");
+
+    // END_UTT with ABORT while busy: the abort acts, END_UTT does not
+    u_axi.new_step(beam_token[0], beam_token[1], beam_token[2], beam_token[3]);
+    reg_write(R_CTRL, C_START);
+    reg_write(R_CTRL, C_END_UTT | C_ABORT);
+    check_axi_drain("END_UTT with ABORT");
+    reg_expect(R_STATUS, 32'h22, 32'h3F, "END_UTT with ABORT");
+    check_err(0, "END_UTT with ABORT");
+
+    // a refused first START with END_UTT: END_UTT acts
+    reg_read(R_ENC_WORDS, words);
+    reg_write(R_ENC_EXPECT, words + 1);
+    u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    u_enc.expect_closed = 1'b0;
+    reg_write(R_CTRL, C_START | C_FIRST | C_END_UTT);
+    set_utterance_closed();
+    reg_expect(R_STATUS, 32'h04, 32'h1F, "refused first START with END_UTT");
+    reg_expect(R_ENC_WORDS, 32'h0, 32'hFFFF_FFFF, "refused first START with END_UTT");
+    check_err(E_ENC_COUNT, "refused first START with END_UTT");
+    clear_irq("command combinations");
+
+    // START with no utterance open: refused with START_REFUSED
+    reg_write(R_CTRL, C_START);
+    wait_cycles(200);
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || u_axi.step_bursts != 0)
+      fail($sformatf("START with no utterance open taken (STATUS 0x%08h)", status));
+    check_err(E_BUSY_START, "START with no utterance open");
+    clear_irq("START with no utterance open");
+  endtask
+
+  // a step whose DONE interrupt is masked: no rise, then the enable raises the line
+  task automatic finish_step_done_masked(input int s);
+    longint limit;
+    limit = clk_cycle + 400000;
+    while (u_ctc.surv_count == 0 && clk_cycle < limit)
+      wait_cycles(64);
+    wait_status(S_BUSY, 1'b0, 20000, "masked DONE");
+    wait_apb_cycles(12);
+    if (apb_irq)
+      fail("apb_irq high with IRQ_EN.DONE off");
+    reg_expect(R_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS with DONE masked");
+    reg_write(R_IRQ_EN, 32'h7F);
+    wait_apb_cycles(12);
+    if (!apb_irq)
+      fail("apb_irq low after IRQ_EN.DONE set with DONE pending");
+    check_beams_unchanged(s, $sformatf("step %0d", s));
+    for (int n = 0; n < 4; n++)
+      beam_token[n] = u_case.beam[4 * s + n][41:32];
+    check_err(0, "masked DONE step");
+    reg_write(R_IRQ_STATUS, 32'h1);
+    check_irq_falls("masked DONE", 1'b1);
+    merges++;
+    steps_run++;
+  endtask
