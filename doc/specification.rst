@@ -1,0 +1,962 @@
+Sousse-ARD specification
+========================
+
+Sousse-ARD is the attention rescoring beam decoder of a smart-speaker speech recognition SoC. It runs one step of a
+joint CTC and attention beam search for four beams each time software starts it. Each beam owns a lane that runs every
+matrix-vector product of a one-layer transformer decoder for that beam. The lanes turn the beam's last token into a
+score for each of the 1,024 vocabulary tokens. A top-k unit keeps each beam's best four tokens and sends the sixteen
+candidates to the CTC prefix scorer outside the block. When the CTC scores return, the block joins them with its own
+scores, keeps the best four candidates as the new beams, and copies the lanes' caches so that each lane follows its
+parent beam.
+
+The block is a flat ASAP7 design clocked at 1.06 GHz (943 ps), with about 49,000 standard cells and eight SRAM macros.
+Its ports and registers are given in the interface document, and its connection to the SoC in the integration notes.
+
+Decoder model
+-------------
+
+The decoder has one layer with these sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value
+     - Package parameter
+   * - Beams (lanes)
+     - 4
+     - ``ARD_BEAMS``
+   * - Model width
+     - 128
+     - ``ARD_DMODEL``
+   * - Feed-forward width
+     - 256
+     - ``ARD_DFF``
+   * - Vocabulary
+     - 1,024
+     - ``ARD_VOCAB``
+   * - Tokens per hypothesis
+     - 24 at most
+     - ``ARD_MAX_TOKENS``
+   * - Encoder frames
+     - 64 at most
+     - ``ARD_MAX_FRAMES``
+   * - Multipliers per lane (``M``)
+     - 8 (legal 6 to 12)
+     - ``ARD_LANE_MULTS``
+
+The parameters sit in the package ``ard_pkg``. You set ``M`` once, from the first synthesis, to the value that brings
+the cell count nearest 49,000. Each multiplier adds about 450 cells to a lane, so one step of ``M`` moves the block
+by about 1,800 cells. The RTL must build and pass its testbench at every ``M`` from 6 to 12. ``M`` can also be set at
+build time with the ``ARD_LANE_MULTS`` macro.
+
+One step
+~~~~~~~~
+
+A step runs the following sequence for each beam ``b`` (0 to 3) at token position ``t`` (0 to 23, the value of
+``TOKEN_POS`` when the step starts) with the beam's last token ``y_b``. The arithmetic functions are defined in the
+next section. Every matrix ``W`` is stored row-major, and ``mv(W, v)[r]`` is the dot product of row ``r`` with ``v``.
+
+#. The embedding row of ``y_b`` is fetched over AXI as ``x0`` (128 bytes).
+#. ``h = rmsnorm(x0)``.
+#. ``q = rq8(mv(Wq, h), RQ_Q)``, ``k = rq8(mv(Wk, h), RQ_K)`` and ``v = rq8(mv(Wv, h), RQ_V)``. The key and value
+   are appended to the lane's cache at token ``t``.
+#. Self scores ``s_i = rq24(dot(q, K[i]), RQ_SS)`` are formed for ``i`` = 0 to ``t``. The softmax unit runs over
+   them in index order and gives ``p_i = PROB(s_i)``.
+#. ``o_j = rq8(sum of p_i * V[i][j] over i <= t, RQ_SAV)`` for ``j`` = 0 to 127.
+#. ``x1 = sat(x0 + rq8(mv(Wso, o), RQ_SO), 8)``, element by element.
+#. ``h = rmsnorm(x1)`` and ``cq = rq8(mv(Wcq, h), RQ_CQ)``.
+#. Cross scores ``c_f = rq24(dot(cq, Kenc[f]), RQ_CS)`` are formed for ``f`` = 0 to ``F - 1``, where ``F`` is
+   ``FRAMES`` clamped to 1 to 64. The softmax gives ``p_f``.
+#. ``co_j = rq8(sum of p_f * Venc[f][j] over f < F, RQ_CAV)``.
+#. ``x2 = sat(x1 + rq8(mv(Wco, co), RQ_CO), 8)``.
+#. ``h = rmsnorm(x2)``, ``u = max(0, rq8(mv(W1, h), RQ_F1))`` (256 values) and
+   ``x3 = sat(x2 + rq8(mv(W2, u), RQ_F2), 8)``.
+#. ``h = rmsnorm(x3)`` and ``z_v = rq24(dot(Wvoc[v], h), RQ_VOC)`` for ``v`` = 0 to 1,023. The softmax unit takes
+   every ``z_v`` in index order and gives ``L``.
+#. The top-k unit keeps the four largest ``z_v`` of the beam in descending order, with ties going to the lower token
+   index. The attention log-probability of rank ``r`` is ``attlp = sat(z - L, 24)``.
+#. Candidate ``c = 4b + r`` carries the token of rank ``r`` of beam ``b``. On the first step of an utterance every
+   beam holds the same token, so only beam 0's candidates (0 to 3) are sent.
+#. The CTC scorer returns a score ``ctc_c`` for every sent candidate, and the joint score is formed as described
+   under `Joint score and merge`_.
+#. The four best joint scores become survivors 0 to 3, best first.
+#. New beam ``n`` takes its parent ``s_n >> 2``, its token and its joint score from survivor ``n``. Lane ``n``'s cache
+   (words 0 to 223) becomes a copy of the parent lane's cache as it stands after the append of item 3.
+#. ``TOKEN_POS`` becomes ``t + 1``.
+
+The Python reference model in ``model/`` is the executable form of this sequence and of the arithmetic. It is bit
+exact, and the testbench compares the block against it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 42 14
+
+   * - Unit
+     - Module
+     - Contents
+     - Cells at M = 8
+   * - Lane (four)
+     - ``ard_lane`` (``u_lane0`` to ``u_lane3``)
+     - Read capture register beside the cache macro, two 256-bit operand registers, operand aligner, ``M``
+       multipliers, product register, adder tree, accumulator, write packer, cache address control
+     - 6,600 each
+   * - Cache copy
+     - ``ard_copy``
+     - 4 x 4 crossbar of 256-bit words between the lanes
+     - 2,000
+   * - Encoder port
+     - ``ard_enc``
+     - Write register, key and value read registers, 256-bit broadcast register
+     - 1,500
+   * - Weight stream
+     - ``ard_axi_rd``, ``ard_wbuf``
+     - AXI read master, ping-pong buffer control, 128-bit weight broadcast register
+     - 1,500
+   * - Softmax
+     - ``ard_softmax``
+     - Four beam states (running max and sum), exp and log tables
+     - 4,500
+   * - Requantize
+     - ``ard_requant``
+     - Scale, shift, rounding and saturation, RMS norm with the reciprocal square root table, residual add
+     - 4,000
+   * - Top-k and merge
+     - ``ard_topk``
+     - Best four tokens per beam, CTC link, joint score, merge of 16 candidates into 4
+     - 4,000
+   * - Sequencer and registers
+     - ``ard_seq``, ``ard_regs``, ``ard_apb_bridge``
+     - Phase control, register file in the core domain, APB bridge in the ``apb_pclk`` domain
+     - 3,500
+   * - Total
+     -
+     -
+     - about 47,400
+
+The counts are planned figures for the synthesized netlist, before hold and repair buffers. You find the measured
+count in the synthesis run records.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane is a four-stage pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - S0
+     - Operand staging of ``M`` weight bytes and ``M`` activation bytes
+   * - S1
+     - ``M`` signed 8 x 8 multiplies into the product register
+   * - S2
+     - Adder tree over the ``M`` products
+   * - S3
+     - 32-bit accumulate
+
+The accumulator adds into itself every cycle, so its 32-bit adder and load multiplexer are the only logic in that
+loop. A dot product of length ``n`` takes ``R(n) = ceil(n / M)`` cycles, and the tail of the last group is padded with
+zeros.
+
+One stall signal, driven by the requantize unit's ready, holds every stage of all four lanes, the accumulator
+included. The requantize unit takes one element a cycle, and four lanes can finish rows faster than that (self AV at
+``M`` = 8 finishes a row every ``R(24)`` = 3 cycles in each lane). The stall holds the lanes instead of losing
+results.
+
+Self scores and self AV need a cache word (key or value) and an activation word (``q`` or ``p``) from the same
+single-port macro. The lane reads them on alternate cycles into its two operand registers. The value append is a
+read-modify-write of words 96 to 223 through the same registers, because the macro has no write mask.
+
+The encoder and cache macros have an access of 218 ps (240 ps with the 10% derate that the timer applies to a
+typical-only view). Their read data is captured in registers beside the macro pins, and the broadcast registers then
+take a full cycle to reach the lanes. An encoder read therefore reaches the broadcast register exactly three cycles
+after the read is requested.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Control signals are registered at the side that produces them unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Stream
+     - From, to
+     - Signals and timing
+   * - Weight beats
+     - ``ard_wbuf`` to lanes
+     - ``wbuf_valid`` and ``wbuf_data[127:0]`` (the weight broadcast register). ``wbuf_pop`` from ``ard_seq`` takes
+       the current beat, and the next one appears one cycle later or when it arrives. Beats are in AXI order.
+   * - Embedding beats
+     - ``ard_axi_rd`` to lanes
+     - ``emb_valid``, ``emb_beam[1:0]``, ``emb_beat[2:0]`` and ``emb_data[127:0]``, one beat a cycle with no
+       back-pressure. Each lane writes its own beam's beats into scratch.
+   * - Step control of the read master
+     - ``ard_seq`` to ``ard_axi_rd``
+     - ``step_start`` (pulse), the four step tokens, ``ebase``, ``wbase`` and ``abort`` (pulse). The master returns
+       ``axi_error`` (pulse on the first bad response), ``axi_idle`` (no burst outstanding) and ``emb_done`` (all 32
+       embedding beats in).
+   * - Encoder reads
+     - ``ard_seq`` to ``ard_enc``
+     - ``enc_rd_en``, ``enc_rd_kv`` (0 keys, 1 values) and ``enc_rd_addr[7:0]``. ``enc_bcast[255:0]`` holds the word
+       exactly 3 cycles after ``enc_rd_en``. ``utt_open`` (level) holds ``enc_ready`` low, ``enc_count_clear`` (pulse)
+       clears the count, and ``enc_words[9:0]`` goes to the registers.
+   * - Scores
+     - ``ard_requant`` to ``ard_softmax`` and ``ard_topk``
+     - ``score_valid``, ``score_lane[1:0]``, ``score_index[9:0]``, ``score_value[23:0]`` and ``score_dest`` (0
+       attention, 1 vocabulary), one score a cycle. Vocabulary scores also go to the top-k unit, in index order for
+       each beam.
+   * - Softmax commands
+     - ``ard_seq`` to ``ard_softmax``
+     - ``sm_clear`` and ``sm_finish`` (pulses for all four beams). ``sm_done`` pulses at most 8 cycles after
+       ``sm_finish``, and ``L_value`` for each beam is held until the next clear.
+   * - Probability pass
+     - ``ard_seq`` and ``ard_requant`` to ``ard_softmax``
+     - ``prob_in_valid``, ``prob_lane``, ``prob_index`` and ``prob_score[23:0]``. ``prob_out_valid``, ``prob_out_lane``,
+       ``prob_out_index`` and ``prob_out_p[6:0]`` follow exactly 2 cycles later, with no back-pressure.
+   * - Top-k control
+     - ``ard_seq`` to ``ard_topk``
+     - ``tk_clear`` (pulse at the start of the vocabulary phase), ``tk_send`` (pulse after the vocabulary ``sm_done``),
+       ``first_step`` (level latched at START), the four beam scores, ``lambda_att``, ``lambda_ctc``, ``watchdog`` and
+       ``abort`` (pulse).
+   * - Top-k results
+     - ``ard_topk`` to ``ard_seq``
+     - ``tk_done`` (pulse after the survivor handshake, with each survivor's parent, token and score valid from then),
+       ``tk_fail`` (pulse when the watchdog or an abort ends the step without a merge), ``tk_draining`` (level),
+       ``err_score_index`` and ``err_watchdog`` (pulses), and ``merge_cycles[7:0]`` with ``tk_done``. ``ard_topk`` owns
+       every ``ctc_*`` port.
+   * - Register access
+     - ``ard_apb_bridge`` to ``ard_regs``
+     - ``req_sync`` (synchronized request level), ``req_write``, ``req_addr[11:2]`` and ``req_wdata[31:0]``, held by the
+       bridge while the request is high. ``ard_regs`` returns the ``ack`` level and ``rdata[31:0]``.
+   * - Tables
+     - Generated ROMs
+     - ``ard_exp_rom`` (``[7:0]`` in, ``[16:0]`` out), ``ard_ln_rom`` (``[7:0]`` in, ``[11:0]`` out) and
+       ``ard_rsqrt_rom`` (``[6:0]`` in, ``[15:0]`` out), each a combinational case statement.
+
+Arithmetic
+----------
+
+Weights and activations are INT8, accumulation is 32-bit two's complement, and scores are 24-bit signed with 12
+fraction bits (Q12). Eight-bit quantization cuts weight bandwidth and multiplier area against wider formats (*A Survey
+of Approximate Computing: From Arithmetic Units Design to High-Level Applications*, section 2.4.1). The multipliers are
+signed by signed everywhere. Probabilities are unsigned values 0 to 127 (meaning ``p / 128``) held as non-negative
+INT8. The accumulator wraps on overflow in the RTL and in the model, although INT8 data never reaches that range.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Function
+     - Definition
+   * - ``rne(v, s)``
+     - ``v / 2^s`` rounded to nearest, ties to even. With ``q = v >> s`` (arithmetic shift), ``r = v - (q << s)``
+       and ``half = 1 << (s - 1)``, ``q`` is incremented when ``r > half``, or when ``r == half`` and ``q`` is odd.
+       ``rne(v, 0) = v``.
+   * - ``sat(v, bits)``
+     - Clamp to ``-2^(bits-1)`` .. ``2^(bits-1) - 1``
+   * - ``rq8(acc, scale, shift)``
+     - ``sat(rne(acc * scale, shift), 8)``
+   * - ``rq24(acc, scale, shift)``
+     - ``sat(rne(acc * scale, shift), 24)``
+
+``acc`` is the signed 32-bit accumulator, ``scale`` is a 16-bit unsigned value (0 to 65,535) and ``shift`` is 0 to
+31. The product ``acc * scale`` is exact in 48 signed bits. Each use of ``rq8`` or ``rq24`` takes its scale and shift
+from one of the thirteen ``RQ_x`` registers.
+
+Tables
+~~~~~~
+
+The exp, log and reciprocal square root tables are defined by ``model/ard_tables.py``. The RTL tables
+(``ard_exp_rom``, ``ard_ln_rom``, ``ard_rsqrt_rom``) are generated from it by ``model/gen_rtl_tables.py``, and both are
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Table
+     - Entries
+     - Value (Python ``round`` of the float)
+     - Output
+   * - ``EXP[k]``
+     - 256
+     - ``round(32768 * exp(-k / 16))``
+     - 17 bits unsigned, ``EXP[0]`` = 32,768
+   * - ``LN[f]``
+     - 256
+     - ``round(4096 * ln(1 + f / 256))``
+     - 12 bits, Q12
+   * - ``RSQ[idx]``
+     - 128
+     - ``round(32768 / sqrt((1 + f6 / 64) * (2 if odd else 1)))`` with ``idx = (odd << 6) | f6``
+     - 16 bits unsigned
+
+Two lookups are built on them.
+
+* ``exp_q15(d)`` for a Q12 difference ``d <= 0`` uses ``k = min((-d) >> 8, 255)`` and returns ``EXP[k]``. One step of
+  ``k`` is 1/16 in natural units, so the table covers differences down to about -16.
+* ``ln_q12(S)`` for ``S >= 1`` (a Q15 sum) uses ``e = floor(log2 S)`` and ``f = ((S << 8) >> e) & 255``, and returns
+  ``(e - 15) * 2839 + LN[f]``. 2,839 is ``round(4096 ln 2)``.
+
+RMS norm
+~~~~~~~~
+
+``rmsnorm(x)`` scales an INT8 vector of 128 values to a root mean square of about 32.
+
+#. The lane forms ``ss = x . x`` as an ordinary dot product of length 128, and ``mean = ss >> 7``. ``ss`` is at most
+   2^21, so ``mean`` is at most 2^14.
+#. If ``mean`` is 0, every output is 0.
+#. Otherwise ``e = floor(log2 mean)`` (0 to 14), ``f6 = ((mean << 6) >> e) & 63`` and
+   ``idx = ((e & 1) << 6) | f6``.
+#. ``h_i = sat(rne(x_i * RSQ[idx], 10 + (e >> 1)), 8)``.
+
+``RSQ`` carries the odd half of the exponent, and the shift carries the even half. The product of ``x_i`` and
+``RSQ[idx]`` is about ``32768 * x_i / rms(x)`` scaled by ``2^(e >> 1)``, and the shift of ``10 + (e >> 1)`` leaves
+``32 * x_i / rms(x)``.
+
+Online softmax
+~~~~~~~~~~~~~~
+
+The softmax unit keeps one state per beam, a running maximum ``m`` (Q12, 24 bits signed) and a running sum ``S`` (Q15,
+26 bits unsigned). A sum over the 1,024 vocabulary scores is at most ``1024 * 32768 = 2^25``, which fits 26 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Command
+     - Effect
+   * - ``CLEAR``
+     - ``m = -2^23`` and ``S = 0``
+   * - ``UPDATE(s)``
+     - If ``S == 0``, then ``m = s`` and ``S = 32768``. Else if ``s > m``, then
+       ``S = ((S * exp_q15(m - s)) >> 15) + 32768`` and ``m = s``. Else ``S = S + exp_q15(s - m)``. The product is
+       at most 42 bits, and the shift truncates.
+   * - ``FINISH``
+     - ``L = sat(m + ln_q12(S), 24)``
+   * - ``PROB(s)``
+     - ``d = s - L`` clamped to at most 0, then ``p = min(exp_q15(d) >> 8, 127)``
+
+Scores are taken in index order (0, 1, 2 and so on). The result depends on that order, so the RTL must keep it.
+``L`` is ready at most 8 cycles after ``FINISH``. A probability returns exactly 2 cycles after its score is fed back.
+
+The vocabulary log-probability ``z - L`` is needed only for the sixteen candidates, so the logits are never stored. The
+softmax unit updates its state as each ``z_v`` arrives, while the top-k unit inserts the same score into its list.
+
+Joint score and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+The joint score of candidate ``c`` of beam ``b`` is::
+
+   joint_c = sat(score_b + rne(W_ATT * attlp_c + W_CTC * ctc_c, 8), 24)
+
+``W_ATT`` and ``W_CTC`` are unsigned 8-bit Q8 weights from the ``LAMBDA`` register (reset 0x80 each, which is 0.5).
+``score_b`` is beam ``b``'s running score, 0 for every beam on the first step. The sum of products is exact in at most
+34 signed bits.
+
+The top-k unit weights each CTC score as it arrives and inserts the joint score into a sorted list of four, ties
+going to the lower candidate index. The merge completes when every sent candidate's index has been received, judged on
+a mask of received indices and never on a count. ``ctc_surv_valid`` rises at most 9 cycles after the handshake of the
+last needed score. ``MERGE_CYCLES`` reports that interval for the last step.
+
+Survivor ``n`` names candidate ``s_n``. The new beam ``n`` takes parent lane ``s_n >> 2``, token rank ``s_n & 3`` of
+that parent, and running score ``joint``.
+
+Step schedule
+-------------
+
+The sequencer runs the step as a fixed series of phases. The matrix phases take one row per ``R(n)`` cycles in each
+lane, with all four lanes working on their own beams in parallel and the weights broadcast to all four. The table
+recomputes each phase at ``M`` = 8, where ``R(128)`` = 16, ``R(64)`` = 8, ``R(256)`` = 32 and ``R(24)`` = 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Phase
+     - Rows x cycles a row
+     - Cycles
+   * - Q, K and V projections
+     - 384 x 16
+     - 6,144
+   * - Self scores and self AV (24 tokens)
+     - 24 x 16 + 128 x max(3, 4)
+     - 896
+   * - Self output projection
+     - 128 x 16
+     - 2,048
+   * - Cross query and cross output projections
+     - 256 x 16
+     - 4,096
+   * - Cross scores and cross AV (64 frames)
+     - 64 x 16 + 128 x 8
+     - 2,048
+   * - Feed-forward up and down
+     - 256 x 16 + 128 x 32
+     - 8,192
+   * - Vocabulary projection
+     - 1,024 x 16
+     - 16,384
+   * - Four RMS norms and three residual adds (512 elements each at one a cycle), plus the four ``x . x`` products
+     - 7 x 512 + 4 x 16
+     - 3,648
+   * - Softmax second passes, cache append, CTC exchange, cache copy, embedding fetch, phase fill
+     -
+     - about 1,600
+   * - Total
+     -
+     - about 45,100
+
+Self AV is budgeted at four cycles a row rather than ``R(24)`` = 3, because four lanes then share the requantize unit
+at one element a cycle. The matrix phases add up to 39,808 cycles. The last row is an estimate that the workload run
+replaces with the measured step.
+
+The specification's bound is 52,000 cycles at ``M`` = 8 and scales as ``416,000 / M``. The margins at the ends of the
+legal range follow from the same rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``M``
+     - Planned cycles
+     - Bound
+     - Margin
+   * - 6
+     - about 59,700
+     - 69,333
+     - about 9,600 (14%)
+   * - 8
+     - about 45,100
+     - 52,000
+     - about 6,900 (13%)
+   * - 12
+     - about 32,800
+     - 34,667
+     - about 1,800 (5%)
+
+The testbench reports the longest step of the workload run as ``FIGURE step_cycles``, ``M`` as ``FIGURE lane_mults``
+and the longest merge interval as ``FIGURE merge_cycles``. ``STEP_CYCLES`` and ``MERGE_CYCLES`` give the same figures
+for the last step.
+
+Weight stream
+~~~~~~~~~~~~~
+
+A step reads 294,912 bytes of weights and 512 bytes of embeddings, which is 18,464 beats of 16 bytes. The weight
+phases take 36,864 cycles at ``M`` = 8, since the lanes use ``M`` bytes a cycle. One beat then serves two cycles, so the
+AXI port is 50% busy in the weight phases at ``M`` = 8 and 75% at ``M`` = 12.
+
+The read master keeps up to eight bursts of 16 beats outstanding, which covers a memory latency of 128 beats at full
+rate. It sends a weight burst only into a whole free buffer half, so a half is reserved before its 16 bursts go out,
+and every beat that returns has a place to go. Embedding beats never use the buffer. They go from the AXI data
+register straight to the lanes, each lane taking its own beam's eight beats. No weight burst of a step is sent before
+that step's four embedding bursts, so a scorer that answers late can never leave the buffer full of weights that the
+lanes cannot yet use.
+
+The last weight beat of a step is consumed by the vocabulary projection, before the top-k unit knows its candidates.
+Every AXI burst of a step has therefore returned before the first candidate is sent.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 53
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_enc_k``, ``u_enc_v``
+     - fakeram7_256x256
+     - Encoder keys and values, 64 frames of 128 values
+   * - ``u_lane0.u_cache`` to ``u_lane3.u_cache``
+     - fakeram7_256x256
+     - The beam's self-attention keys and values for 24 tokens, and scratch
+   * - ``u_wbuf0``, ``u_wbuf1``
+     - fakeram_256x128
+     - Ping-pong weight buffer, one 4 KB half each
+
+Every macro sits behind a wrapper (``ard_sram_256x256`` or ``ard_sram_256x128``) with the ports ``clk``, ``ce``,
+``we``, ``addr[7:0]``, ``wdata`` and ``rdata``. Read data is valid in the cycle after ``ce`` with ``we`` low. The
+simulation uses a behavioural model of the project's own, because the kit ships a stub and a model that ORs writes.
+
+In every layout below you find byte ``i`` of a 256-bit word at bits ``[8i+7:8i]``.
+
+Encoder memories
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Macro
+     - Words
+     - Contents
+   * - ``u_enc_k``
+     - ``4f`` to ``4f + 3``
+     - Key of frame ``f``. Word ``4f + w`` holds channels ``32w`` to ``32w + 31``, channel ``32w + i`` in byte ``i``.
+   * - ``u_enc_v``
+     - ``2j``
+     - Value channel ``j`` of frames 0 to 31, frame ``f`` in byte ``f``
+   * - ``u_enc_v``
+     - ``2j + 1``
+     - Value channel ``j`` of frames 32 to 63, frame ``f`` in byte ``f - 32``
+
+The values are stored transposed, so a cross AV row (one channel over all frames) is one or two words. For ``F``
+frames the encoder writes ``4F`` key words and 128 value words (``F`` up to 32) or 256 value words (``F`` above 32).
+
+Lane cache
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Contents
+   * - 0 to 95
+     - Key of token ``t`` at words ``4t`` to ``4t + 3``, in the same byte order as the encoder keys
+   * - 96 to 223
+     - Value channel ``j`` at word ``96 + j``, token ``t`` in byte ``t``. Bytes 24 to 31 are never used as data,
+       because self AV multiplies them by ``p`` = 0.
+   * - 224 to 255
+     - Scratch for the lane's activations and stored scores. The layout is internal to the lane.
+
+A 25th token would write its key over words 96 to 99, which hold value channels 0 to 3. That is why a step at
+``TOKEN_POS`` = 24 is refused.
+
+The cache copy after the merge moves words 0 to 223. Scratch is not copied.
+
+Weight buffer
+~~~~~~~~~~~~~
+
+Each 256x128 macro is one half of the buffer and holds 256 beats, which is 4 KB or 16 bursts. The weight region of
+a step is 72 halves. The master fills one half while the lanes read the other, and a half is released for refill when
+the lanes have taken its last beat. ``ard_wbuf`` presents the beats in AXI order through the 128-bit weight broadcast
+register, so the lanes see the weight region byte by byte.
+
+AXI memory layout
+~~~~~~~~~~~~~~~~~
+
+The block reads two regions. Both bases come from registers and must be 256-byte aligned. The low 8 bits of
+``EBASE`` and ``WBASE`` are ignored and read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - Matrix
+     - Offset from ``WBASE``
+     - Shape (rows x bytes)
+     - Bytes
+   * - ``Wq``
+     - 0x00000
+     - 128 x 128
+     - 16,384
+   * - ``Wk``
+     - 0x04000
+     - 128 x 128
+     - 16,384
+   * - ``Wv``
+     - 0x08000
+     - 128 x 128
+     - 16,384
+   * - ``Wso``
+     - 0x0C000
+     - 128 x 128
+     - 16,384
+   * - ``Wcq``
+     - 0x10000
+     - 128 x 128
+     - 16,384
+   * - ``Wco``
+     - 0x14000
+     - 128 x 128
+     - 16,384
+   * - ``W1``
+     - 0x18000
+     - 256 x 128
+     - 32,768
+   * - ``W2``
+     - 0x20000
+     - 128 x 256
+     - 32,768
+   * - ``Wvoc``
+     - 0x28000
+     - 1,024 x 128
+     - 131,072
+   * - End
+     - 0x48000
+     -
+     - 294,912
+
+Every matrix is row-major with signed INT8 elements. Each step reads the whole weight region from ``WBASE`` in
+ascending order as 1,152 bursts of 16 beats (``ARLEN`` = 15), 256 bytes apart.
+
+The embedding row of token ``y`` is 128 bytes at ``EBASE + 128y``. Each step first reads four rows as bursts of 8
+beats (``ARLEN`` = 7), beam 0 first. Byte ``i`` of a beat is ``rdata[8i+7:8i]``, the byte at address offset ``i``
+within the beat. No burst crosses a 4 KB boundary, because every burst is aligned to its own length.
+
+Meetings on one macro
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Encoder write and step read of ``u_enc_k`` or ``u_enc_v``
+     - Never meet. A step runs only while an utterance is open, and ``enc_ready`` is low for that whole time.
+   * - Lane read of a weight half and AXI write of the same half
+     - Never meet. A half is refilled only after the lanes have released it.
+   * - Cache copy and lane reads or appends
+     - Never meet. The copy runs after the merge and before the step ends, and no lane access overlaps it.
+   * - Cache copy between lanes that swap or share a parent
+     - Every destination receives its parent's words as they stood before the copy began, whatever the permutation.
+
+Clocks and resets
+-----------------
+
+The block has two clocks. ``clk`` (943 ps) runs everything except the APB bridge, which runs on ``apb_pclk`` (5 ns).
+The two are asynchronous.
+
+The register file is in the core domain. The APB bridge passes each access across by a four-phase request and
+acknowledge, each through a two-flop synchronizer, with address, write data and read data held stable while they
+cross. ``apb_irq`` is the core's interrupt level passed through a two-flop synchronizer into ``apb_pclk``. Each domain's
+in-reset state is synchronized into the other domain. These are the only signals that cross.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Each reset pin has its own synchronizer (``ard_reset_sync``) in its own domain. The synchronizer's two flops are
+cleared asynchronously when the pin goes low and release the reset after two clock edges. The synchronizer output then
+passes two ordinary flops before it drives any synchronous reset or clock-gate enable. Assertion therefore reaches the
+logic on a clock edge, so a reset can never cut a register write in half. ``test_mode`` bypasses the synchronizer so
+that the scan test controls the reset directly.
+
+ASAP7 scan flops have no asynchronous reset. Every register except the synchronizer flops resets synchronously or not
+at all, and datapath registers that need no reset value have none. Every clock gate's enable is its functional enable
+ORed with the synchronized reset, and the registers that make gate enables are clocked by the free clock. A reset
+therefore reaches every register, even behind a gate that was closed at power-up.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, and until its release has passed the synchronizer and the two flops, the core domain is in
+reset. Every register returns to its reset value, any step is abandoned without a drain, ``enc_ready``,
+``ctc_score_ready``, ``axi_rready`` and every output valid are low, and ``axi_arvalid`` is low. The SRAM contents are
+kept but are no longer meaningful, because ``UTT_OPEN`` and ``ENC_WORDS`` are cleared.
+
+``rst_n`` is also the reset of the AXI link, the CTC scorer and the encoder NPU port (see the integration notes), so no
+beat, score or write from before the reset reaches the block after it.
+
+The APB bridge is not reset by ``rst_n``. It sees the core's in-reset state through its synchronizer and ends every
+access that it holds or receives with ``apb_pslverr`` = 1 while that state is set. After the core leaves reset, it acts
+only on a request that it has seen low since its own reset, so an access that was in flight is never performed late.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While ``apb_presetn`` is low, the bridge is in reset, ``apb_pready`` is low and ``apb_irq`` is low. An access in flight
+is dropped. If the core had already acted on it, a write has taken effect once, and otherwise it has not taken effect.
+The core finishes its half of the handshake without acting twice. The core's registers and any running step are
+unaffected.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low long enough for every clock, pipeline and handshake that it clears. The terms are counted in
+cycles of the reset's own domain unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Term
+     - ``rst_n`` (``clk``)
+     - ``apb_presetn`` (``apb_pclk``)
+   * - Two ordinary flops after the synchronizer
+     - 2
+     - 2
+   * - One cycle for the first of them to resolve an assertion that arrives just before an edge
+     - 1
+     - 1
+   * - One gate cycle, for the gate enable forced by the reset to open its gated registers
+     - 1
+     - 1
+   * - Deepest reset pipeline
+     - at most 28
+     - at most 4
+   * - Domain total
+     - 32
+     - 8
+
+The synchronizer's own two stages need no time on assertion, because they clear asynchronously. The last row of the
+reset pipeline column is the room left in each total for registers that take their reset value from registers that
+were reset a cycle earlier. The RTL's deepest such chain must fit it.
+
+``rst_n`` must also cover the APB side. The bridge must see the core's in-reset state to end the access that it holds,
+which takes two synchronizer stages, one cycle to resolve a late sample and one cycle for the bridge to respond. That is
+four ``apb_pclk`` cycles. The length is set at eight, the same as the APB reset's own minimum, which leaves four
+cycles of margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 8 ``apb_pclk`` cycles (40 ns at 200 MHz), whichever is longer
+   * - ``apb_presetn``
+     - 8 ``apb_pclk`` cycles (40 ns)
+
+8 ``apb_pclk`` cycles are about 42 ``clk`` cycles, so at the nominal clocks the APB term sets the length of ``rst_n``.
+The two resets can be asserted and released in any order.
+
+After ``rst_n`` rises, the core leaves reset four or five ``clk`` edges later (two synchronizer stages, one of which
+can resolve a cycle late, and the two flops). Every port stays closed until then.
+
+Design for test
+---------------
+
+The block is full scan with 16 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
+the core domain and chain 15 holds the ``apb_pclk`` domain. Scan is inserted after placement and the chains are
+stitched in placement order, so ``scan_out`` is tied to 0 in the RTL. No chain ends on the first stage of a
+synchronizer.
+
+Every multi-bit register with a load enable sits behind an ``ard_clock_gate``, a wrapper of ``ICGx1_ASAP7_75t_L`` with
+its SE pin on ``scan_en``, so every gated register shifts. There is one gating level, with no gate behind another and
+no gate at a unit root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 943 ps, ``apb_pclk`` 5 ns
+     - ``scan_en`` = 0 and ``test_mode`` = 0 by case analysis
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - ``test_mode`` = 1 by case analysis. ``scan_en`` is left free and timed as an input with the 4.0 ns budget of
+       the test pins.
+
+``scan_en`` keeps no single value across the modes, so its fan-out is timed in the shift mode. A scan shift simulation
+passes a pattern through every chain, and a four-state simulation in Icarus checks that no control output is unknown
+after reset.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is provisional. It follows the 53% utilization rule from planned areas and is fixed at RTL freeze, when the
+frozen synthesis figures replace the numbers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - fakeram7_256x256, six
+     - 33.25 x 84 um
+     - 16,758
+   * - fakeram_256x128, two
+     - 16.72 x 84 um
+     - 2,809
+   * - Standard cells after scan (planned, about 49,000 at 0.13 um2)
+     -
+     - about 6,500
+   * - Total placed area
+     -
+     - about 26,070
+   * - Core at 53% utilization
+     -
+     - about 49,200
+   * - Core chosen, 215 um wide by 230 um high
+     - aspect 1.07
+     - 49,450
+
+The aspect ratio must lie between 1.0 and 1.3. Hold buffers beside the macros come later and are counted in the area
+of the channels next to the macros, not in the 53%.
+
+Placement
+~~~~~~~~~
+
+::
+
+    north: enc_*
+    +--------------------------------------------------------------+
+    | [L0 cache]|lane0 |[ENC K]|enc regs|[ENC V]| lane1|[L1 cache] |
+    |   MY      |      |  MY   |        |  R0   |      |   R0      |
+    |           |      +-------+--------+-------+      |           |
+    | apb_*   sequencer, regs   softmax, requant, copy   top-k ctc_* |
+    | [L2 cache]|lane2 |[WBUF0]|axi regs|[WBUF1]| lane3|[L3 cache] |
+    |   MY      |      |  MY   |        |  R0   |      |   R0      |
+    +--------------------------------------------------------------+
+     clk (SW)             south: axi_*
+
+Every macro's pins are M4 squares on one long edge, at x = 0 in the R0 view. The macros stay unrotated (R0, MY, MX or
+R180) so that those pins run vertically.
+
+* The lane caches sit flush at the four corners with their pins facing the vertical centre line. Each lane's datapath
+  fills the channel beside its macro.
+* The encoder macros face each other at the north centre, with the write, read and broadcast registers between them.
+  The weight buffers do the same at the south centre, with the AXI registers between them.
+* The shared units fill the middle band. The sequencer sits by the APB pins on the west and the top-k unit by the CTC
+  pins on the east.
+
+Four 256x256 macros along the north edge take 133 um of the 215 um width, which leaves about 82 um for the two lane
+channels and the encoder register channel. The two macro rows take 168 um of the 230 um height, which leaves a middle
+band of about 62 um.
+
+In the R0 view a 256x256 macro has its 256 read-data pins from y = 0.05 um to 36.8 um (0.144 um pitch), its write
+data from 39.7 um to 76.5 um, and address and control above 79 um. Read data thus spans about 136 rows of 0.27 um, two
+bits a row. The 256x128 macro spreads its 128 read-data pins over the same 36.6 um at 0.288 um pitch, about one bit a
+row.
+
+Scripted register placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A placement script places, by query and before global placement, each lane's read capture, operand staging, product
+and accumulator registers, and each broadcast register, in bit-ordered slices at the rows of the macro data pins that
+they serve. The remaining logic is placed around them. After routing, a report gives each scripted register's offset
+from its scripted site. No offset may exceed 0.27 um, which is one row height.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``enc_*``
+     - 267
+   * - East
+     - ``ctc_*``
+     - 64
+   * - South
+     - ``axi_*``, and ``clk`` at the southwest corner
+     - 176
+   * - West
+     - ``apb_*``, then south of them ``rst_n``, ``scan_*`` and ``test_mode``
+     - 119
+
+The busiest edge, the north, needs 267 pins in 215 um, about 0.8 um each, far above the M4 to M7 track pitches.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, where the SoC clock spine ends. A scripted trunk on M6 and M7, with a
+non-default rule, runs from the pin to a central tap, and an H-tree runs from there to one tap per quadrant. The tree
+builder works below the taps with every gated net in its scope, or else each gated branch is balanced to its tap by
+script. With one gating level, gated and free branches can be balanced together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Budget
+     - Limit
+     - Basis
+   * - Insertion delay, pin to any register
+     - 350 ps
+     - The specification's
+   * - Skew
+     - 80 ps
+     - The specification's
+   * - Far corner distance from the pin
+     - about 445 um
+     - 215 + 230 um, Manhattan
+
+The project's clock script reports insertion and skew over every register at every corner, after the tree is built
+and again after routing.
+
+The macros' clock pins hang on the register tree and never on a tree of their own. Each centre macro pair (encoder,
+weight buffer) and the registers that drive it share one leaf branch, because the eight macros need 50 ps of hold at
+the fast corner on 1,872 inputs (266 on each 256x256 macro, 138 on each 256x128 macro). A macro clock may be taken one
+buffer level early, which also helps its read paths.
+
+AXI output budget
+~~~~~~~~~~~~~~~~~
+
+The SoC times the AXI outputs from its own clock, which is the block's ``clk`` pin. From that pin an output has
+943 - 28 - 470 = 445 ps, after the setup uncertainty and the 470 ps port budget. The clock insertion is spent inside
+that time. With the 5% OCV derate the 350 ps insertion uses about 368 ps, which leaves about 77 ps for clock to output
+and the wire to the pin. No register in the block's interior can meet that.
+
+The AXI outputs (``axi_arvalid``, ``axi_araddr``, ``axi_arlen`` and ``axi_rready``, 42 registers) therefore come
+straight from registers that are placed at their pins on the south edge and clocked from an earlier tap of the trunk.
+These
+registers are the one listed exception to the rule that port registers are clocked near the mean arrival. The run
+records give their clock arrival and slack.
+
+Power plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Standard-cell rails
+   * - M5
+     - Straps over and between the macros, joining the macros' M4 rails
+   * - M8, M9
+     - Mesh. The M9 straps are the block's ``VDD`` and ``VSS`` pins.
+   * - M1 to M7
+     - Signals only up to M7
+
+The static drop must stay within 3% per rail, which is 21 mV at 0.7 V. This is the block's own share, counted from
+its M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - Specification's power
+     - Count
+     - Total
+   * - fakeram7_256x256
+     - 6 mW
+     - 6
+     - 36 mW
+   * - fakeram_256x128
+     - 3 mW
+     - 2
+     - 6 mW
+   * - All macros
+     -
+     -
+     - 42 mW
+
+The signoff command adds these figures to the macros' own Liberty power, about 3 mW each when clocked every cycle. The
+drop check therefore runs on up to 9 and 6 mW a macro, about 66 mW in all, and its drop figure is pessimistic. Smaller
+settings would be too kind whenever a macro's clock is gated, so the specification's figures stay. The macro power is
+an estimate, because it rests on the typical-only SRAM view. The run record of the drop check quotes each macro's power.
