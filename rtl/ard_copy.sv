@@ -20,10 +20,20 @@ module ard_copy (
   logic [255:0] selected [4];
   logic         copy_gclk;
 
-  assign source[0] = cap_word0;
-  assign source[1] = cap_word1;
-  assign source[2] = cap_word2;
-  assign source[3] = cap_word3;
+  ard_clock_gate u_copy_gate (
+    .clk     (clk),
+    .en      (copy_en | rst),
+    .test_en (scan_en),
+    .gclk    (copy_gclk)
+  );
+
+  // Receive each lane's word before the crossbar
+  always_ff @(posedge copy_gclk) begin
+    source[0] <= cap_word0;
+    source[1] <= cap_word1;
+    source[2] <= cap_word2;
+    source[3] <= cap_word3;
+  end
 
   // Pick each lane's parent word
   always_comb begin
@@ -31,13 +41,6 @@ module ard_copy (
       selected[lane] = source[copy_parent[2*lane +: 2]];
     end
   end
-
-  ard_clock_gate u_copy_gate (
-    .clk     (clk),
-    .en      (copy_en | rst),
-    .test_en (scan_en),
-    .gclk    (copy_gclk)
-  );
 
   always_ff @(posedge copy_gclk) begin
     copy_word0 <= selected[0];

@@ -37,7 +37,6 @@ module ard_lane
   input  logic [127:0]                emb_data,
 
   input  logic                        wb_valid,
-  input  logic [1:0]                  wb_lane,
   input  logic [23:0]                 wb_data,
   input  logic                        wb_commit,
   input  logic [4:0]                  wb_pos,
@@ -53,6 +52,65 @@ module ard_lane
   localparam int M = ARD_LANE_MULTS;
   localparam int GROUPS = (M + 3) / 4;
 
+  // Receive the sequencer commands and embedding beats beside the macro
+  logic         rx_mem_valid;
+  logic         rx_mem_write;
+  logic [7:0]   rx_mem_addr;
+  logic         rx_load_a;
+  logic         rx_load_a_enc;
+  logic         rx_load_b;
+  logic         rx_load_pack;
+  logic         rx_load_pack_copy;
+  logic         rx_load_x;
+  logic [4:0]   rx_load_x_pos;
+  logic         rx_emb_valid;
+  logic [1:0]   rx_emb_beam;
+  logic [2:0]   rx_emb_beat;
+  logic [127:0] rx_emb_data;
+  logic         rx_emb_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_mem_valid <= 1'b0;
+      rx_mem_write <= 1'b0;
+      rx_load_a <= 1'b0;
+      rx_load_a_enc <= 1'b0;
+      rx_load_b <= 1'b0;
+      rx_load_pack <= 1'b0;
+      rx_load_pack_copy <= 1'b0;
+      rx_load_x <= 1'b0;
+      rx_emb_valid <= 1'b0;
+    end else begin
+      rx_mem_valid <= mem_valid;
+      rx_mem_write <= mem_write;
+      rx_load_a <= load_a;
+      rx_load_a_enc <= load_a_enc;
+      rx_load_b <= load_b;
+      rx_load_pack <= load_pack;
+      rx_load_pack_copy <= load_pack_copy;
+      rx_load_x <= load_x;
+      rx_emb_valid <= emb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_mem_addr <= mem_addr;
+    rx_load_x_pos <= load_x_pos;
+    rx_emb_beam <= emb_beam;
+    rx_emb_beat <= emb_beat;
+  end
+
+  ard_clock_gate u_rx_emb_gate (
+    .clk     (clk),
+    .en      (emb_valid | rst),
+    .test_en (scan_en),
+    .gclk    (rx_emb_gclk)
+  );
+
+  always_ff @(posedge rx_emb_gclk) begin
+    rx_emb_data <= emb_data;
+  end
+
   // Register the cache operation beside the macro
   logic       emb_here;
   logic       emb_store;
@@ -67,8 +125,8 @@ module ard_lane
   logic       ctl_load_x;
   logic [4:0] ctl_load_x_pos;
 
-  assign emb_here = emb_valid && (emb_beam == LANE);
-  assign emb_store = emb_here && emb_beat[0];
+  assign emb_here = rx_emb_valid && (rx_emb_beam == LANE);
+  assign emb_store = emb_here && rx_emb_beat[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,20 +139,20 @@ module ard_lane
       ctl_load_pack_copy <= 1'b0;
       ctl_load_x <= 1'b0;
     end else begin
-      ctl_ce <= mem_valid || emb_store;
-      ctl_we <= mem_write || emb_store;
-      ctl_load_a <= load_a;
-      ctl_load_a_enc <= load_a_enc;
-      ctl_load_b <= load_b;
-      ctl_load_pack <= load_pack;
-      ctl_load_pack_copy <= load_pack_copy;
-      ctl_load_x <= load_x;
+      ctl_ce <= rx_mem_valid || emb_store;
+      ctl_we <= rx_mem_write || emb_store;
+      ctl_load_a <= rx_load_a;
+      ctl_load_a_enc <= rx_load_a_enc;
+      ctl_load_b <= rx_load_b;
+      ctl_load_pack <= rx_load_pack;
+      ctl_load_pack_copy <= rx_load_pack_copy;
+      ctl_load_x <= rx_load_x;
     end
   end
 
   always_ff @(posedge clk) begin
-    ctl_addr <= emb_store ? (ARD_ADDR_X + 8'(emb_beat[2:1])) : mem_addr;
-    ctl_load_x_pos <= load_x_pos;
+    ctl_addr <= emb_store ? (ARD_ADDR_X + 8'(rx_emb_beat[2:1])) : rx_mem_addr;
+    ctl_load_x_pos <= rx_load_x_pos;
   end
 
   // Cache macro
@@ -125,6 +183,8 @@ module ard_lane
   logic       dest2_pack_copy;
   logic       dest2_x;
   logic       dest3_pack_copy;
+  logic       dest4_pack_copy;
+  logic       dest5_pack_copy;
   logic [4:0] dest1_x_pos;
   logic [4:0] dest2_x_pos;
 
@@ -144,6 +204,8 @@ module ard_lane
       dest2_pack_copy <= 1'b0;
       dest2_x <= 1'b0;
       dest3_pack_copy <= 1'b0;
+      dest4_pack_copy <= 1'b0;
+      dest5_pack_copy <= 1'b0;
     end else begin
       read_pending <= ctl_ce && !ctl_we;
       dest1_a <= ctl_load_a;
@@ -159,6 +221,8 @@ module ard_lane
       dest2_pack_copy <= dest1_pack_copy;
       dest2_x <= dest1_x;
       dest3_pack_copy <= dest2_pack_copy;
+      dest4_pack_copy <= dest3_pack_copy;
+      dest5_pack_copy <= dest4_pack_copy;
     end
   end
 
@@ -220,6 +284,21 @@ module ard_lane
 
   always_ff @(posedge x_gclk) begin
     x_byte <= cap_word[8*dest2_x_pos +: 8];
+  end
+
+  // Receive the parent word of the cache copy
+  logic [255:0] rx_copy_word;
+  logic         rx_copy_gclk;
+
+  ard_clock_gate u_rx_copy_gate (
+    .clk     (clk),
+    .en      (dest4_pack_copy | rst),
+    .test_en (scan_en),
+    .gclk    (rx_copy_gclk)
+  );
+
+  always_ff @(posedge rx_copy_gclk) begin
+    rx_copy_word <= copy_word;
   end
 
   // Register the chunk operation and weight bytes
@@ -422,10 +501,17 @@ module ard_lane
     tree_sum <= tree_next;
   end
 
-  // S3 accumulate
+  // S3 accumulate in two 16-bit halves; the low half's carry enters the high half a cycle later
   logic        [31:0] accumulator;
+  logic               acc_carry;
+  logic        [16:0] acc_low_next;
+  logic        [15:0] acc_high_next;
   logic               acc_gclk;
   logic               acc_done;
+
+  assign acc_low_next = {1'b0, t2_first ? 16'd0 : accumulator[15:0]} + {1'b0, tree_sum[15:0]};
+  assign acc_high_next = (t2_first ? 16'd0 : accumulator[31:16]) + {{12{tree_sum[19]}}, tree_sum[19:16]} +
+                         {15'd0, acc_carry && !t2_first};
 
   ard_clock_gate u_acc_gate (
     .clk     (clk),
@@ -435,7 +521,8 @@ module ard_lane
   );
 
   always_ff @(posedge acc_gclk) begin
-    accumulator <= (t2_first ? 32'd0 : accumulator) + 32'(tree_sum);
+    accumulator <= {acc_high_next, acc_low_next[15:0]};
+    acc_carry <= acc_low_next[16];
   end
 
   // Pipeline valid bits
@@ -473,7 +560,7 @@ module ard_lane
   );
 
   always_ff @(posedge result_gclk) begin
-    res_value <= s0_element ? element_value : accumulator;
+    res_value <= s0_element ? element_value : {accumulator[31:16] + {15'd0, acc_carry}, accumulator[15:0]};
     res_x <= x_byte;
   end
 
@@ -491,7 +578,7 @@ module ard_lane
       wbq_mine <= 1'b0;
       wbq_commit <= 1'b0;
     end else begin
-      wbq_mine <= wb_valid && (wb_lane == LANE);
+      wbq_mine <= wb_valid;
       wbq_commit <= wb_commit;
     end
   end
@@ -517,25 +604,30 @@ module ard_lane
   logic         pack_gclk;
   logic         pack_load;
   logic [255:0] pack_next;
+  logic [7:0]   pack_shift;
 
-  assign pack_load = emb_here | dest2_pack | dest3_pack_copy | wbq_commit;
+  assign pack_load = emb_here | dest2_pack | dest5_pack_copy | wbq_commit;
+
+  // Place write-back bytes by shift and mask, not by an indexed part-select write. Yosys reads that
+  // write as a shift by a negative amount, which Verilator evaluates as zero in the Verilog Yosys writes.
+  assign pack_shift = {wbq_pos, 3'b000};
 
   always_comb begin
     pack_next = pack_word;
     if (emb_here) begin
-      if (emb_beat[0]) begin
-        pack_next[255:128] = emb_data;
+      if (rx_emb_beat[0]) begin
+        pack_next[255:128] = rx_emb_data;
       end else begin
-        pack_next[127:0] = emb_data;
+        pack_next[127:0] = rx_emb_data;
       end
     end else if (dest2_pack) begin
       pack_next = cap_word;
-    end else if (dest3_pack_copy) begin
-      pack_next = copy_word;
+    end else if (dest5_pack_copy) begin
+      pack_next = rx_copy_word;
     end else if (wbq_wide) begin
-      pack_next[8*wbq_pos +: 24] = hold_data;
+      pack_next = (pack_word & ~(256'hff_ffff << pack_shift)) | (256'(hold_data) << pack_shift);
     end else begin
-      pack_next[8*wbq_pos +: 8] = hold_data[7:0];
+      pack_next = (pack_word & ~(256'hff << pack_shift)) | (256'(hold_data[7:0]) << pack_shift);
     end
   end
 

@@ -32,12 +32,12 @@ module ard_requant
   input  logic [7:0]  res_x2,
   input  logic [7:0]  res_x3,
 
-  output logic        wb_valid,
-  output logic [1:0]  wb_lane,
-  output logic [23:0] wb_data,
+  output logic [3:0]       wb_lane_valid,
+  output logic [3:0][23:0] wb_lane_data,
+  output logic [3:0]       wb_lane_commit,
+  output logic [3:0][4:0]  wb_lane_pos,
+  output logic [3:0]       wb_lane_wide,
   output logic        wb_commit,
-  output logic [4:0]  wb_pos,
-  output logic        wb_wide,
   output logic        wb_last,
   output logic [7:0]  wb_addr,
 
@@ -105,6 +105,21 @@ module ard_requant
     end
   end
 
+  // Receive the lane results beside the unit
+  logic [31:0]        rx_value [4];
+  logic [7:0]         rx_x [4];
+
+  always_ff @(posedge clk) begin
+    rx_value[0] <= res_value0;
+    rx_value[1] <= res_value1;
+    rx_value[2] <= res_value2;
+    rx_value[3] <= res_value3;
+    rx_x[0] <= res_x0;
+    rx_x[1] <= res_x1;
+    rx_x[2] <= res_x2;
+    rx_x[3] <= res_x3;
+  end
+
   // Select the current element
   logic               cur_valid;
   logic [1:0]         cur_lane;
@@ -140,23 +155,8 @@ module ard_requant
     end
   end
 
-  always_comb begin
-    case (cur_lane)
-      2'd0: cur_value = res_value0;
-      2'd1: cur_value = res_value1;
-      2'd2: cur_value = res_value2;
-      default: cur_value = res_value3;
-    endcase
-  end
-
-  always_comb begin
-    case (cur_lane)
-      2'd0: cur_x = res_x0;
-      2'd1: cur_x = res_x1;
-      2'd2: cur_x = res_x2;
-      default: cur_x = res_x3;
-    endcase
-  end
+  assign cur_value = rx_value[cur_lane];
+  assign cur_x = rx_x[cur_lane];
 
   // Stage 0: capture the lane result
   logic               s0_valid;
@@ -188,7 +188,7 @@ module ard_requant
     s0_x <= cur_x;
   end
 
-  // Stage 1: partial products of each value byte and the scale
+  // Stage 1: nibble products of each value byte and the scale
   logic               s1_valid;
   logic               s1_prob;
   logic [2:0]         s1_mode;
@@ -198,7 +198,9 @@ module ard_requant
   logic [TAG_BITS-1:0] s1_tag;
   logic [23:0]        s1_value;
   logic [7:0]         s1_x;
-  logic signed [25:0] s1_part [4];
+  logic [19:0]        s1_low [4];
+  logic [19:0]        s1_high [3];
+  logic signed [20:0] s1_high_top;
   logic               s1_gclk;
 
   ard_clock_gate u_s1_gate (
@@ -216,27 +218,27 @@ module ard_requant
     s1_tag <= s0_tag;
     s1_value <= s0_value[23:0];
     s1_x <= s0_x;
-    for (int i = 0; i < 3; i++) begin
-      s1_part[i] <= $signed({1'b0, s0_value[8*i +: 8]}) * $signed({1'b0, s0_scale});
+    for (int i = 0; i < 4; i++) begin
+      s1_low[i] <= s0_value[8*i +: 4] * s0_scale;
     end
-    s1_part[3] <= $signed(s0_value[31:24]) * $signed({1'b0, s0_scale});
+    for (int i = 0; i < 3; i++) begin
+      s1_high[i] <= s0_value[8*i+4 +: 4] * s0_scale;
+    end
+    s1_high_top <= $signed(s0_value[31:28]) * $signed({1'b0, s0_scale});
   end
 
-  // Send the stored score to the softmax
-  assign prob_in_valid = s1_prob;
-  assign prob_lane = s1_tag[TAG_BITS-1 -: 2];
-  assign prob_index = s1_tag[24:15];
-  assign prob_score = s1_value;
-
-  // Stage 2: full product, norm exponent
+  // Stage 2: byte products, norm exponent
   logic               s2_valid;
+  logic               s2_prob;
   logic [2:0]         s2_mode;
   logic [4:0]         s2_shift;
   logic               s2_relu;
   logic               s2_residual;
   logic [TAG_BITS-1:0] s2_tag;
+  logic [23:0]        s2_value;
   logic [7:0]         s2_x;
-  logic signed [47:0] s2_product;
+  logic [23:0]        s2_part [3];
+  logic signed [25:0] s2_part_top;
   logic [14:0]        s2_mean;
   logic [3:0]         s2_exponent;
   logic               s2_gclk;
@@ -267,31 +269,29 @@ module ard_requant
     s2_relu <= s1_relu;
     s2_residual <= s1_residual;
     s2_tag <= s1_tag;
+    s2_value <= s1_value;
     s2_x <= s1_x;
-    s2_product <= 48'(s1_part[0]) + (48'(s1_part[1]) <<< 8) + (48'(s1_part[2]) <<< 16) + (48'(s1_part[3]) <<< 24);
+    for (int i = 0; i < 3; i++) begin
+      s2_part[i] <= {4'd0, s1_low[i]} + {s1_high[i], 4'd0};
+    end
+    s2_part_top <= $signed({6'd0, s1_low[3]}) + ($signed(26'(s1_high_top)) <<< 4);
     s2_mean <= s1_mean;
     s2_exponent <= s1_exponent;
   end
 
-  // Stage 3: shift with round half to even, norm table
+  // Stage 3: half products
   logic               s3_valid;
+  logic               s3_prob;
   logic [2:0]         s3_mode;
+  logic [4:0]         s3_shift;
   logic               s3_relu;
   logic               s3_residual;
   logic [TAG_BITS-1:0] s3_tag;
+  logic [23:0]        s3_value;
   logic [7:0]         s3_x;
-  logic signed [47:0] s3_quotient;
-  logic               s3_round_up;
+  logic [32:0]        s3_half_low;
+  logic signed [34:0] s3_half_high;
   logic               s3_gclk;
-  logic signed [48:0] s2_extended;
-  logic signed [48:0] s2_shifted;
-  logic [47:0]        s2_below_mask;
-  logic               s2_sticky;
-
-  assign s2_extended = {s2_product, 1'b0};
-  assign s2_shifted = s2_extended >>> s2_shift;
-  assign s2_below_mask = ~({48{1'b1}} << s2_shift) >> 1;
-  assign s2_sticky = |(s2_product & s2_below_mask);
 
   ard_clock_gate u_s3_gate (
     .clk     (clk),
@@ -302,12 +302,85 @@ module ard_requant
 
   always_ff @(posedge s3_gclk) begin
     s3_mode <= s2_mode;
+    s3_shift <= s2_shift;
     s3_relu <= s2_relu;
     s3_residual <= s2_residual;
     s3_tag <= s2_tag;
+    s3_value <= s2_value;
     s3_x <= s2_x;
-    s3_quotient <= s2_shifted[48:1];
-    s3_round_up <= s2_shifted[0] & (s2_sticky | s2_shifted[1]);
+    s3_half_low <= {9'd0, s2_part[0]} + {1'd0, s2_part[1], 8'd0};
+    s3_half_high <= $signed({11'd0, s2_part[2]}) + ($signed(35'(s2_part_top)) <<< 8);
+  end
+
+  // Send the stored score to the softmax
+  assign prob_in_valid = s3_prob;
+  assign prob_lane = s3_tag[TAG_BITS-1 -: 2];
+  assign prob_index = s3_tag[24:15];
+  assign prob_score = s3_value;
+
+  // Stage 4: full product
+  logic               s4_valid;
+  logic [2:0]         s4_mode;
+  logic [4:0]         s4_shift;
+  logic               s4_relu;
+  logic               s4_residual;
+  logic [TAG_BITS-1:0] s4_tag;
+  logic [7:0]         s4_x;
+  logic signed [47:0] s4_product;
+  logic               s4_gclk;
+
+  ard_clock_gate u_s4_gate (
+    .clk     (clk),
+    .en      (s3_valid | rst),
+    .test_en (scan_en),
+    .gclk    (s4_gclk)
+  );
+
+  always_ff @(posedge s4_gclk) begin
+    s4_mode <= s3_mode;
+    s4_shift <= s3_shift;
+    s4_relu <= s3_relu;
+    s4_residual <= s3_residual;
+    s4_tag <= s3_tag;
+    s4_x <= s3_x;
+    s4_product <= $signed({15'd0, s3_half_low}) + ($signed(48'(s3_half_high)) <<< 16);
+  end
+
+  // Stage 5: shift with round half to even
+  logic               s5_valid;
+  logic [2:0]         s5_mode;
+  logic               s5_relu;
+  logic               s5_residual;
+  logic [TAG_BITS-1:0] s5_tag;
+  logic [7:0]         s5_x;
+  logic signed [47:0] s5_quotient;
+  logic               s5_round_up;
+  logic               s5_gclk;
+  logic signed [48:0] s4_extended;
+  logic signed [48:0] s4_shifted;
+  logic [47:0]        s4_below_mask;
+  logic               s4_sticky;
+
+  assign s4_extended = {s4_product, 1'b0};
+  assign s4_shifted = s4_extended >>> s4_shift;
+  assign s4_below_mask = ~({48{1'b1}} << s4_shift) >> 1;
+  assign s4_sticky = |(s4_product & s4_below_mask);
+
+  ard_clock_gate u_s5_gate (
+    .clk     (clk),
+    .en      (s4_valid | rst),
+    .test_en (scan_en),
+    .gclk    (s5_gclk)
+  );
+
+  always_ff @(posedge s5_gclk) begin
+    s5_mode <= s4_mode;
+    s5_relu <= s4_relu;
+    s5_residual <= s4_residual;
+    s5_tag <= s4_tag;
+    s5_x <= s4_x;
+    s5_quotient <= s4_shifted[48:1];
+    s5_round_up <= s4_shifted[0] & (s4_sticky | s4_shifted[1]);
   end
 
   // Store the norm scale and shift of one lane
@@ -341,115 +414,120 @@ module ard_requant
     end
   end
 
-  // Stage 4: round, saturate, rectify
-  logic               s4_valid;
-  logic               s4_residual;
-  logic [TAG_BITS-1:0] s4_tag;
-  logic [7:0]         s4_x;
-  logic [23:0]        s4_result;
-  logic               s4_gclk;
-  logic signed [25:0] s3_rounded;
-  logic               s3_high_same;
-  logic               s3_fits8;
-  logic               s3_fits24;
-  logic [23:0]        s3_result;
+  // Stage 6: round, saturate, rectify
+  logic               s6_valid;
+  logic               s6_residual;
+  logic [TAG_BITS-1:0] s6_tag;
+  logic [7:0]         s6_x;
+  logic [23:0]        s6_result;
+  logic               s6_gclk;
+  logic signed [25:0] s5_rounded;
+  logic               s5_high_same;
+  logic               s5_fits8;
+  logic               s5_fits24;
+  logic [23:0]        s5_result;
 
   // Round on the low 25 bits; a quotient beyond 25 bits saturates either way
-  assign s3_rounded = {s3_quotient[24], s3_quotient[24:0]} + 26'(s3_round_up);
-  assign s3_high_same = (s3_quotient[47:24] == {24{s3_quotient[24]}});
-  assign s3_fits8 = s3_high_same && (s3_rounded[25:7] == {19{s3_rounded[7]}});
-  assign s3_fits24 = s3_high_same && (s3_rounded[25:23] == {3{s3_rounded[23]}});
+  assign s5_rounded = {s5_quotient[24], s5_quotient[24:0]} + 26'(s5_round_up);
+  assign s5_high_same = (s5_quotient[47:24] == {24{s5_quotient[24]}});
+  assign s5_fits8 = s5_high_same && (s5_rounded[25:7] == {19{s5_rounded[7]}});
+  assign s5_fits24 = s5_high_same && (s5_rounded[25:23] == {3{s5_rounded[23]}});
 
   always_comb begin
-    if (s3_mode == ARD_RQ_PROB) begin
-      s3_result = {17'd0, prob_out_p};
-    end else if (s3_mode == ARD_RQ_SCORE) begin
-      if (s3_fits24) begin
-        s3_result = s3_rounded[23:0];
+    if (s5_mode == ARD_RQ_PROB) begin
+      s5_result = {17'd0, prob_out_p};
+    end else if (s5_mode == ARD_RQ_SCORE) begin
+      if (s5_fits24) begin
+        s5_result = s5_rounded[23:0];
       end else begin
-        s3_result = s3_quotient[47] ? 24'h800000 : 24'h7fffff;
+        s5_result = s5_quotient[47] ? 24'h800000 : 24'h7fffff;
       end
     end else begin
-      if (s3_fits8) begin
-        s3_result = {{16{s3_rounded[7]}}, s3_rounded[7:0]};
+      if (s5_fits8) begin
+        s5_result = {{16{s5_rounded[7]}}, s5_rounded[7:0]};
       end else begin
-        s3_result = s3_quotient[47] ? 24'hffff80 : 24'h00007f;
+        s5_result = s5_quotient[47] ? 24'hffff80 : 24'h00007f;
       end
-      if (s3_relu && s3_result[23]) begin
-        s3_result = 24'd0;
+      if (s5_relu && s5_result[23]) begin
+        s5_result = 24'd0;
       end
     end
   end
 
-  ard_clock_gate u_s4_gate (
+  ard_clock_gate u_s6_gate (
     .clk     (clk),
-    .en      (s3_valid | rst),
+    .en      (s5_valid | rst),
     .test_en (scan_en),
-    .gclk    (s4_gclk)
+    .gclk    (s6_gclk)
   );
 
-  always_ff @(posedge s4_gclk) begin
-    s4_residual <= s3_residual;
-    s4_tag <= s3_tag;
-    s4_x <= s3_x;
-    s4_result <= s3_result;
+  always_ff @(posedge s6_gclk) begin
+    s6_residual <= s5_residual;
+    s6_tag <= s5_tag;
+    s6_x <= s5_x;
+    s6_result <= s5_result;
   end
 
-  // Stage 5: residual add, outputs
-  logic        s5_valid;
-  logic [8:0]  s4_sum;
-  logic [23:0] s4_output;
+  // Stage 7: residual add, outputs
+  logic        s7_valid;
+  logic [8:0]  s6_sum;
+  logic [23:0] s6_output;
+  logic [1:0]  s6_lane;
   logic        out_gclk;
-  logic [TAG_BITS-1:0] s5_tag;
+  logic [TAG_BITS-1:0] s7_tag;
 
-  assign s4_sum = {s4_x[7], s4_x} + {s4_result[7], s4_result[7:0]};
+  assign s6_sum = {s6_x[7], s6_x} + {s6_result[7], s6_result[7:0]};
+  assign s6_lane = s6_tag[TAG_BITS-1 -: 2];
 
   always_comb begin
-    s4_output = s4_result;
-    if (s4_residual) begin
-      if (s4_sum[8] == s4_sum[7]) begin
-        s4_output = {{16{s4_sum[7]}}, s4_sum[7:0]};
+    s6_output = s6_result;
+    if (s6_residual) begin
+      if (s6_sum[8] == s6_sum[7]) begin
+        s6_output = {{16{s6_sum[7]}}, s6_sum[7:0]};
       end else begin
-        s4_output = s4_sum[8] ? 24'hffff80 : 24'h00007f;
+        s6_output = s6_sum[8] ? 24'hffff80 : 24'h00007f;
       end
     end
   end
 
   ard_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (s4_valid | rst),
+    .en      (s6_valid | rst),
     .test_en (scan_en),
     .gclk    (out_gclk)
   );
 
+  // One write-back copy for each lane, one for the score stream
   always_ff @(posedge out_gclk) begin
-    wb_data <= s4_output;
-    s5_tag <= s4_tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      wb_lane_data[lane] <= s6_output;
+    end
+    score_value <= s6_output;
+    s7_tag <= s6_tag;
   end
 
-  assign wb_lane = s5_tag[TAG_BITS-1 -: 2];
-  assign score_lane = s5_tag[TAG_BITS-1 -: 2];
-  assign score_index = s5_tag[24:15];
-  assign score_value = wb_data;
-  assign score_dest = s5_tag[25];
+  assign score_lane = s7_tag[TAG_BITS-1 -: 2];
+  assign score_index = s7_tag[24:15];
+  assign score_dest = s7_tag[25];
 
   // Commit after the last lane
   logic       commit_gclk;
-  logic       s5_commit_next;
-
+  logic       s7_commit_next;
 
   ard_clock_gate u_commit_gate (
     .clk     (clk),
-    .en      (s5_commit_next | rst),
+    .en      (s7_commit_next | rst),
     .test_en (scan_en),
     .gclk    (commit_gclk)
   );
 
   always_ff @(posedge commit_gclk) begin
-    wb_pos <= s5_tag[14:10];
-    wb_wide <= s5_tag[9];
-    wb_last <= s5_tag[8];
-    wb_addr <= s5_tag[7:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      wb_lane_pos[lane] <= s7_tag[14:10];
+      wb_lane_wide[lane] <= s7_tag[9];
+    end
+    wb_last <= s7_tag[8];
+    wb_addr <= s7_tag[7:0];
   end
 
   // Valid pipeline
@@ -459,30 +537,43 @@ module ard_requant
       s1_valid <= 1'b0;
       s1_prob <= 1'b0;
       s2_valid <= 1'b0;
+      s2_prob <= 1'b0;
       s2_setup <= 1'b0;
       s3_valid <= 1'b0;
+      s3_prob <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
-      wb_valid <= 1'b0;
-      s5_commit_next <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+      wb_lane_valid <= 4'd0;
+      s7_commit_next <= 1'b0;
       score_valid <= 1'b0;
+      wb_lane_commit <= 4'd0;
       wb_commit <= 1'b0;
     end else begin
       s0_valid <= cur_valid;
       s1_valid <= s0_valid;
       s1_prob <= s0_valid && (s0_mode == ARD_RQ_PROB);
       s2_valid <= s1_valid;
+      s2_prob <= s1_prob;
       s2_setup <= s1_valid && (s1_mode == ARD_RQ_NORM_SETUP);
       s3_valid <= s2_valid;
+      s3_prob <= s2_prob;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
-      wb_valid <= s4_valid && s4_tag[27];
-      s5_commit_next <= s4_valid && s4_tag[27] && (s4_tag[TAG_BITS-1 -: 2] == 2'd3);
-      score_valid <= s4_valid && s4_tag[26];
-      wb_commit <= s5_commit_next;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+      for (int lane = 0; lane < 4; lane++) begin
+        wb_lane_valid[lane] <= s6_valid && s6_tag[27] && (s6_lane == 2'(lane));
+      end
+      s7_commit_next <= s6_valid && s6_tag[27] && (s6_lane == 2'd3);
+      score_valid <= s6_valid && s6_tag[26];
+      wb_lane_commit <= {4{s7_commit_next}};
+      wb_commit <= s7_commit_next;
     end
   end
 
-  assign busy = cur_valid | s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | wb_commit;
+  assign busy = cur_valid | s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid |
+                wb_commit;
 
 endmodule

@@ -68,25 +68,25 @@ module ard_seq
   output logic                        utt_open,
   output logic                        enc_count_clear,
 
-  output logic                        mem_valid,
-  output logic                        mem_write,
-  output logic [7:0]                  mem_addr,
-  output logic                        load_a,
-  output logic                        load_a_enc,
-  output logic                        load_b,
-  output logic                        load_pack,
-  output logic                        load_pack_copy,
-  output logic                        load_x,
-  output logic [4:0]                  load_x_pos,
-  output logic                        chunk_valid,
-  output logic                        chunk_first,
-  output logic                        chunk_last,
-  output logic                        chunk_weight,
-  output logic                        chunk_elem,
-  output logic                        chunk_wide,
-  output logic [4:0]                  chunk_offset,
-  output logic [3:0]                  chunk_count,
-  output logic [8*ARD_LANE_MULTS-1:0] weight_data,
+  output logic [3:0]                  mem_valid,
+  output logic [3:0]                  mem_write,
+  output logic [3:0][7:0]             mem_addr,
+  output logic [3:0]                  load_a,
+  output logic [3:0]                  load_a_enc,
+  output logic [3:0]                  load_b,
+  output logic [3:0]                  load_pack,
+  output logic [3:0]                  load_pack_copy,
+  output logic [3:0]                  load_x,
+  output logic [3:0][4:0]             load_x_pos,
+  output logic [3:0]                  chunk_valid,
+  output logic [3:0]                  chunk_first,
+  output logic [3:0]                  chunk_last,
+  output logic [3:0]                  chunk_weight,
+  output logic [3:0]                  chunk_elem,
+  output logic [3:0]                  chunk_wide,
+  output logic [3:0][4:0]             chunk_offset,
+  output logic [3:0][3:0]             chunk_count,
+  output logic [3:0][8*ARD_LANE_MULTS-1:0] weight_data,
 
   output logic                        copy_en,
   output logic [7:0]                  copy_parent,
@@ -546,84 +546,156 @@ module ard_seq
   assign issue_write = write_pending && !gen_read;
   assign issue_append = append_pending && !gen_read && !write_pending;
 
-  // Copy schedule: read word w in cycle 2w, write it in cycle 2w + 5
+  // Copy schedule: read word w in cycle 2w, write it in cycle 2w + 7
   logic [8:0] copy_count;
   logic       copy_read;
   logic       copy_write;
   logic [7:0] copy_write_addr;
 
   assign copy_read = (state == ST_COPY) && !copy_count[0] && (copy_count < 9'd448);
-  assign copy_write = (state == ST_COPY) && copy_count[0] && (copy_count >= 9'd5) && (copy_count <= 9'd451);
-  assign copy_write_addr = copy_count[8:1] - 8'd2;
+  assign copy_write = (state == ST_COPY) && copy_count[0] && (copy_count >= 9'd7) && (copy_count <= 9'd453);
+  assign copy_write_addr = copy_count[8:1] - 8'd3;
 
-  // Register the cache operation for the lanes
+  // Register the cache operation, one copy for each lane
+  logic       cmd_mem_valid;
+  logic       cmd_mem_write;
+  logic [7:0] cmd_mem_addr;
+
+  always_comb begin
+    cmd_mem_valid = gen_read || issue_write || issue_append || copy_read || copy_write;
+    cmd_mem_write = (issue_write || copy_write) && !gen_read;
+    if (copy_read) begin
+      cmd_mem_addr = copy_count[8:1];
+    end else if (copy_write) begin
+      cmd_mem_addr = copy_write_addr;
+    end else if (gen_read) begin
+      cmd_mem_addr = gen_read_addr;
+    end else if (issue_write) begin
+      cmd_mem_addr = write_addr;
+    end else begin
+      cmd_mem_addr = ARD_ADDR_VALUE + {1'b0, append_row};
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_cmd
+    logic       copy_mem_valid;
+    logic       copy_mem_write;
+    logic [7:0] copy_mem_addr;
+    logic       copy_load_a;
+    logic       copy_load_a_enc;
+    logic       copy_load_b;
+    logic       copy_load_pack;
+    logic       copy_load_pack_copy;
+    logic       copy_load_x;
+    logic [4:0] copy_load_x_pos;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_mem_valid <= 1'b0;
+        copy_mem_write <= 1'b0;
+        copy_load_a <= 1'b0;
+        copy_load_a_enc <= 1'b0;
+        copy_load_b <= 1'b0;
+        copy_load_pack <= 1'b0;
+        copy_load_pack_copy <= 1'b0;
+        copy_load_x <= 1'b0;
+      end else begin
+        copy_mem_valid <= cmd_mem_valid;
+        copy_mem_write <= cmd_mem_write;
+        copy_load_a <= gen_load_a && !gen_enc;
+        copy_load_a_enc <= gen_enc;
+        copy_load_b <= gen_load_b;
+        copy_load_pack <= issue_append;
+        copy_load_pack_copy <= copy_read;
+        copy_load_x <= gen_load_x;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      copy_mem_addr <= cmd_mem_addr;
+      copy_load_x_pos <= row[4:0];
+    end
+
+    assign mem_valid[lane] = copy_mem_valid;
+    assign mem_write[lane] = copy_mem_write;
+    assign mem_addr[lane] = copy_mem_addr;
+    assign load_a[lane] = copy_load_a;
+    assign load_a_enc[lane] = copy_load_a_enc;
+    assign load_b[lane] = copy_load_b;
+    assign load_pack[lane] = copy_load_pack;
+    assign load_pack_copy[lane] = copy_load_pack_copy;
+    assign load_x[lane] = copy_load_x;
+    assign load_x_pos[lane] = copy_load_x_pos;
+  end
+
+  // Read the encoder a cycle late to meet the lanes' receive registers
+  logic       enc_early;
+  logic       enc_early_kv;
+  logic [7:0] enc_early_addr;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mem_valid <= 1'b0;
-      mem_write <= 1'b0;
-      load_a <= 1'b0;
-      load_a_enc <= 1'b0;
-      load_b <= 1'b0;
-      load_pack <= 1'b0;
-      load_pack_copy <= 1'b0;
-      load_x <= 1'b0;
+      enc_early <= 1'b0;
       enc_rd_en <= 1'b0;
     end else begin
-      mem_valid <= gen_read || issue_write || issue_append || copy_read || copy_write;
-      mem_write <= (issue_write || copy_write) && !gen_read;
-      load_a <= gen_load_a && !gen_enc;
-      load_a_enc <= gen_enc;
-      load_b <= gen_load_b;
-      load_pack <= issue_append;
-      load_pack_copy <= copy_read;
-      load_x <= gen_load_x;
-      enc_rd_en <= gen_enc;
+      enc_early <= gen_enc;
+      enc_rd_en <= enc_early;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_read) begin
-      mem_addr <= copy_count[8:1];
-    end else if (copy_write) begin
-      mem_addr <= copy_write_addr;
-    end else if (gen_read) begin
-      mem_addr <= gen_read_addr;
-    end else if (issue_write) begin
-      mem_addr <= write_addr;
-    end else begin
-      mem_addr <= ARD_ADDR_VALUE + {1'b0, append_row};
-    end
-    load_x_pos <= row[4:0];
-    enc_rd_kv <= gen_enc_kv;
-    enc_rd_addr <= gen_enc_addr;
+    enc_early_kv <= gen_enc_kv;
+    enc_early_addr <= gen_enc_addr;
+    enc_rd_kv <= enc_early_kv;
+    enc_rd_addr <= enc_early_addr;
   end
 
   // Delay the chunk operation to meet its operands
   logic [14:0] chunk_now;
-  logic [14:0] chunk_delay [3];
+  logic [14:0] chunk_delay [4];
 
   assign chunk_now = {issue_chunk, (row_chunk == 6'd0), row_end, (ph_mode == MODE_WEIGHT), element_mode, ph_wide,
                       element_mode ? element_offset : offset, chunk_size[3:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chunk_delay[0][14] <= 1'b0;
-      chunk_delay[1][14] <= 1'b0;
-      chunk_delay[2][14] <= 1'b0;
-      chunk_valid <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        chunk_delay[k][14] <= 1'b0;
+      end
     end else begin
       chunk_delay[0][14] <= chunk_now[14];
-      chunk_delay[1][14] <= chunk_delay[0][14];
-      chunk_delay[2][14] <= chunk_delay[1][14];
-      chunk_valid <= chunk_delay[2][14];
+      for (int k = 1; k < 4; k++) begin
+        chunk_delay[k][14] <= chunk_delay[k-1][14];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     chunk_delay[0][13:0] <= chunk_now[13:0];
-    chunk_delay[1][13:0] <= chunk_delay[0][13:0];
-    chunk_delay[2][13:0] <= chunk_delay[1][13:0];
-    {chunk_first, chunk_last, chunk_weight, chunk_elem, chunk_wide, chunk_offset, chunk_count} <= chunk_delay[2][13:0];
+    for (int k = 1; k < 4; k++) begin
+      chunk_delay[k][13:0] <= chunk_delay[k-1][13:0];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_chunk
+    logic        copy_chunk_valid;
+    logic [13:0] copy_chunk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_chunk_valid <= 1'b0;
+      end else begin
+        copy_chunk_valid <= chunk_delay[3][14];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      copy_chunk <= chunk_delay[3][13:0];
+    end
+
+    assign chunk_valid[lane] = copy_chunk_valid;
+    assign {chunk_first[lane], chunk_last[lane], chunk_weight[lane], chunk_elem[lane], chunk_wide[lane], chunk_offset[lane],
+            chunk_count[lane]} = copy_chunk;
   end
 
   // Weight stream
@@ -644,17 +716,17 @@ module ard_seq
   );
 
   // Row ends travel to the requantize issue point
-  logic [9:0] row_done;
+  logic [11:0] row_done;
   logic       row_tap;
   logic       kill;
 
-  assign row_tap = element_mode ? row_done[5] : row_done[9];
+  assign row_tap = element_mode ? row_done[7] : row_done[11];
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
-      row_done <= 10'd0;
+      row_done <= 12'd0;
     end else begin
-      row_done <= {row_done[8:0], issue_chunk && row_end};
+      row_done <= {row_done[10:0], issue_chunk && row_end};
     end
   end
 
@@ -729,9 +801,9 @@ module ard_seq
                      !(state == ST_CTC && tk_done);
   assign kill = abort_now || (state == ST_CTC && tk_fail);
   assign step_clear = accept || abort_now;
-  assign phase_drained = !gen_run && (row_done == 10'd0) && !op_valid && !rq_busy && !write_pending &&
+  assign phase_drained = !gen_run && (row_done == 12'd0) && !op_valid && !rq_busy && !write_pending &&
                          !append_pending;
-  assign step_complete = (state == ST_COPY) && (copy_count == 9'd460);
+  assign step_complete = (state == ST_COPY) && (copy_count == 9'd462);
   assign sts_draining = draining_axi || tk_draining;
   assign sts_token_pos = token_pos;
   assign utt_open = sts_utt_open;

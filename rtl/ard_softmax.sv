@@ -26,78 +26,93 @@ module ard_softmax (
   localparam logic [1:0] KIND_ADD = 2'd2;
 
   // Beam state
+  logic [3:0]       empty_value;
   logic [3:0][23:0] max_value;
   logic [3:0][25:0] sum_value;
 
-  // Update stage A: compare with the running max.
-  // S is read here and written back at the end of stage D, so scores of one beam must be at least
-  // four cycles apart.
-  logic [23:0] a_max;
-  logic [25:0] a_sum;
-  logic        a_empty;
-  logic        a_greater;
-  logic [24:0] a_rise;
-  logic [24:0] a_fall;
-  logic [24:0] a_distance;
-  logic [7:0]  a_k;
-  logic [1:0]  a_kind;
+  // Capture the score stream
+  logic        in_valid;
+  logic [1:0]  in_lane;
+  logic [23:0] in_value;
 
-  assign a_max = max_value[score_lane];
-  assign a_sum = sum_value[score_lane];
-  assign a_empty = (a_sum == 26'd0);
-  assign a_rise = {score_value[23], score_value} - {a_max[23], a_max};
-  assign a_fall = {a_max[23], a_max} - {score_value[23], score_value};
-  assign a_greater = a_fall[24];
-  assign a_distance = a_greater ? a_rise : a_fall;
-  assign a_k = (a_distance[24:16] != 9'd0) ? 8'd255 : a_distance[15:8];
-
-  always_comb begin
-    if (a_empty) begin
-      a_kind = KIND_FIRST;
-    end else if (a_greater) begin
-      a_kind = KIND_RESCALE;
+  always_ff @(posedge clk) begin
+    if (rst || sm_clear) begin
+      in_valid <= 1'b0;
     end else begin
-      a_kind = KIND_ADD;
+      in_valid <= score_valid;
     end
   end
 
-  // Update stage B: exp lookup
+  always_ff @(posedge clk) begin
+    in_lane <= score_lane;
+    in_value <= score_value;
+  end
+
+  // Update stage A: compare with the running max.
+  // The recurrence is spread over stages A to D: m is read in A and written at the end of B, S is read in B
+  // and written at the end of D. Scores of one beam must therefore be at least three cycles apart.
+  logic [23:0] a_max;
+  logic [24:0] a_rise;
+  logic [24:0] a_fall;
+
+  assign a_max = max_value[in_lane];
+  assign a_rise = {in_value[23], in_value} - {a_max[23], a_max};
+  assign a_fall = {a_max[23], a_max} - {in_value[23], in_value};
+
   logic        b_valid;
-  logic [1:0]  b_beam;
-  logic [1:0]  b_kind;
-  logic [7:0]  b_k;
-  logic [25:0] b_sum;
-  logic [16:0] b_exp;
+  logic [1:0]  b_lane;
+  logic [23:0] b_value;
+  logic        b_empty;
+  logic        b_greater;
+  logic [16:0] b_rise;
+  logic [16:0] b_fall;
 
   always_ff @(posedge clk) begin
     if (rst || sm_clear) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= score_valid;
+      b_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_beam <= score_lane;
-    b_kind <= a_kind;
-    b_k <= a_k;
-    b_sum <= a_sum;
+    b_lane <= in_lane;
+    b_value <= in_value;
+    b_empty <= empty_value[in_lane];
+    b_greater <= a_fall[24];
+    b_rise <= a_rise[24:8];
+    b_fall <= a_fall[24:8];
   end
+
+  // Update stage B: exp lookup, read S
+  logic [16:0] b_distance;
+  logic [7:0]  b_k;
+  logic [16:0] b_exp;
+  logic [1:0]  b_kind;
+
+  assign b_distance = b_greater ? b_rise : b_fall;
+  assign b_k = (b_distance[16:8] != 9'd0) ? 8'd255 : b_distance[7:0];
 
   ard_exp_rom u_update_exp (
     .k     (b_k),
     .value (b_exp)
   );
 
-  // Update stage C: partial products and plain add
+  always_comb begin
+    if (b_empty) begin
+      b_kind = KIND_FIRST;
+    end else if (b_greater) begin
+      b_kind = KIND_RESCALE;
+    end else begin
+      b_kind = KIND_ADD;
+    end
+  end
+
   logic        c_valid;
-  logic [1:0]  c_beam;
+  logic [1:0]  c_lane;
   logic [1:0]  c_kind;
   logic [25:0] c_sum;
   logic [16:0] c_exp;
-  logic [34:0] c_product_low;
-  logic [33:0] c_product_high;
-  logic [25:0] c_added;
 
   always_ff @(posedge clk) begin
     if (rst || sm_clear) begin
@@ -108,23 +123,73 @@ module ard_softmax (
   end
 
   always_ff @(posedge clk) begin
-    c_beam <= b_beam;
+    c_lane <= b_lane;
     c_kind <= b_kind;
-    c_sum <= b_sum;
+    c_sum <= sum_value[b_lane];
     c_exp <= b_exp;
   end
 
-  // Split the 26x17 product over two stages for timing
-  logic        d_valid;
-  logic [1:0]  d_beam;
-  logic [1:0]  d_kind;
-  logic [34:0] d_product_low;
-  logic [33:0] d_product_high;
-  logic [25:0] d_added;
+  // Update stage C: S * e + 2^30 reduced to two rows, and the plain add.
+  // The bias adds 32768 after the shift by 15. Rows are kept to 41 bits, enough for bits 40..15.
+  logic [17:0][40:0] c_rows;
+  logic [11:0][40:0] c_level1;
+  logic [7:0][40:0]  c_level2;
+  logic [5:0][40:0]  c_level3;
+  logic [3:0][40:0]  c_level4;
+  logic [2:0][40:0]  c_level5;
+  logic [1:0][40:0]  c_level6;
+  logic [25:0]       c_added;
 
-  assign c_product_low = c_sum * c_exp[8:0];
-  assign c_product_high = c_sum * c_exp[16:9];
+  always_comb begin
+    for (int row = 0; row < 17; row++) begin
+      c_rows[row] = c_exp[row] ? (41'(c_sum) << row) : 41'd0;
+    end
+    c_rows[17] = 41'd1 << 30;
+  end
+
+  // Compress with carry-save adders
+  for (genvar i = 0; i < 6; i++) begin : g_level1
+    assign c_level1[2 * i] = c_rows[3 * i] ^ c_rows[3 * i + 1] ^ c_rows[3 * i + 2];
+    assign c_level1[2 * i + 1] = ((c_rows[3 * i] & c_rows[3 * i + 1]) | (c_rows[3 * i] & c_rows[3 * i + 2])
+                                  | (c_rows[3 * i + 1] & c_rows[3 * i + 2])) << 1;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_level2
+    assign c_level2[2 * i] = c_level1[3 * i] ^ c_level1[3 * i + 1] ^ c_level1[3 * i + 2];
+    assign c_level2[2 * i + 1] = ((c_level1[3 * i] & c_level1[3 * i + 1]) | (c_level1[3 * i] & c_level1[3 * i + 2])
+                                  | (c_level1[3 * i + 1] & c_level1[3 * i + 2])) << 1;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_level3
+    assign c_level3[2 * i] = c_level2[3 * i] ^ c_level2[3 * i + 1] ^ c_level2[3 * i + 2];
+    assign c_level3[2 * i + 1] = ((c_level2[3 * i] & c_level2[3 * i + 1]) | (c_level2[3 * i] & c_level2[3 * i + 2])
+                                  | (c_level2[3 * i + 1] & c_level2[3 * i + 2])) << 1;
+  end
+
+  assign c_level3[4] = c_level2[6];
+  assign c_level3[5] = c_level2[7];
+
+  for (genvar i = 0; i < 2; i++) begin : g_level4
+    assign c_level4[2 * i] = c_level3[3 * i] ^ c_level3[3 * i + 1] ^ c_level3[3 * i + 2];
+    assign c_level4[2 * i + 1] = ((c_level3[3 * i] & c_level3[3 * i + 1]) | (c_level3[3 * i] & c_level3[3 * i + 2])
+                                  | (c_level3[3 * i + 1] & c_level3[3 * i + 2])) << 1;
+  end
+
+  assign c_level5[0] = c_level4[0] ^ c_level4[1] ^ c_level4[2];
+  assign c_level5[1] = ((c_level4[0] & c_level4[1]) | (c_level4[0] & c_level4[2]) | (c_level4[1] & c_level4[2])) << 1;
+  assign c_level5[2] = c_level4[3];
+
+  assign c_level6[0] = c_level5[0] ^ c_level5[1] ^ c_level5[2];
+  assign c_level6[1] = ((c_level5[0] & c_level5[1]) | (c_level5[0] & c_level5[2]) | (c_level5[1] & c_level5[2])) << 1;
+
   assign c_added = c_sum + {9'd0, c_exp};
+
+  logic        d_valid;
+  logic [1:0]  d_lane;
+  logic [1:0]  d_kind;
+  logic [40:0] d_partial;
+  logic [40:0] d_carry;
+  logic [25:0] d_added;
 
   always_ff @(posedge clk) begin
     if (rst || sm_clear) begin
@@ -135,143 +200,165 @@ module ard_softmax (
   end
 
   always_ff @(posedge clk) begin
-    d_beam <= c_beam;
+    d_lane <= c_lane;
     d_kind <= c_kind;
-    d_product_low <= c_product_low;
-    d_product_high <= c_product_high;
+    d_partial <= c_level6[0];
+    d_carry <= c_level6[1];
     d_added <= c_added;
   end
 
   // Update stage D: rescaled sum, (S * e >> 15) + 32768
-  logic [42:0] d_product;
-  logic [42:0] d_biased;
-  logic [25:0] d_rescaled;
+  logic [40:0] d_product;
   logic [25:0] d_next_sum;
 
-  assign d_product = {8'd0, d_product_low} + {d_product_high, 9'd0};
-  assign d_biased = d_product + 43'h0004000_0000;
-  assign d_rescaled = d_biased[40:15];
+  assign d_product = d_partial + d_carry;
 
   always_comb begin
     case (d_kind)
       KIND_FIRST: d_next_sum = 26'd32768;
-      KIND_RESCALE: d_next_sum = d_rescaled;
+      KIND_RESCALE: d_next_sum = d_product[40:15];
       default: d_next_sum = d_added;
     endcase
   end
 
-  // Finish sequence, one beam a cycle once stages B and C are empty
-  logic       finish_pending;
-  logic       finish_start;
-  logic       finish_active;
-  logic [1:0] finish_beam;
+  // Finish: read each beam once its last update has been written, one beam a cycle
+  logic [3:0] beam_busy;
+  logic [3:0] finish_left;
+  logic [3:0] finish_ready;
+  logic [1:0] finish_pick;
+  logic       finish_issue;
 
-  assign finish_start = (sm_finish | finish_pending) & ~score_valid & ~b_valid & ~finish_active;
-
-  always_ff @(posedge clk) begin
-    if (rst || sm_clear) begin
-      finish_pending <= 1'b0;
-    end else if (finish_start) begin
-      finish_pending <= 1'b0;
-    end else if (sm_finish) begin
-      finish_pending <= 1'b1;
-    end
+  for (genvar beam = 0; beam < 4; beam++) begin : g_busy
+    assign beam_busy[beam] = (in_valid & (in_lane == beam)) | (b_valid & (b_lane == beam))
+                             | (c_valid & (c_lane == beam)) | (d_valid & (d_lane == beam));
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || sm_clear) begin
-      finish_active <= 1'b0;
-      finish_beam <= 2'd0;
-    end else if (finish_start) begin
-      finish_active <= 1'b1;
-      finish_beam <= 2'd0;
-    end else if (finish_active) begin
-      finish_active <= (finish_beam != 2'd3);
-      finish_beam <= finish_beam + 2'd1;
-    end
-  end
-
-  // Finish stage 0: select the beam; the first read may meet the last write in stage D
-  logic [25:0] f0_sum;
-
-  assign f0_sum = (d_valid && d_beam == finish_beam) ? d_next_sum : sum_value[finish_beam];
-
-  logic        f1_valid;
-  logic [1:0]  f1_beam;
-  logic [25:0] f1_sum;
-  logic [23:0] f1_max;
-
-  always_ff @(posedge clk) begin
-    if (rst || sm_clear) begin
-      f1_valid <= 1'b0;
-    end else begin
-      f1_valid <= finish_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    f1_beam <= finish_beam;
-    f1_sum <= f0_sum;
-    f1_max <= max_value[finish_beam];
-  end
-
-  // Finish stage 1: normalize S, e = floor(log2 S)
-  logic [4:0]  f1_exponent;
-  logic [25:0] f1_normal;
+  assign finish_ready = finish_left & ~beam_busy;
+  assign finish_issue = (finish_ready != 4'd0);
 
   always_comb begin
-    f1_exponent = 5'd15;
-    for (int i = 0; i < 26; i++) begin
-      if (f1_sum[i]) begin
-        f1_exponent = i[4:0];
+    finish_pick = 2'd0;
+    for (int beam = 3; beam >= 0; beam--) begin
+      if (finish_ready[beam]) begin
+        finish_pick = beam[1:0];
       end
     end
   end
 
-  assign f1_normal = f1_sum << (5'd25 - f1_exponent);
+  always_ff @(posedge clk) begin
+    if (rst || sm_clear) begin
+      finish_left <= 4'd0;
+    end else if (sm_finish) begin
+      finish_left <= 4'hf;
+    end else if (finish_issue) begin
+      finish_left[finish_pick] <= 1'b0;
+    end
+  end
 
-  logic        f2_valid;
-  logic [1:0]  f2_beam;
-  logic [4:0]  f2_exponent;
-  logic [7:0]  f2_fraction;
-  logic [23:0] f2_max;
+  logic        r_valid;
+  logic        r_last;
+  logic [1:0]  r_beam;
+  logic [25:0] r_sum;
+  logic [23:0] r_max;
 
   always_ff @(posedge clk) begin
     if (rst || sm_clear) begin
-      f2_valid <= 1'b0;
+      r_valid <= 1'b0;
     end else begin
-      f2_valid <= f1_valid;
+      r_valid <= finish_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    f2_beam <= f1_beam;
-    f2_exponent <= f1_exponent;
-    f2_fraction <= f1_normal[24:17];
-    f2_max <= f1_max;
+    r_last <= (finish_left == (4'd1 << finish_pick));
+    r_beam <= finish_pick;
+    r_sum <= sum_value[finish_pick];
+    r_max <= max_value[finish_pick];
   end
 
-  // Finish stage 2: L = sat(m + (e - 15) * LN2 + LN[f], 24)
-  logic [11:0]        f2_ln_fraction;
-  logic signed [17:0] f2_ln_integer;
-  logic signed [17:0] f2_ln;
-  logic signed [24:0] f2_sum;
-  logic [23:0]        f2_result;
-
-  ard_ln_rom u_ln (
-    .f     (f2_fraction),
-    .value (f2_ln_fraction)
-  );
-
-  assign f2_ln_integer = $signed({1'b0, f2_exponent} - 6'd15) * 18'sd2839;
-  assign f2_ln = f2_ln_integer + $signed({6'd0, f2_ln_fraction});
-  assign f2_sum = 25'($signed(f2_max)) + 25'(f2_ln);
+  // Finish stage 1: normalize S, e = floor(log2 S)
+  logic [4:0]  r_exponent;
+  logic [25:0] r_normal;
 
   always_comb begin
-    if (f2_sum[24] != f2_sum[23]) begin
-      f2_result = f2_sum[24] ? 24'h800000 : 24'h7fffff;
+    r_exponent = 5'd15;
+    for (int i = 0; i < 26; i++) begin
+      if (r_sum[i]) begin
+        r_exponent = i[4:0];
+      end
+    end
+  end
+
+  assign r_normal = r_sum << (5'd25 - r_exponent);
+
+  logic        n_valid;
+  logic        n_last;
+  logic [1:0]  n_beam;
+  logic [4:0]  n_exponent;
+  logic [7:0]  n_fraction;
+  logic [23:0] n_max;
+
+  always_ff @(posedge clk) begin
+    if (rst || sm_clear) begin
+      n_valid <= 1'b0;
     end else begin
-      f2_result = f2_sum[23:0];
+      n_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    n_last <= r_last;
+    n_beam <= r_beam;
+    n_exponent <= r_exponent;
+    n_fraction <= r_normal[24:17];
+    n_max <= r_max;
+  end
+
+  // Finish stage 2: LN[f], and m + (e - 15) * LN2
+  logic [11:0]        n_ln_fraction;
+  logic signed [17:0] n_ln_integer;
+  logic signed [24:0] n_base;
+
+  ard_ln_rom u_ln (
+    .f     (n_fraction),
+    .value (n_ln_fraction)
+  );
+
+  assign n_ln_integer = $signed({1'b0, n_exponent} - 6'd15) * 18'sd2839;
+  assign n_base = 25'($signed(n_max)) + 25'(n_ln_integer);
+
+  logic               l_valid;
+  logic               l_last;
+  logic [1:0]         l_beam;
+  logic [11:0]        l_ln_fraction;
+  logic signed [24:0] l_base;
+
+  always_ff @(posedge clk) begin
+    if (rst || sm_clear) begin
+      l_valid <= 1'b0;
+    end else begin
+      l_valid <= n_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l_last <= n_last;
+    l_beam <= n_beam;
+    l_ln_fraction <= n_ln_fraction;
+    l_base <= n_base;
+  end
+
+  // Finish stage 3: L = sat(m + (e - 15) * LN2 + LN[f], 24)
+  logic signed [24:0] l_sum;
+  logic [23:0]        l_result;
+
+  assign l_sum = l_base + $signed({13'd0, l_ln_fraction});
+
+  always_comb begin
+    if (l_sum[24] != l_sum[23]) begin
+      l_result = l_sum[24] ? 24'h800000 : 24'h7fffff;
+    end else begin
+      l_result = l_sum[23:0];
     end
   end
 
@@ -279,42 +366,68 @@ module ard_softmax (
     if (rst || sm_clear) begin
       sm_done <= 1'b0;
     end else begin
-      sm_done <= f2_valid & (f2_beam == 2'd3);
+      sm_done <= l_valid & l_last;
     end
   end
 
-  // Beam registers, one gate per beam
-  for (genvar beam = 0; beam < 4; beam++) begin : g_beam
-    logic        max_load;
-    logic        sum_load;
-    logic        result_load;
-    logic        gated_clk;
+  // Beam registers, one gate per beam.
+  // Every load is known a cycle ahead, so each gate enable comes straight from a register.
+  logic clear_hold;
 
-    assign max_load = score_valid & (score_lane == beam) & (a_empty | a_greater);
-    assign sum_load = d_valid & (d_beam == beam);
-    assign result_load = f2_valid & (f2_beam == beam);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_hold <= 1'b0;
+    end else begin
+      clear_hold <= sm_clear;
+    end
+  end
+
+  for (genvar beam = 0; beam < 4; beam++) begin : g_beam
+    logic gate_enable;
+    logic max_load;
+    logic sum_load;
+    logic result_load;
+    logic gated_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        gate_enable <= 1'b0;
+      end else begin
+        gate_enable <= sm_clear | (in_valid & (in_lane == beam)) | (c_valid & (c_lane == beam))
+                       | (n_valid & (n_beam == beam));
+      end
+    end
+
+    assign max_load = b_valid & (b_lane == beam);
+    assign sum_load = d_valid & (d_lane == beam);
+    assign result_load = l_valid & (l_beam == beam);
 
     ard_clock_gate u_gate (
       .clk     (clk),
-      .en      (sm_clear | max_load | sum_load | result_load | rst),
+      .en      (gate_enable | rst),
       .test_en (scan_en),
       .gclk    (gated_clk)
     );
 
+    logic        beam_empty;
     logic [23:0] beam_max;
     logic [25:0] beam_sum;
     logic [23:0] beam_result;
 
     always_ff @(posedge gated_clk) begin
-      if (sm_clear) begin
+      if (clear_hold) begin
+        beam_empty <= 1'b1;
         beam_max <= 24'h800000;
       end else if (max_load) begin
-        beam_max <= score_value;
+        beam_empty <= 1'b0;
+        if (b_empty || b_greater) begin
+          beam_max <= b_value;
+        end
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (sm_clear) begin
+      if (clear_hold) begin
         beam_sum <= 26'd0;
       end else if (sum_load) begin
         beam_sum <= d_next_sum;
@@ -323,37 +436,27 @@ module ard_softmax (
 
     always_ff @(posedge gated_clk) begin
       if (result_load) begin
-        beam_result <= f2_result;
+        beam_result <= l_result;
       end
     end
 
+    assign empty_value[beam] = beam_empty;
     assign max_value[beam] = beam_max;
     assign sum_value[beam] = beam_sum;
     assign L_value[beam] = beam_result;
   end
 
-  // Probability stage 1: k from L - s, clamped at d = 0
+  // Probability stage 1: L - s
   logic [23:0] p1_limit;
   logic [24:0] p1_distance;
-  logic [7:0]  p1_k;
 
   assign p1_limit = L_value[prob_lane];
   assign p1_distance = {p1_limit[23], p1_limit} - {prob_score[23], prob_score};
 
-  always_comb begin
-    if (p1_distance[24]) begin
-      p1_k = 8'd0;
-    end else if (p1_distance[23:16] != 8'd0) begin
-      p1_k = 8'd255;
-    end else begin
-      p1_k = p1_distance[15:8];
-    end
-  end
-
-  logic       p2_valid;
-  logic [1:0] p2_lane;
-  logic [9:0] p2_index;
-  logic [7:0] p2_k;
+  logic        p2_valid;
+  logic [1:0]  p2_lane;
+  logic [9:0]  p2_index;
+  logic [16:0] p2_distance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,11 +469,22 @@ module ard_softmax (
   always_ff @(posedge clk) begin
     p2_lane <= prob_lane;
     p2_index <= prob_index;
-    p2_k <= p1_k;
+    p2_distance <= p1_distance[24:8];
   end
 
-  // Probability stage 2: p = min(EXP[k] >> 8, 127)
+  // Probability stage 2: k clamped at d = 0, p = min(EXP[k] >> 8, 127)
+  logic [7:0]  p2_k;
   logic [16:0] p2_exp;
+
+  always_comb begin
+    if (p2_distance[16]) begin
+      p2_k = 8'd0;
+    end else if (p2_distance[15:8] != 8'd0) begin
+      p2_k = 8'd255;
+    end else begin
+      p2_k = p2_distance[7:0];
+    end
+  end
 
   ard_exp_rom u_prob_exp (
     .k     (p2_k),

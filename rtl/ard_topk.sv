@@ -180,12 +180,16 @@ module ard_topk (
     assign list_token[4 * beam +: 4] = beam_token;
   end
 
-  // Candidate output registers
+  // Candidate output registers.
+  // The gate opens for the whole send window, so the port's ready input stays off the enable path.
   logic cand_gated_clk;
+  logic cand_window;
+
+  assign cand_window = (state == STATE_SEND) & ~send_loaded;
 
   ard_clock_gate u_cand_gate (
     .clk     (clk),
-    .en      (send_load | rst),
+    .en      (cand_window | rst),
     .test_en (scan_en),
     .gclk    (cand_gated_clk)
   );
@@ -521,11 +525,12 @@ module ard_topk (
     end
   end
 
+  // Survivor tokens, gated open while the survivors are offered
   logic token_gated_clk;
 
   ard_clock_gate u_token_gate (
     .clk     (clk),
-    .en      (surv_handshake | rst),
+    .en      (ctc_surv_valid | rst),
     .test_en (scan_en),
     .gclk    (token_gated_clk)
   );
@@ -540,13 +545,13 @@ module ard_topk (
 
   // Merge interval, handshake cycle counted as 0
   logic merge_gated_clk;
-  logic merge_count_load;
+  logic merge_window;
 
-  assign merge_count_load = link_complete | (state == STATE_MERGE);
+  assign merge_window = link_valid | (state == STATE_MERGE);
 
   ard_clock_gate u_merge_gate (
     .clk     (clk),
-    .en      (merge_count_load | rst),
+    .en      (merge_window | rst),
     .test_en (scan_en),
     .gclk    (merge_gated_clk)
   );

@@ -15,7 +15,7 @@ module ard_walign
   input  logic                        take,
   input  logic [3:0]                  take_count,
   output logic [5:0]                  avail,
-  output logic [8*ARD_LANE_MULTS-1:0] weight_data
+  output logic [3:0][8*ARD_LANE_MULTS-1:0] weight_data
 );
 
   localparam int M = ARD_LANE_MULTS;
@@ -37,14 +37,53 @@ module ard_walign
   assign beats_next = beats_left + {1'b0, beat_in};
 
   // Beat queue, oldest in entry 0
+  // The queue data follows the queue state a cycle later, so the sequencer's take decision only reaches
+  // a few registered selects and never the 384 data flops.
   logic         queue_gclk;
+  logic         rx_gclk;
+  logic [127:0] rx_wbuf_data;
+  logic [2:0]   fill_q;
+  logic         shift_q;
+  logic         take_q;
+  logic [3:0]   take_count_q;
+  logic [3:0]   offset_q;
   logic [127:0] entry_next [3];
+
+  ard_clock_gate u_rx_gate (
+    .clk     (clk),
+    .en      (beat_in | rst),
+    .test_en (scan_en),
+    .gclk    (rx_gclk)
+  );
+
+  always_ff @(posedge rx_gclk) begin
+    rx_wbuf_data <= wbuf_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_q <= 3'd0;
+      shift_q <= 1'b0;
+      take_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        fill_q[i] <= beat_in && (beats_left == 2'(i));
+      end
+      shift_q <= advance;
+      take_q <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_count_q <= take_count;
+    offset_q <= offset;
+  end
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      if (beat_in && (beats_left == 2'(i))) begin
-        entry_next[i] = wbuf_data;
-      end else if (advance && (i < 2)) begin
+      if (fill_q[i]) begin
+        entry_next[i] = rx_wbuf_data;
+      end else if (shift_q && (i < 2)) begin
         entry_next[i] = entry[i+1];
       end else begin
         entry_next[i] = entry[i];
@@ -54,7 +93,7 @@ module ard_walign
 
   ard_clock_gate u_queue_gate (
     .clk     (clk),
-    .en      (beat_in | advance | rst),
+    .en      ((|fill_q) | shift_q | rst),
     .test_en (scan_en),
     .gclk    (queue_gclk)
   );
@@ -82,12 +121,12 @@ module ard_walign
   logic [255:0]   window;
   logic [8*M-1:0] chunk;
 
-  assign window = {entry[1], entry[0]} >> {offset, 3'b000};
+  assign window = {entry[1], entry[0]} >> {offset_q, 3'b000};
 
   always_comb begin
     chunk = window[8*M-1:0];
     for (int i = 0; i < M; i++) begin
-      if (4'(i) >= take_count) begin
+      if (4'(i) >= take_count_q) begin
         chunk[8*i +: 8] = 8'd0;
       end
     end
@@ -111,7 +150,7 @@ module ard_walign
       valid2 <= 1'b0;
       valid3 <= 1'b0;
     end else begin
-      valid1 <= take;
+      valid1 <= take_q;
       valid2 <= valid1;
       valid3 <= valid2;
     end
@@ -119,7 +158,7 @@ module ard_walign
 
   ard_clock_gate u_delay1_gate (
     .clk     (clk),
-    .en      (take | rst),
+    .en      (take_q | rst),
     .test_en (scan_en),
     .gclk    (gclk1)
   );
@@ -157,8 +196,11 @@ module ard_walign
     delay3 <= delay2;
   end
 
+  // One output copy for each lane
   always_ff @(posedge gclk4) begin
-    weight_data <= delay3;
+    for (int lane = 0; lane < 4; lane++) begin
+      weight_data[lane] <= delay3;
+    end
   end
 
 endmodule

@@ -147,25 +147,25 @@ module sousse_ard
   logic [255:0]                value_rdata;
 
   // Lane controls
-  logic                        mem_valid;
-  logic                        mem_write;
-  logic [7:0]                  mem_addr;
-  logic                        load_a;
-  logic                        load_a_enc;
-  logic                        load_b;
-  logic                        load_pack;
-  logic                        load_pack_copy;
-  logic                        load_x;
-  logic [4:0]                  load_x_pos;
-  logic                        chunk_valid;
-  logic                        chunk_first;
-  logic                        chunk_last;
-  logic                        chunk_weight;
-  logic                        chunk_elem;
-  logic                        chunk_wide;
-  logic [4:0]                  chunk_offset;
-  logic [3:0]                  chunk_count;
-  logic [8*ARD_LANE_MULTS-1:0] weight_data;
+  logic [3:0]                  mem_valid;
+  logic [3:0]                  mem_write;
+  logic [3:0][7:0]             mem_addr;
+  logic [3:0]                  load_a;
+  logic [3:0]                  load_a_enc;
+  logic [3:0]                  load_b;
+  logic [3:0]                  load_pack;
+  logic [3:0]                  load_pack_copy;
+  logic [3:0]                  load_x;
+  logic [3:0][4:0]             load_x_pos;
+  logic [3:0]                  chunk_valid;
+  logic [3:0]                  chunk_first;
+  logic [3:0]                  chunk_last;
+  logic [3:0]                  chunk_weight;
+  logic [3:0]                  chunk_elem;
+  logic [3:0]                  chunk_wide;
+  logic [3:0][4:0]             chunk_offset;
+  logic [3:0][3:0]             chunk_count;
+  logic [3:0][8*ARD_LANE_MULTS-1:0] weight_data;
 
   // Lane results and cache copy
   logic [31:0]                 res_value0;
@@ -204,12 +204,12 @@ module sousse_ard
   logic                        op_last;
   logic [7:0]                  op_addr;
   logic                        rq_busy;
-  logic                        wb_valid;
-  logic [1:0]                  wb_lane;
-  logic [23:0]                 wb_data;
+  logic [3:0]                  wb_lane_valid;
+  logic [3:0][23:0]            wb_lane_data;
+  logic [3:0]                  wb_lane_commit;
+  logic [3:0][4:0]             wb_lane_pos;
+  logic [3:0]                  wb_lane_wide;
   logic                        wb_commit;
-  logic [4:0]                  wb_pos;
-  logic                        wb_wide;
   logic                        wb_last;
   logic [7:0]                  wb_addr;
   logic                        score_valid;
@@ -584,36 +584,35 @@ module sousse_ard
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .mem_valid      (mem_valid),
-    .mem_write      (mem_write),
-    .mem_addr       (mem_addr),
-    .load_a         (load_a),
-    .load_a_enc     (load_a_enc),
-    .load_b         (load_b),
-    .load_pack      (load_pack),
-    .load_pack_copy (load_pack_copy),
-    .load_x         (load_x),
-    .load_x_pos     (load_x_pos),
-    .chunk_valid    (chunk_valid),
-    .chunk_first    (chunk_first),
-    .chunk_last     (chunk_last),
-    .chunk_weight   (chunk_weight),
-    .chunk_elem     (chunk_elem),
-    .chunk_wide     (chunk_wide),
-    .chunk_offset   (chunk_offset),
-    .chunk_count    (chunk_count),
-    .weight_data    (weight_data),
+    .mem_valid      (mem_valid[0]),
+    .mem_write      (mem_write[0]),
+    .mem_addr       (mem_addr[0]),
+    .load_a         (load_a[0]),
+    .load_a_enc     (load_a_enc[0]),
+    .load_b         (load_b[0]),
+    .load_pack      (load_pack[0]),
+    .load_pack_copy (load_pack_copy[0]),
+    .load_x         (load_x[0]),
+    .load_x_pos     (load_x_pos[0]),
+    .chunk_valid    (chunk_valid[0]),
+    .chunk_first    (chunk_first[0]),
+    .chunk_last     (chunk_last[0]),
+    .chunk_weight   (chunk_weight[0]),
+    .chunk_elem     (chunk_elem[0]),
+    .chunk_wide     (chunk_wide[0]),
+    .chunk_offset   (chunk_offset[0]),
+    .chunk_count    (chunk_count[0]),
+    .weight_data    (weight_data[0]),
     .enc_bcast      (enc_bcast),
     .emb_valid      (emb_valid),
     .emb_beam       (emb_beam),
     .emb_beat       (emb_beat),
     .emb_data       (emb_data),
-    .wb_valid       (wb_valid),
-    .wb_lane        (wb_lane),
-    .wb_data        (wb_data),
-    .wb_commit      (wb_commit),
-    .wb_pos         (wb_pos),
-    .wb_wide        (wb_wide),
+    .wb_valid       (wb_lane_valid[0]),
+    .wb_data        (wb_lane_data[0]),
+    .wb_commit      (wb_lane_commit[0]),
+    .wb_pos         (wb_lane_pos[0]),
+    .wb_wide        (wb_lane_wide[0]),
     .copy_word      (copy_word0),
     .res_value      (res_value0),
     .res_x          (res_x0),
@@ -626,36 +625,35 @@ module sousse_ard
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .mem_valid      (mem_valid),
-    .mem_write      (mem_write),
-    .mem_addr       (mem_addr),
-    .load_a         (load_a),
-    .load_a_enc     (load_a_enc),
-    .load_b         (load_b),
-    .load_pack      (load_pack),
-    .load_pack_copy (load_pack_copy),
-    .load_x         (load_x),
-    .load_x_pos     (load_x_pos),
-    .chunk_valid    (chunk_valid),
-    .chunk_first    (chunk_first),
-    .chunk_last     (chunk_last),
-    .chunk_weight   (chunk_weight),
-    .chunk_elem     (chunk_elem),
-    .chunk_wide     (chunk_wide),
-    .chunk_offset   (chunk_offset),
-    .chunk_count    (chunk_count),
-    .weight_data    (weight_data),
+    .mem_valid      (mem_valid[1]),
+    .mem_write      (mem_write[1]),
+    .mem_addr       (mem_addr[1]),
+    .load_a         (load_a[1]),
+    .load_a_enc     (load_a_enc[1]),
+    .load_b         (load_b[1]),
+    .load_pack      (load_pack[1]),
+    .load_pack_copy (load_pack_copy[1]),
+    .load_x         (load_x[1]),
+    .load_x_pos     (load_x_pos[1]),
+    .chunk_valid    (chunk_valid[1]),
+    .chunk_first    (chunk_first[1]),
+    .chunk_last     (chunk_last[1]),
+    .chunk_weight   (chunk_weight[1]),
+    .chunk_elem     (chunk_elem[1]),
+    .chunk_wide     (chunk_wide[1]),
+    .chunk_offset   (chunk_offset[1]),
+    .chunk_count    (chunk_count[1]),
+    .weight_data    (weight_data[1]),
     .enc_bcast      (enc_bcast),
     .emb_valid      (emb_valid),
     .emb_beam       (emb_beam),
     .emb_beat       (emb_beat),
     .emb_data       (emb_data),
-    .wb_valid       (wb_valid),
-    .wb_lane        (wb_lane),
-    .wb_data        (wb_data),
-    .wb_commit      (wb_commit),
-    .wb_pos         (wb_pos),
-    .wb_wide        (wb_wide),
+    .wb_valid       (wb_lane_valid[1]),
+    .wb_data        (wb_lane_data[1]),
+    .wb_commit      (wb_lane_commit[1]),
+    .wb_pos         (wb_lane_pos[1]),
+    .wb_wide        (wb_lane_wide[1]),
     .copy_word      (copy_word1),
     .res_value      (res_value1),
     .res_x          (res_x1),
@@ -668,36 +666,35 @@ module sousse_ard
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .mem_valid      (mem_valid),
-    .mem_write      (mem_write),
-    .mem_addr       (mem_addr),
-    .load_a         (load_a),
-    .load_a_enc     (load_a_enc),
-    .load_b         (load_b),
-    .load_pack      (load_pack),
-    .load_pack_copy (load_pack_copy),
-    .load_x         (load_x),
-    .load_x_pos     (load_x_pos),
-    .chunk_valid    (chunk_valid),
-    .chunk_first    (chunk_first),
-    .chunk_last     (chunk_last),
-    .chunk_weight   (chunk_weight),
-    .chunk_elem     (chunk_elem),
-    .chunk_wide     (chunk_wide),
-    .chunk_offset   (chunk_offset),
-    .chunk_count    (chunk_count),
-    .weight_data    (weight_data),
+    .mem_valid      (mem_valid[2]),
+    .mem_write      (mem_write[2]),
+    .mem_addr       (mem_addr[2]),
+    .load_a         (load_a[2]),
+    .load_a_enc     (load_a_enc[2]),
+    .load_b         (load_b[2]),
+    .load_pack      (load_pack[2]),
+    .load_pack_copy (load_pack_copy[2]),
+    .load_x         (load_x[2]),
+    .load_x_pos     (load_x_pos[2]),
+    .chunk_valid    (chunk_valid[2]),
+    .chunk_first    (chunk_first[2]),
+    .chunk_last     (chunk_last[2]),
+    .chunk_weight   (chunk_weight[2]),
+    .chunk_elem     (chunk_elem[2]),
+    .chunk_wide     (chunk_wide[2]),
+    .chunk_offset   (chunk_offset[2]),
+    .chunk_count    (chunk_count[2]),
+    .weight_data    (weight_data[2]),
     .enc_bcast      (enc_bcast),
     .emb_valid      (emb_valid),
     .emb_beam       (emb_beam),
     .emb_beat       (emb_beat),
     .emb_data       (emb_data),
-    .wb_valid       (wb_valid),
-    .wb_lane        (wb_lane),
-    .wb_data        (wb_data),
-    .wb_commit      (wb_commit),
-    .wb_pos         (wb_pos),
-    .wb_wide        (wb_wide),
+    .wb_valid       (wb_lane_valid[2]),
+    .wb_data        (wb_lane_data[2]),
+    .wb_commit      (wb_lane_commit[2]),
+    .wb_pos         (wb_lane_pos[2]),
+    .wb_wide        (wb_lane_wide[2]),
     .copy_word      (copy_word2),
     .res_value      (res_value2),
     .res_x          (res_x2),
@@ -710,36 +707,35 @@ module sousse_ard
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .mem_valid      (mem_valid),
-    .mem_write      (mem_write),
-    .mem_addr       (mem_addr),
-    .load_a         (load_a),
-    .load_a_enc     (load_a_enc),
-    .load_b         (load_b),
-    .load_pack      (load_pack),
-    .load_pack_copy (load_pack_copy),
-    .load_x         (load_x),
-    .load_x_pos     (load_x_pos),
-    .chunk_valid    (chunk_valid),
-    .chunk_first    (chunk_first),
-    .chunk_last     (chunk_last),
-    .chunk_weight   (chunk_weight),
-    .chunk_elem     (chunk_elem),
-    .chunk_wide     (chunk_wide),
-    .chunk_offset   (chunk_offset),
-    .chunk_count    (chunk_count),
-    .weight_data    (weight_data),
+    .mem_valid      (mem_valid[3]),
+    .mem_write      (mem_write[3]),
+    .mem_addr       (mem_addr[3]),
+    .load_a         (load_a[3]),
+    .load_a_enc     (load_a_enc[3]),
+    .load_b         (load_b[3]),
+    .load_pack      (load_pack[3]),
+    .load_pack_copy (load_pack_copy[3]),
+    .load_x         (load_x[3]),
+    .load_x_pos     (load_x_pos[3]),
+    .chunk_valid    (chunk_valid[3]),
+    .chunk_first    (chunk_first[3]),
+    .chunk_last     (chunk_last[3]),
+    .chunk_weight   (chunk_weight[3]),
+    .chunk_elem     (chunk_elem[3]),
+    .chunk_wide     (chunk_wide[3]),
+    .chunk_offset   (chunk_offset[3]),
+    .chunk_count    (chunk_count[3]),
+    .weight_data    (weight_data[3]),
     .enc_bcast      (enc_bcast),
     .emb_valid      (emb_valid),
     .emb_beam       (emb_beam),
     .emb_beat       (emb_beat),
     .emb_data       (emb_data),
-    .wb_valid       (wb_valid),
-    .wb_lane        (wb_lane),
-    .wb_data        (wb_data),
-    .wb_commit      (wb_commit),
-    .wb_pos         (wb_pos),
-    .wb_wide        (wb_wide),
+    .wb_valid       (wb_lane_valid[3]),
+    .wb_data        (wb_lane_data[3]),
+    .wb_commit      (wb_lane_commit[3]),
+    .wb_pos         (wb_lane_pos[3]),
+    .wb_wide        (wb_lane_wide[3]),
     .copy_word      (copy_word3),
     .res_value      (res_value3),
     .res_x          (res_x3),
@@ -791,12 +787,12 @@ module sousse_ard
     .res_x1         (res_x1),
     .res_x2         (res_x2),
     .res_x3         (res_x3),
-    .wb_valid       (wb_valid),
-    .wb_lane        (wb_lane),
-    .wb_data        (wb_data),
+    .wb_lane_valid  (wb_lane_valid),
+    .wb_lane_data   (wb_lane_data),
+    .wb_lane_commit (wb_lane_commit),
+    .wb_lane_pos    (wb_lane_pos),
+    .wb_lane_wide   (wb_lane_wide),
     .wb_commit      (wb_commit),
-    .wb_pos         (wb_pos),
-    .wb_wide        (wb_wide),
     .wb_last        (wb_last),
     .wb_addr        (wb_addr),
     .score_valid    (score_valid),
