@@ -59,15 +59,15 @@ reason = "APB request and APB reset state into the core domain, each through a t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ack_reg", "rst_reg", "irq_reg"]
+from = ["u_regs.ack_reg", "rst_reg", "u_regs.irq_reg"]
 reason = "acknowledge, core reset state and interrupt into the APB domain, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["req_write_reg", "req_addr*", "req_wdata*"]
+from = ["u_bridge.req_write_reg", "u_bridge.req_addr*", "u_bridge.req_wdata*"]
 reason = "request held by the bridge from before req rises until after ack is seen; the core samples it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["rdata*"]
+from = ["u_regs.rdata*"]
 reason = "read data held by the core from ack until the next accepted request; the bridge samples it on the synchronized acknowledge"

@@ -1,0 +1,114 @@
+# Flow settings shared by every stage
+
+set design_top sousse_ard
+set build_dir build/flow
+set report_dir $build_dir/reports
+set thread_count 6
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+
+# Threshold voltages: LVT is the base flavour, SLVT is allowed up to 32% of the cells
+set vt_base L
+set vt_fast SL
+set vt_fast_cap_pct 32
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Return the Liberty files of one flavour at one corner (SS, TT or FF)
+proc kit_libs {flavour corner} {
+    global lib_dir
+    set tag [dict get {L LVT SL SLVT R RVT} $flavour]
+    # SIMPLE leads: ABC drops a first library of fewer than three cell classes, which lost every inverter.
+    return [list \
+        $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib]
+}
+
+# Macros: the SRAMs have only a typical view, used at every corner
+set macro_names {fakeram7_256x256 fakeram_256x128}
+set macro_libs [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x128.lib]
+set macro_lefs [list $lef_dir/fakeram7_256x256.lef $lef_dir/fakeram_256x128.lef]
+
+# Cells kept out of mapping and repair
+# DFFHQx4 and DFFLQx4 have no scan twin, so scan replacement could not reach them.
+# The fractional-drive cells are the platform's choice for routability.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+# Standard cells and macros
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set signal_top_layer M7
+
+# Target utilization of the first floorplan
+set target_utilization 0.53
+set macro_area_um2 19567.0
+
+# Read the kit, the macros and the checkpoint into an OpenROAD session
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lef $macro_lefs { read_lef $lef }
+}
+
+proc read_timing_libs {corners} {
+    global vt_base vt_fast macro_libs
+    # Silence the kit's known warning on output timing groups
+    suppress_message STA 1212
+    foreach corner $corners {
+        foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner]] { read_liberty $lib }
+    }
+    foreach lib $macro_libs { read_liberty $lib }
+}
+
+# Load the SDC of one mode, SDC_MODE picking its section
+# Any warning while reading is fatal, because a name that matches nothing would drop or widen a constraint.
+proc read_mode_sdc {mode {sdc constraints/sousse_ard.sdc}} {
+    set ::env(SDC_MODE) $mode
+    # The command goes in as a list: the body is evaluated outside this procedure.
+    sta::with_output_to_variable output [list read_sdc $sdc]
+    puts -nonewline $output
+    if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]|Error} $output]} {
+        fail "$sdc in mode $mode reads with warnings"
+    }
+    if {[llength [all_clocks]] != 2} { fail "$sdc in mode $mode defines [llength [all_clocks]] clocks, not 2" }
+}
+
+# Fail on unconstrained endpoints and on clock or constraint faults that check_setup finds
+proc check_constraints {mode} {
+    sta::with_output_to_variable output { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
+    puts -nonewline $output
+    if {[string trim $output] ne ""} { fail "check_setup finds faults in mode $mode" }
+    sta::with_output_to_variable output { report_checks -unconstrained -format end -path_delay max }
+    if {[regexp -line {^\s*(\S+)\s+\(?unconstrained} $output]} {
+        puts -nonewline $output
+        fail "unconstrained paths in mode $mode"
+    }
+}
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
+proc set_parasitic_estimates {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
+    set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
+}
+
+# Stop when a command reports errors in its result
+proc fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
