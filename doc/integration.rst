@@ -96,6 +96,11 @@ values, and you tie them at the interconnect.
 The block has no ``RID`` input, so the interconnect must return this port's data in order. It has no write channels.
 If the interconnect port has them, tie ``AWVALID`` and ``WVALID`` to 0 and ``BREADY`` to 1.
 
+Some bits of the address and length ports never change, because every burst starts on a 128-byte embedding row or a
+256-byte weight block and is 8 or 16 beats long. ``axi_araddr[6:0]`` is always 0. ``axi_arlen`` is always 7 or 15, so
+``axi_arlen[2:0]`` is always 3'b111 and ``axi_arlen[7:4]`` always 0. They are driven as constants and keep the full AXI4
+widths for the interconnect.
+
 Pins and power
 --------------
 

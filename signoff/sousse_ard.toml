@@ -71,3 +71,10 @@ reason = "request held by the bridge from before req rises until after ack is se
 scheme = "qualified"
 from = ["u_regs.rdata*"]
 reason = "read data held by the core from ack until the next accepted request; the bridge samples it on the synchronized acknowledge"
+
+# Constant AXI address and length bits
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every burst starts on a 128-byte embedding row or a 256-byte weight block and is 8 or 16 beats long, so these bits are always 0 or 1; the ports keep the full AXI4 widths for the interconnect"
