@@ -26,9 +26,11 @@ in the specification, and the test or run that covers it.
      - Self AV finishes a row every 3 cycles in each of four lanes, so the one-element-a-cycle requantize unit loses
        128 results a phase.
      - Medium
-     - One stall from the requantize unit's ready holds every lane stage, the accumulator included. Self AV is
-       budgeted at 4 cycles a row.
-     - ``test=workload`` at ``M`` = 8 and 12 (model comparison and the step-cycle figure)
+     - Self AV is budgeted at 4 cycles a row, and the sequencer spaces row ends at least 4 cycles apart in every
+       phase, so the requantize unit is never offered more than one element a cycle. This replaces the plan's stall
+       from the requantize unit's ready: a hold on every stage of four corner lanes would be a die-wide path in one
+       cycle, and the spacing makes it unnecessary.
+     - ``test=workload`` and ``test=full_utterance`` at ``M`` = 6, 8 and 12 (model comparison and the step-cycle figure)
    * - O3
      - The encoder port reopened between steps, so the NPU could write the next utterance's frames into a running
        one unflagged.
@@ -122,8 +124,12 @@ in the specification, and the test or run that covers it.
    * - R3
      - The 350 ps insertion, about 368 ps with OCV, leaves about 77 ps of the 445 ps AXI output budget.
      - High
-     - The AXI output registers sit at their pins and are clocked from an earlier tap.
-     - Functional-mode timing at the slow corner in the flow runs, with the port registers' clock arrival
+     - The case assumes that port budgets count from the ``clk`` pin. Sign-off counts them from the mean clock arrival
+       at the registers and holds port registers within 30 ps of that mean, so the insertion does not consume the
+       470 ps and an early tap would fail the clock check. The AXI output registers are placed under their pins with
+       no logic after them, and are clocked like every other register.
+     - Functional-mode timing at the slow corner, with output delays from the mean clock arrival; the register
+       placement report for the AXI output registers
    * - R4
      - A core reset during an APB read could return changed data without an error.
      - Medium

@@ -29,16 +29,29 @@ table.
      - --
      - 98,154 cells, 31,400 um2 with macros
    * - 02
-     - M = 6
+     - M = 6, flat ABC
      - repair after global placement
-     - -698 (before repair), -636 (after)
+     - -635.6
      - -206.6
      - --
      - --
      - --
      - 85,096 cells, 10,829 um2 of standard cells
+   * - 03
+     - pipelined RTL, ABC per unit
+     - repair after global placement
+     - -99.5
+     - -8.06
+     - --
+     - --
+     - --
+     - 97,139 cells, 12,566 um2 of standard cells
 
 Records
 -------
 
-- `01-cell-count.rst`: the first synthesis at M = 8 and M = 6, and the choice of M.
+- ``01-cell-count.rst``: the first synthesis at M = 8 and M = 6, and the choice of M.
+- ``02-first-placement.rst``: the first placement, -636 ps, and the causes read from its paths.
+- ``03-placed-timing.rst``: placement after pipelining and per-unit mapping, -99.5 ps.
+
+``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 03's placed database.
