@@ -36,7 +36,7 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI run: lock, design and bench checks, the flow through placement, the floorplan check, early sign-off |
+| `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
 | `python3 model/ard_model.py --case tests/cases/workload` | the reference model against a vector case |
