@@ -91,7 +91,8 @@ in the specification, and the test or run that covers it.
        clocked from two quadrants needed up to 10,000 hold buffers that no budget held.
      - Medium
      - Each centre macro pair shares one leaf branch with its driving registers. Macro clocks may be taken one level
-       early. Hold buffers are counted in the channel area, and 49,000 is the synthesized count.
+       early. Hold buffers are counted in the channel area. The current synthesis holds 97,139 cells against the
+       specification's sign-off limit of 98,000.
      - Hold at the fast corner and the hold-buffer count in the flow run records
    * - B3
      - The signoff command adds the specification's macro power to the macros' own Liberty power (about 3 mW each), so

@@ -88,7 +88,7 @@ values, and you tie them at the interconnect.
      - Unprivileged data access. Use the value that the SoC's security map needs for the weight region.
    * - ``ARQOS``
      - 4'b0000 (recommended)
-     - The step bound leaves margin at the planned AXI load (50% busy in the weight phases at 8 multipliers a lane).
+     - The step bound leaves margin at the AXI load (about 36% busy in the weight phases at 6 multipliers a lane).
    * - ``ARREGION``, ``ARUSER``
      - 0
      - Not used
@@ -124,8 +124,8 @@ Pins and power
      - ``apb_*``, and south of them ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
      - APB bus, reset and test control
 
-The outline is provisional until RTL freeze, at about 215 um wide by 230 um high. The LEF abstract gives the final
-outline and pin positions.
+The outline is provisional until RTL freeze. The trial outline from the flow run is a die of 237.006 um wide by
+265.680 um high, around a core of 232.686 by 261.360 um. The LEF abstract gives the final outline and pin positions.
 
 Power enters on the M9 straps, which are the block's ``VDD`` and ``VSS`` pins. The block uses M1 to M7 for signals and
 M8 and M9 for its power mesh. Connect the SoC grid to every M9 strap. The block keeps its own static drop within 3%
@@ -167,8 +167,9 @@ The block is timed with these budgets outside its pins in functional mode. Every
      - 4.0 ns
      - both at 10 ns
 
-The minimum delay outside is 0 on every port. The AXI budget is long because the NoC router is distant. The block's
-AXI output registers sit at their pins and run on an early clock tap to leave room for it (see the specification).
+The minimum delay outside is 0 on every port. The AXI budget is long because the NoC router is distant. The budgets
+count from the mean clock arrival at the block's registers, so the block's clock insertion does not consume them. The
+AXI output registers sit under their pins with no logic after them (see the specification).
 
 What the SoC must guarantee
 ---------------------------
@@ -177,8 +178,9 @@ What the SoC must guarantee
 * ``rst_n`` also resets the AXI link, the CTC scorer and the encoder NPU port.
 * ``scan_en`` and ``test_mode`` are 0 in functional operation.
 * The interconnect returns this port's reads in order, with ``ARSIZE``, ``ARBURST`` and ``ARID`` as tied above.
-* The encoder NPU stops writing before software starts an utterance. The block closes the port itself, but a write in
-  the cycle of the start may or may not be counted by the start's check.
+* The encoder NPU stops writing before software starts an utterance. The block closes the port one cycle after it
+  takes the start, and a write taken in the cycle of the start or the cycle after is counted only after the start's
+  check.
 * The CTC scorer answers every candidate it takes exactly once. The block tolerates duplicates and missing answers
   (see the interface), but each one costs a failed step or an error.
 * Each port's timing is met outside the block within the budgets above.

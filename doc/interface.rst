@@ -251,8 +251,8 @@ RW1C bits are cleared by writing 1 and keep their value where 0 is written.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5AD00108
-     - 0x5AD00100 + ``M``, so ``[7:0]`` gives the multipliers per lane (8 shown)
+     - 0x5AD00106
+     - 0x5AD00100 + ``M``, so ``[7:0]`` gives the multipliers per lane (6 shown)
    * - 0x004
      - ``CTRL``
      - WO
@@ -429,8 +429,9 @@ A step ends in one of three ways.
      - What you see
    * - Completed
      - The survivor list has been handshaken and the caches copied. In the cycle in which BUSY falls, the beam tokens
-       and scores, ``TOKEN_POS``, ``STEP_CYCLES`` and ``MERGE_CYCLES`` take their new values and ``STATUS.DONE`` and
-       ``IRQ_STATUS.DONE`` are set.
+       and scores, ``TOKEN_POS`` and ``STEP_CYCLES`` take their new values and ``STATUS.DONE`` is set.
+       ``IRQ_STATUS.DONE`` is set one cycle later. ``MERGE_CYCLES`` took its new value when the survivor list was
+       handshaken.
    * - Failed
      - An AXI error or the watchdog ended the step. BUSY falls, the matching ``ERR`` bit is set, no survivor list is
        sent, and the beam state and ``TOKEN_POS`` are unchanged. DRAINING stays high until the drain is done.
@@ -520,10 +521,10 @@ changes its interrupt level on the same ``clk`` edge on which it raises the ackn
 then passes two synchronizer flops and the ``apb_pready`` register, and the level passes three flops, so the two
 arrive together unless one synchronizer resolves a cycle later than the other.
 
-After a write that clears the last enabled cause, ``apb_irq`` therefore falls no later than the ``apb_pclk`` rising
-edge on which the write completes (the edge that samples ``apb_pready`` high). It is low in the first cycle after the
-write and may fall up to two cycles before that edge. An interrupt handler that returns after the clearing write
-completes never sees a stale interrupt.
+After a write that clears the last enabled cause, ``apb_irq`` therefore falls no later than the ``apb_pclk`` rising edge
+on which the write completes (the edge that samples ``apb_pready`` high), so it may still be sampled high at that edge.
+It is low in the ``apb_pclk`` cycle after the one in which ``apb_pready`` is high, and it may fall up to two cycles
+before that edge. An interrupt handler that returns after the clearing write completes never sees a stale interrupt.
 
 AXI read master
 ---------------
@@ -536,9 +537,9 @@ the whole weight region as 1,152 bursts of 16 beats at ``WBASE``, ``WBASE + 256`
 No weight burst is sent before the step's embedding bursts. At most eight bursts are outstanding, and a weight burst
 is sent only when a whole buffer half is reserved for it.
 
-The master reserves space for every burst before it sends the address, so ``axi_rready`` is high whenever the core
-is out of reset. ``axi_arvalid`` is held with its address and length until ``axi_arready``. Each burst is closed by
-its ``axi_rlast`` beat.
+The master reserves space for every burst before it sends the address, so ``axi_rready`` is high whenever the core is
+out of reset. A beat taken in the same cycle as an ABORT is discarded. ``axi_arvalid`` is held with its address and
+length until ``axi_arready``. Each burst is closed by its ``axi_rlast`` beat.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +571,10 @@ A write is taken in a cycle in which ``enc_valid`` and ``enc_ready`` are both hi
 accepted FIRST START until the END_UTT. Every write taken increments ``ENC_WORDS``, up to 1,023. A second write to one
 address counts again, and the last write wins.
 
-A write taken in the cycle in which a FIRST START is performed is stored and counted, and the START's check may see the
-count with or without it, so you must stop the NPU before you start the utterance. Writes and step reads never meet,
-because a step runs only while the utterance is open.
+``enc_ready`` falls one cycle after the FIRST START is taken. A write taken in the cycle of the START or in the cycle
+after it is stored and counted, but only after the START has checked ``ENC_WORDS`` against ``ENC_EXPECT``. You must
+therefore finish the encoder writes before you start the utterance. Writes and step reads never meet, because a step
+reads the encoder memories only in its cross-attention phases, long after the port has closed.
 
 CTC scorer link
 ---------------
@@ -686,6 +688,7 @@ specification (32 ``clk`` and 8 ``apb_pclk`` cycles for ``rst_n``, 8 ``apb_pclk`
      - Low
 
 A domain enters reset two or three edges of its clock after its reset pin falls, because assertion passes the two
-ordinary flops behind the synchronizer. It leaves reset four or five edges after the pin rises. The ports of the core
-domain open when it leaves reset. An access in the first cycle after that is served normally, except that the APB
-bridge may still end it with an error for up to three ``apb_pclk`` cycles.
+ordinary flops behind the synchronizer. Registers behind a clock gate reset one edge later, once the gate has opened. It
+leaves reset four or five edges after the pin rises. The ports of the core domain open when it leaves reset. An access
+in the first cycle after that is served normally, except that the APB bridge may still end it with an error for up to
+three ``apb_pclk`` cycles.

@@ -9,8 +9,9 @@ candidates to the CTC prefix scorer outside the block. When the CTC scores retur
 scores, keeps the best four candidates as the new beams, and copies the lanes' caches so that each lane follows its
 parent beam.
 
-The block is a flat ASAP7 design clocked at 1.06 GHz (943 ps), with about 49,000 standard cells and eight SRAM macros.
-Its ports and registers are given in the interface document, and its connection to the SoC in the integration notes.
+The block is a flat ASAP7 design clocked at 1.06 GHz (943 ps), with eight SRAM macros. The current synthesis (run 03)
+holds 97,139 standard cells (12,566 um2), within the specification's sign-off limit of 98,000 cells. Its ports and
+registers are given in the interface document, and its connection to the SoC in the integration notes.
 
 Decoder model
 -------------
@@ -43,13 +44,14 @@ The decoder has one layer with these sizes.
      - 64 at most
      - ``ARD_MAX_FRAMES``
    * - Multipliers per lane (``M``)
-     - 8 (legal 6 to 12)
+     - 6 (legal 6 to 12)
      - ``ARD_LANE_MULTS``
 
-The parameters sit in the package ``ard_pkg``. You set ``M`` once, from the first synthesis, to the value that brings
-the cell count nearest 49,000. Each multiplier adds about 450 cells to a lane, so one step of ``M`` moves the block
-by about 1,800 cells. The RTL must build and pass its testbench at every ``M`` from 6 to 12. ``M`` can also be set at
-build time with the ``ARD_LANE_MULTS`` macro.
+The parameters sit in the package ``ard_pkg``. ``M`` was set once, from the first synthesis (run 01), to the value
+that brings the cell count nearest the planned 49,000. That run gave 98,154 cells at ``M`` = 8 and 85,096 at ``M`` = 6,
+so every legal value is above the plan and ``M`` is 6. The planned size is corrected to the measured count. The RTL
+must build and pass its testbench at every ``M`` from 6 to 12. ``M`` can also be set at build time with the
+``ARD_LANE_MULTS`` macro.
 
 One step
 ~~~~~~~~
@@ -94,57 +96,54 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 42 14
+   :widths: 24 28 48
 
    * - Unit
      - Module
      - Contents
-     - Cells at M = 8
    * - Lane (four)
      - ``ard_lane`` (``u_lane0`` to ``u_lane3``)
-     - Read capture register beside the cache macro, two 256-bit operand registers, operand aligner, ``M``
-       multipliers, product register, adder tree, accumulator, write packer, cache address control
-     - 6,600 each
+     - Receive registers for commands, weights and embedding beats, cache operation register and read capture
+       register beside the cache macro, two 256-bit operand registers, operand aligner, ``M`` multipliers, adder
+       tree, accumulator, result register, write packer
    * - Cache copy
      - ``ard_copy``
      - 4 x 4 crossbar of 256-bit words between the lanes
-     - 2,000
    * - Encoder port
      - ``ard_enc``
-     - Write register, key and value read registers, 256-bit broadcast register
-     - 1,500
+     - Write register, key and value capture registers, 256-bit broadcast register
    * - Weight stream
      - ``ard_axi_rd``, ``ard_wbuf``
      - AXI read master, ping-pong buffer control, 128-bit weight broadcast register
-     - 1,500
    * - Softmax
      - ``ard_softmax``
      - Four beam states (running max and sum), exp and log tables
-     - 4,500
    * - Requantize
      - ``ard_requant``
      - Scale, shift, rounding and saturation, RMS norm with the reciprocal square root table, residual add
-     - 4,000
    * - Top-k and merge
      - ``ard_topk``
      - Best four tokens per beam, CTC link, joint score, merge of 16 candidates into 4
-     - 4,000
    * - Sequencer and registers
-     - ``ard_seq``, ``ard_regs``, ``ard_apb_bridge``
-     - Phase control, register file in the core domain, APB bridge in the ``apb_pclk`` domain
-     - 3,500
-   * - Total
-     -
-     -
-     - about 47,400
+     - ``ard_seq`` (with ``ard_walign``), ``ard_regs``, ``ard_apb_bridge``
+     - Phase control, cache addresses and read destinations for every lane, weight byte aligner, register file in
+       the core domain, APB bridge in the ``apb_pclk`` domain
 
-The counts are planned figures for the synthesized netlist, before hold and repair buffers. You find the measured
-count in the synthesis run records.
+Cache addresses and read destinations are generated once in the sequencer and broadcast to the lanes. The weight byte
+aligner (``u_walign``) takes the 128-bit weight beats and gives each lane an ``M``-byte weight word a cycle.
+
+Every signal between the centre units and a corner lane has a register at the sending side and another beside the
+lane. This holds for lane commands, weights, embedding beats, write-backs, copy words and lane results. Broadcast
+registers are duplicated per lane (``g_lane_cmd[N].copy_*``, ``g_lane_chunk[N].copy_chunk*``,
+``u_walign.weight_data[N]`` and ``u_requant.wb_lane_*``), and synthesis keeps the copies apart.
+
+The plan gave about 47,400 cells for these units at ``M`` = 8. The first synthesis found the estimates low, mostly in
+the registers, and the record of run 01 compares the units with the plan.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
-A lane is a four-stage pipeline.
+The multiply-accumulate pipeline of a lane has four stages.
 
 .. list-table::
    :header-rows: 1
@@ -157,22 +156,27 @@ A lane is a four-stage pipeline.
    * - S1
      - ``M`` signed 8 x 8 multiplies into the product register
    * - S2
-     - Adder tree over the ``M`` products
+     - Adder tree over the ``M`` products in two registered levels (sums of four, then the total)
    * - S3
-     - 32-bit accumulate
+     - 32-bit accumulate in two 16-bit halves. The carry out of the low half is registered and enters the high half
+       a cycle later.
 
-The accumulator adds into itself every cycle, so its 32-bit adder and load multiplexer are the only logic in that
-loop. A dot product of length ``n`` takes ``R(n) = ceil(n / M)`` cycles, and the tail of the last group is padded with
-zeros.
+The result register adds the last carry when it takes the accumulator at the end of a row. A dot product of length
+``n`` takes ``R(n) = ceil(n / M)`` cycles, and the tail of the last group is padded with zeros.
 
-One stall signal, driven by the requantize unit's ready, holds every stage of all four lanes, the accumulator
-included. The requantize unit takes one element a cycle, and four lanes can finish rows faster than that (self AV at
-``M`` = 8 finishes a row every ``R(24)`` = 3 cycles in each lane). The stall holds the lanes instead of losing
-results.
+No stall signal reaches the lanes. The requantize unit takes one element a cycle, and four lanes can finish rows
+faster than that (self AV finishes a row every ``R(24)`` cycles in each lane). The sequencer therefore spaces row ends
+at least 4 cycles apart in every phase, so the requantize unit is never offered more than one element a cycle. When
+the weight buffer runs short, the sequencer holds its generator, and the gap travels down the lane pipeline as
+invalid cycles.
 
 Self scores and self AV need a cache word (key or value) and an activation word (``q`` or ``p``) from the same
 single-port macro. The lane reads them on alternate cycles into its two operand registers. The value append is a
 read-modify-write of words 96 to 223 through the same registers, because the macro has no write mask.
+
+The write packer places each write-back byte by shift and mask, not by a variable part-select. Yosys writes such a
+part-select as a shift by a negative amount, and Verilator returns 0 for the whole select when it starts below bit 0
+(verilator/verilator issue 1027), so the Yosys-read RTL failed in the mutant flow.
 
 The encoder and cache macros have an access of 218 ps (240 ps with the 10% derate that the timer applies to a
 typical-only view). Their read data is captured in registers beside the macro pins, and the broadcast registers then
@@ -192,9 +196,16 @@ Control signals are registered at the side that produces them unless the table s
      - From, to
      - Signals and timing
    * - Weight beats
-     - ``ard_wbuf`` to lanes
-     - ``wbuf_valid`` and ``wbuf_data[127:0]`` (the weight broadcast register). ``wbuf_pop`` from ``ard_seq`` takes
+     - ``ard_wbuf`` to ``ard_walign``
+     - ``wbuf_valid`` and ``wbuf_data[127:0]`` (the weight broadcast register). ``wbuf_pop`` from the aligner takes
        the current beat, and the next one appears one cycle later or when it arrives. Beats are in AXI order.
+   * - Weight words
+     - ``ard_walign`` to lanes
+     - ``weight_data[N]``, one ``M``-byte word a cycle for each lane, from a register copy of its own
+   * - Lane commands
+     - ``ard_seq`` to lanes
+     - Cache operation (``mem_valid``, ``mem_write``, ``mem_addr``), operand loads and chunk controls, from a
+       register copy for each lane. The lane registers them again beside its macro.
    * - Embedding beats
      - ``ard_axi_rd`` to lanes
      - ``emb_valid``, ``emb_beam[1:0]``, ``emb_beat[2:0]`` and ``emb_data[127:0]``, one beat a cycle with no
@@ -216,7 +227,7 @@ Control signals are registered at the side that produces them unless the table s
        each beam.
    * - Softmax commands
      - ``ard_seq`` to ``ard_softmax``
-     - ``sm_clear`` and ``sm_finish`` (pulses for all four beams). ``sm_done`` pulses at most 8 cycles after
+     - ``sm_clear`` and ``sm_finish`` (pulses for all four beams). ``sm_done`` pulses exactly 8 cycles after
        ``sm_finish``, and ``L_value`` for each beam is held until the next clear.
    * - Probability pass
      - ``ard_seq`` and ``ard_requant`` to ``ard_softmax``
@@ -274,6 +285,10 @@ Rounding and saturation
 ``acc`` is the signed 32-bit accumulator, ``scale`` is a 16-bit unsigned value (0 to 65,535) and ``shift`` is 0 to
 31. The product ``acc * scale`` is exact in 48 signed bits. Each use of ``rq8`` or ``rq24`` takes its scale and shift
 from one of the thirteen ``RQ_x`` registers.
+
+The requantize unit forms the product in four pipeline stages (nibble products, byte products, half sums and the
+48-bit product), then rounds, saturates and rectifies. The residual adds of items 6, 10 and 11 of the step are fused
+into the SO, CO and F2 requantize passes.
 
 Tables
 ~~~~~~
@@ -350,7 +365,11 @@ The softmax unit keeps one state per beam, a running maximum ``m`` (Q12, 24 bits
      - ``d = s - L`` clamped to at most 0, then ``p = min(exp_q15(d) >> 8, 127)``
 
 Scores are taken in index order (0, 1, 2 and so on). The result depends on that order, so the RTL must keep it.
-``L`` is ready at most 8 cycles after ``FINISH``. A probability returns exactly 2 cycles after its score is fed back.
+``L`` is ready exactly 8 cycles after ``FINISH``. A probability returns exactly 2 cycles after its score is fed back.
+``FINISH`` with no ``UPDATE`` since the clear gives ``L = m``, which is -2^23.
+
+The unit reads and writes the running maximum over two cycles and the sum over four. Scores of one beam must
+therefore be at least 3 cycles apart, and the sequencer gives them 4.
 
 The vocabulary log-probability ``z - L`` is needed only for the sixteen candidates, so the logits are never stored. The
 softmax unit updates its state as each ``z_v`` arrives, while the top-k unit inserts the same score into its list.
@@ -379,84 +398,116 @@ Step schedule
 
 The sequencer runs the step as a fixed series of phases. The matrix phases take one row per ``R(n)`` cycles in each
 lane, with all four lanes working on their own beams in parallel and the weights broadcast to all four. The table
-recomputes each phase at ``M`` = 8, where ``R(128)`` = 16, ``R(64)`` = 8, ``R(256)`` = 32 and ``R(24)`` = 3.
+gives each phase at ``M`` = 6, where ``R(128)`` = 22, ``R(256)`` = 43, ``R(64)`` = 11 and ``R(24)`` = 4. The last
+column gives the phase as measured by the core unit test at ``M`` = 8. Those figures were taken before the later
+pipelining, which added about 100 cycles a step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 34 24 14 28
 
    * - Phase
      - Rows x cycles a row
-     - Cycles
+     - Cycles at ``M`` = 6
+     - Measured at ``M`` = 8
    * - Q, K and V projections
-     - 384 x 16
-     - 6,144
-   * - Self scores and self AV (24 tokens)
-     - 24 x 16 + 128 x max(3, 4)
-     - 896
-   * - Self output projection
-     - 128 x 16
-     - 2,048
+     - 384 x 22
+     - 8,448
+     - 3 x 2,072
+   * - Self scores (24 tokens)
+     - 24 x 22
+     - 528
+     - 504
+   * - Self AV
+     - 128 x 4
+     - 512
+     - 536
+   * - Self output projection and residual add
+     - 128 x 22
+     - 2,816
+     - 2,072
    * - Cross query and cross output projections
-     - 256 x 16
-     - 4,096
-   * - Cross scores and cross AV (64 frames)
-     - 64 x 16 + 128 x 8
-     - 2,048
+     - 256 x 22
+     - 5,632
+     - 2 x 2,072
+   * - Cross scores (64 frames)
+     - 64 x 22
+     - 1,408
+     - 1,048
+   * - Cross AV
+     - 128 x 11
+     - 1,408
+     - 1,048
    * - Feed-forward up and down
-     - 256 x 16 + 128 x 32
-     - 8,192
+     - 256 x 22 + 128 x 43
+     - 11,136
+     - 2 x 4,120
    * - Vocabulary projection
-     - 1,024 x 16
-     - 16,384
-   * - Four RMS norms and three residual adds (512 elements each at one a cycle), plus the four ``x . x`` products
-     - 7 x 512 + 4 x 16
-     - 3,648
-   * - Softmax second passes, cache append, CTC exchange, cache copy, embedding fetch, phase fill
+     - 1,024 x 22
+     - 22,528
+     - 16,406
+   * - Four RMS norms, each an ``x . x`` product and 512 elements at one a cycle
+     - 4 x (22 + 512)
+     - 2,136
+     - 4 x (38 + 529)
+   * - Probability passes, embedding fetch, CTC exchange, cache copy, phase fill
      -
      - about 1,600
+     - 113 and 273 (passes), 65 (fetch), 62 (CTC), 461 (copy)
    * - Total
      -
-     - about 45,100
+     - about 58,150
+     -
 
-Self AV is budgeted at four cycles a row rather than ``R(24)`` = 3, because four lanes then share the requantize unit
-at one element a cycle. The matrix phases add up to 39,808 cycles. The last row is an estimate that the workload run
-replaces with the measured step.
+Self AV is budgeted at four cycles a row, which at ``M`` = 6 equals ``R(24)``, because four lanes share the requantize
+unit at one element a cycle. The residual adds cost no phase of their own, because they are fused into the SO, CO and
+F2 requantize passes. The matrix phases add up to 54,416 cycles. The last row is an estimate.
 
-The specification's bound is 52,000 cycles at ``M`` = 8 and scales as ``416,000 / M``. The margins at the ends of the
-legal range follow from the same rows.
+The specification's bound is 52,000 cycles at ``M`` = 8 and scales as ``416,000 / M``. The bench at ``M`` = 6 and the
+core unit tests at ``M`` = 8 and 12 give these steps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 12 22 30 16 20
 
    * - ``M``
-     - Planned cycles
+     - Measured cycles
+     - Source
      - Bound
      - Margin
    * - 6
-     - about 59,700
+     - 58,054
+     - Workload run, ``FIGURE step_cycles``
      - 69,333
-     - about 9,600 (14%)
+     - 11,279 (16%)
    * - 8
-     - about 45,100
+     - 43,256
+     - Core unit test
      - 52,000
-     - about 6,900 (13%)
+     - 8,744 (17%)
    * - 12
-     - about 32,800
+     - 31,183
+     - Core unit test
      - 34,667
-     - about 1,800 (5%)
+     - 3,484 (10%)
+
+The merge takes 7 cycles in the workload run (``FIGURE merge_cycles``) against the bound of 9.
 
 The testbench reports the longest step of the workload run as ``FIGURE step_cycles``, ``M`` as ``FIGURE lane_mults``
 and the longest merge interval as ``FIGURE merge_cycles``. ``STEP_CYCLES`` and ``MERGE_CYCLES`` give the same figures
-for the last step.
+for the last step. ``STEP_CYCLES`` counts from the cycle in which the START is taken to the first cycle with BUSY low.
+A measurement at the ports, from the completion of the START write to the rise of ``apb_irq``, is about 10 cycles
+shorter, and the testbench compares the two with a tolerance of 24 cycles.
 
 Weight stream
 ~~~~~~~~~~~~~
 
 A step reads 294,912 bytes of weights and 512 bytes of embeddings, which is 18,464 beats of 16 bytes. The weight
-phases take 36,864 cycles at ``M`` = 8, since the lanes use ``M`` bytes a cycle. One beat then serves two cycles, so the
-AXI port is 50% busy in the weight phases at ``M`` = 8 and 75% at ``M`` = 12.
+phases take 50,560 cycles at ``M`` = 6, since the lanes use at most ``M`` bytes a cycle. The AXI port is therefore about
+36% busy in the weight phases at ``M`` = 6 and about 73% at ``M`` = 12.
+
+The weight buffer is flushed when a step starts and when an abort or an AXI error ends one. The first weight beat
+reaches the lanes once the first half (16 bursts) is written, about 360 cycles after the step starts.
 
 The read master keeps up to eight bursts of 16 beats outstanding, which covers a memory latency of 128 beats at full
 rate. It sends a weight burst only into a whole free buffer half, so a half is reserved before its 16 bursts go out,
@@ -467,6 +518,8 @@ lanes cannot yet use.
 
 The last weight beat of a step is consumed by the vocabulary projection, before the top-k unit knows its candidates.
 Every AXI burst of a step has therefore returned before the first candidate is sent.
+
+``axi_rready`` is high whenever the core is out of reset. A beat taken in the same cycle as an abort is discarded.
 
 Memories
 --------
@@ -537,7 +590,12 @@ Lane cache
 A 25th token would write its key over words 96 to 99, which hold value channels 0 to 3. That is why a step at
 ``TOKEN_POS`` = 24 is refused.
 
-The cache copy after the merge moves words 0 to 223. Scratch is not copied.
+Scratch holds activations packed as ``floor(32 / M) * M`` bytes a word (30 at ``M`` = 6), so that a chunk of ``M``
+bytes never straddles two words. Scores are kept in 4-byte slots for the probability pass. The word addresses are
+given in ``ard_pkg``.
+
+The cache copy after the merge moves words 0 to 223. Word ``w`` is written in cycle ``2w + 7`` of the copy. Scratch is
+not copied.
 
 Weight buffer
 ~~~~~~~~~~~~~
@@ -644,8 +702,10 @@ Reset structure
 Each reset pin has its own synchronizer (``ard_reset_sync``) in its own domain. The synchronizer's two flops are
 cleared asynchronously when the pin goes low and release the reset after two clock edges. The synchronizer output then
 passes two ordinary flops before it drives any synchronous reset or clock-gate enable. Assertion therefore reaches the
-logic on a clock edge, so a reset can never cut a register write in half. ``test_mode`` bypasses the synchronizer so
-that the scan test controls the reset directly.
+logic on a clock edge, so a reset can never cut a register write in half. The logic's reset rises 2 clock edges after
+the pin falls and falls 4 edges after the pin rises. A register behind a clock gate resets on the third edge, once the
+gate has opened. ``test_mode`` bypasses the two asynchronous stages, so the scan test controls the reset, which still
+reaches the logic through the two clocked stages.
 
 ASAP7 scan flops have no asynchronous reset. Every register except the synchronizer flops resets synchronously or not
 at all, and datapath registers that need no reset value have none. Every clock gate's enable is its functional enable
@@ -767,8 +827,9 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is provisional. It follows the 53% utilization rule from planned areas and is fixed at RTL freeze, when the
-frozen synthesis figures replace the numbers below.
+The outline is a trial outline from the flow run. RTL freeze has not been declared, so the outline stays
+provisional, and the frozen synthesis figures will replace the numbers below. The floorplan script derives it from the
+synthesized standard-cell area and the eight macros at 53% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -783,21 +844,26 @@ frozen synthesis figures replace the numbers below.
    * - fakeram_256x128, two
      - 16.72 x 84 um
      - 2,809
-   * - Standard cells after scan (planned, about 49,000 at 0.13 um2)
+   * - Standard cells, current synthesis (97,139 cells)
      -
-     - about 6,500
-   * - Total placed area
+     - 12,566
+   * - Standard cells and macros
      -
-     - about 26,070
+     - 32,133
    * - Core at 53% utilization
      -
-     - about 49,200
-   * - Core chosen, 215 um wide by 230 um high
-     - aspect 1.07
-     - 49,450
+     - 60,628
+   * - Core chosen, 232.686 um wide by 261.360 um high
+     - aspect 1.12
+     - 60,815
+   * - Die, with a 2.16 um margin on every side
+     - 237.006 x 265.680 um
+     -
 
-The aspect ratio must lie between 1.0 and 1.3. Hold buffers beside the macros come later and are counted in the area
-of the channels next to the macros, not in the 53%.
+The width is rounded to the 0.054 um grid, and the height is rounded to a multiple of 2.16 um so that rows (0.27 um)
+and M4 tracks (0.048 um) both land on the macro pins. With the tap cells the utilization is 53.17% (cells, taps and
+macros over the core). The aspect ratio must lie between 1.0 and 1.3. Rows are cut 2 um clear of every macro. Hold
+buffers beside the macros come later and are counted in the area of the channels next to the macros, not in the 53%.
 
 Placement
 ~~~~~~~~~
@@ -825,9 +891,9 @@ R180) so that those pins run vertically.
 * The shared units fill the middle band. The sequencer sits by the APB pins on the west and the top-k unit by the CTC
   pins on the east.
 
-Four 256x256 macros along the north edge take 133 um of the 215 um width, which leaves about 82 um for the two lane
-channels and the encoder register channel. The two macro rows take 168 um of the 230 um height, which leaves a middle
-band of about 62 um.
+Four 256x256 macros along the north edge take 133 um of the 232.7 um width, which leaves about 100 um for the two lane
+channels and the encoder register channel. The two macro rows take 168 um of the 261.4 um height, which leaves a
+middle band of about 93 um.
 
 In the R0 view a 256x256 macro has its 256 read-data pins from y = 0.05 um to 36.8 um (0.144 um pitch), its write
 data from 39.7 um to 76.5 um, and address and control above 79 um. Read data thus spans about 136 rows of 0.27 um, two
@@ -837,10 +903,13 @@ row.
 Scripted register placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A placement script places, by query and before global placement, each lane's read capture, operand staging, product
-and accumulator registers, and each broadcast register, in bit-ordered slices at the rows of the macro data pins that
-they serve. The remaining logic is placed around them. After routing, a report gives each scripted register's offset
-from its scripted site. No offset may exceed 0.27 um, which is one row height.
+A placement script places, by query and before global placement, each lane's read capture, operand, operand staging,
+product, accumulator and write packer registers, the encoder write, capture and broadcast registers, the weight buffer's
+capture and broadcast registers, the embedding data register and the AXI output registers. These 6,396 registers go in
+bit-ordered slices at the rows of the macro data pins that they serve. Each slot is 1.404 um wide, the width of the scan
+flop, so scan replacement keeps every register on its site. The remaining logic is placed around them. After routing, a
+report gives each scripted register's offset from its scripted site. No offset may exceed 0.27 um, which is one row
+height.
 
 Pins
 ~~~~
@@ -865,7 +934,8 @@ Pins
      - ``apb_*``, then south of them ``rst_n``, ``scan_*`` and ``test_mode``
      - 119
 
-The busiest edge, the north, needs 267 pins in 215 um, about 0.8 um each, far above the M4 to M7 track pitches.
+The busiest edge, the north, needs 267 pins in the 162 um between the corner caches, about 0.6 um each, far above the
+M4 to M7 track pitches.
 
 Clock tree
 ----------
@@ -889,8 +959,8 @@ script. With one gating level, gated and free branches can be balanced together.
      - 80 ps
      - The specification's
    * - Far corner distance from the pin
-     - about 445 um
-     - 215 + 230 um, Manhattan
+     - about 494 um
+     - 232.7 + 261.4 um, Manhattan
 
 The project's clock script reports insertion and skew over every register at every corner, after the tree is built
 and again after routing.
@@ -903,16 +973,20 @@ buffer level early, which also helps its read paths.
 AXI output budget
 ~~~~~~~~~~~~~~~~~
 
-The SoC times the AXI outputs from its own clock, which is the block's ``clk`` pin. From that pin an output has
-943 - 28 - 470 = 445 ps, after the setup uncertainty and the 470 ps port budget. The clock insertion is spent inside
-that time. With the 5% OCV derate the 350 ps insertion uses about 368 ps, which leaves about 77 ps for clock to output
-and the wire to the pin. No register in the block's interior can meet that.
+Port budgets count from the mean clock arrival at the registers, which is the sign-off timing method. The clock
+insertion therefore does not consume the 470 ps budget of the AXI outputs, and an output register has
+943 - 28 - 470 = 445 ps after the setup uncertainty for clock to output and the wire to its pin. Sign-off holds every
+port register within 30 ps of the mean arrival, so no register is clocked from an early tap.
 
-The AXI outputs (``axi_arvalid``, ``axi_araddr``, ``axi_arlen`` and ``axi_rready``, 42 registers) therefore come
-straight from registers that are placed at their pins on the south edge and clocked from an earlier tap of the trunk.
-These
-registers are the one listed exception to the rule that port registers are clocked near the mean arrival. The run
-records give their clock arrival and slack.
+The AXI outputs (``axi_arvalid``, ``axi_araddr``, ``axi_arlen`` and ``axi_rready``) come straight from registers
+placed under their pins on the south edge, with no logic after them, and clocked like every other register. Synthesis
+removes the constant address and length bits, which leaves 28 registers. The run records give their slack.
+
+Placed timing
+~~~~~~~~~~~~~
+
+The run records in ``runs/`` give the current placed timing at the SS corner in the functional and shift modes.
+After repair in run 03, the netlist holds 94,766 low-Vt cells and 246 super-low-Vt cells (0.3% of cells).
 
 Power plan
 ----------
