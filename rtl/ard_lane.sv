@@ -302,13 +302,21 @@ module ard_lane
   end
 
   // Register the chunk operation and weight bytes
+  // The offset is registered decoded, one select bit a chunk, byte and slot, to keep its fanout off the operand muxes.
+  localparam int CHUNKS = (32 + M - 1) / M;
+
+  logic [CHUNKS-1:0]  chunk_select;
+  logic [31:0]        byte_select;
+  logic [7:0]         slot_select;
+  logic [CHUNKS-1:0]  ck_chunk_select;
+  logic [31:0]        ck_byte_select;
+  logic [7:0]         ck_slot_select;
   logic               ck_valid;
   logic               ck_first;
   logic               ck_last;
   logic               ck_weight;
   logic               ck_elem;
   logic               ck_wide;
-  logic [4:0]         ck_offset;
   logic [3:0]         ck_count;
   logic [8*M-1:0]     weight_bytes;
   logic               weight_gclk;
@@ -327,8 +335,24 @@ module ard_lane
     ck_weight <= chunk_weight;
     ck_elem <= chunk_elem;
     ck_wide <= chunk_wide;
-    ck_offset <= chunk_offset;
+    ck_chunk_select <= chunk_select;
+    ck_byte_select <= byte_select;
+    ck_slot_select <= slot_select;
     ck_count <= chunk_count;
+  end
+
+  // Decode the chunk offset
+  always_comb begin
+    for (int k = 1; k < CHUNKS; k++) begin
+      chunk_select[k] = (chunk_offset == 5'(k * M));
+    end
+    chunk_select[0] = ~|chunk_select[CHUNKS-1:1];
+    for (int j = 0; j < 32; j++) begin
+      byte_select[j] = (chunk_offset == 5'(j));
+    end
+    for (int k = 0; k < 8; k++) begin
+      slot_select[k] = (chunk_offset[4:2] == 3'(k));
+    end
   end
 
   ard_clock_gate u_weight_gate (
@@ -343,8 +367,6 @@ module ard_lane
   end
 
   // Align M bytes of each operand; chunks start at multiples of M within a word
-  localparam int CHUNKS = (32 + M - 1) / M;
-
   logic [8*M*CHUNKS-1:0] padded_a;
   logic [8*M*CHUNKS-1:0] padded_b;
   logic [8*M-1:0]        chunk_a;
@@ -358,19 +380,25 @@ module ard_lane
   assign padded_b = (8*M*CHUNKS)'(operand_b);
 
   always_comb begin
-    chunk_a = padded_a[8*M-1:0];
-    chunk_b = padded_b[8*M-1:0];
-    for (int k = 1; k < CHUNKS; k++) begin
-      if (ck_offset == 5'(k * M)) begin
-        chunk_a = padded_a[8*M*k +: 8*M];
-        chunk_b = padded_b[8*M*k +: 8*M];
-      end
+    chunk_a = '0;
+    chunk_b = '0;
+    for (int k = 0; k < CHUNKS; k++) begin
+      chunk_a = chunk_a | ({8*M{ck_chunk_select[k]}} & padded_a[8*M*k +: 8*M]);
+      chunk_b = chunk_b | ({8*M{ck_chunk_select[k]}} & padded_b[8*M*k +: 8*M]);
     end
   end
 
   // Select one element: any byte, or a 24-bit score in a 4-byte slot
-  assign element_low = operand_a[8*ck_offset +: 8];
-  assign element_high = operand_a[{ck_offset[4:2], 5'b01000} +: 16];
+  always_comb begin
+    element_low = 8'd0;
+    element_high = 16'd0;
+    for (int j = 0; j < 32; j++) begin
+      element_low = element_low | ({8{ck_byte_select[j]}} & operand_a[8*j +: 8]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      element_high = element_high | ({16{ck_slot_select[k]}} & operand_a[32*k+8 +: 16]);
+    end
+  end
 
   always_comb begin
     if (ck_elem) begin

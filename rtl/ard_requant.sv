@@ -383,33 +383,56 @@ module ard_requant
     s5_round_up <= s4_shifted[0] & (s4_sticky | s4_shifted[1]);
   end
 
-  // Store the norm scale and shift of one lane
+  // Register the table index of a norm setup
+  // The store lands a cycle after stage 2, long before the first apply of that lane reads it.
   logic [20:0] s2_mean_scaled;
   logic [6:0]  s2_table_index;
-  logic [15:0] s2_table_value;
   logic        s2_setup;
-  logic        norm_gclk;
+  logic        setup_valid;
+  logic [1:0]  setup_lane;
+  logic [6:0]  setup_index;
+  logic        setup_zero;
+  logic [2:0]  setup_exponent;
 
   assign s2_mean_scaled = {s2_mean, 6'd0} >> s2_exponent;
   assign s2_table_index = {s2_exponent[0], s2_mean_scaled[5:0]};
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_valid <= 1'b0;
+    end else begin
+      setup_valid <= s2_setup;
+    end
+  end
+
+  always_ff @(posedge s3_gclk) begin
+    setup_lane <= s2_tag[TAG_BITS-1 -: 2];
+    setup_index <= s2_table_index;
+    setup_zero <= (s2_mean == 15'd0);
+    setup_exponent <= s2_exponent[3:1];
+  end
+
+  // Store the norm scale and shift of one lane
+  logic [15:0] setup_table_value;
+  logic        norm_gclk;
+
   ard_rsqrt_rom u_rsqrt_rom (
-    .idx   (s2_table_index),
-    .value (s2_table_value)
+    .idx   (setup_index),
+    .value (setup_table_value)
   );
 
   ard_clock_gate u_norm_gate (
     .clk     (clk),
-    .en      (s2_setup | rst),
+    .en      (setup_valid | rst),
     .test_en (scan_en),
     .gclk    (norm_gclk)
   );
 
   always_ff @(posedge norm_gclk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (s2_tag[TAG_BITS-1 -: 2] == 2'(lane)) begin
-        norm_scale[lane] <= (s2_mean == 15'd0) ? 16'd0 : s2_table_value;
-        norm_shift[lane] <= 5'd10 + 5'(s2_exponent[3:1]);
+      if (setup_lane == 2'(lane)) begin
+        norm_scale[lane] <= setup_zero ? 16'd0 : setup_table_value;
+        norm_shift[lane] <= 5'd10 + 5'(setup_exponent);
       end
     end
   end

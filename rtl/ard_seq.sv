@@ -421,6 +421,16 @@ module ard_seq
     endcase
   end
 
+  // Register the generator's mode and row limit
+  // They lag the phase by one cycle. Only the phase's start cycle sees the old values, and no chunk issues then.
+  logic [2:0] gen_mode;
+  logic [9:0] gen_last_row;
+
+  always_ff @(posedge clk) begin
+    gen_mode <= ph_mode;
+    gen_last_row <= ph_last_row;
+  end
+
   // Generator state
   logic       gen_run;
   logic [9:0] row;
@@ -449,17 +459,17 @@ module ard_seq
   logic       issue_chunk;
   logic       last_row;
 
-  assign element_mode = (ph_mode == MODE_ELEMENT);
+  assign element_mode = (gen_mode == MODE_ELEMENT);
   assign chunk_size = (word_left < CHUNK_WIDTH) ? word_left : CHUNK_WIDTH;
   assign word_first = element_mode ? (element_offset == 5'd0) : (offset == 5'd0);
   assign word_end = (word_left <= CHUNK_WIDTH);
   assign row_end = element_mode || (row_left <= {3'd0, chunk_size});
-  assign need_bubble = (ph_mode == MODE_SELF) && word_first && !bubble_done;
-  assign weight_ok = (ph_mode != MODE_WEIGHT) || (avail >= chunk_size);
+  assign need_bubble = (gen_mode == MODE_SELF) && word_first && !bubble_done;
+  assign weight_ok = (gen_mode != MODE_WEIGHT) || (avail >= chunk_size);
   assign gap_ok = !row_end || (row_gap == 2'd3);
   assign issue_bubble = gen_run && !preamble && need_bubble;
   assign issue_chunk = gen_run && !preamble && !need_bubble && weight_ok && gap_ok;
-  assign last_row = (row == ph_last_row);
+  assign last_row = (row == gen_last_row);
 
   // Reads of this cycle
   logic       gen_read;
@@ -469,7 +479,6 @@ module ard_seq
   logic       gen_load_x;
   logic       gen_enc;
   logic       gen_enc_kv;
-  logic [7:0] gen_enc_addr;
 
   always_comb begin
     gen_read = 1'b0;
@@ -479,7 +488,6 @@ module ard_seq
     gen_load_x = 1'b0;
     gen_enc = 1'b0;
     gen_enc_kv = 1'b0;
-    gen_enc_addr = {row[5:0], word[1:0]};
     if (preamble) begin
       gen_read = 1'b1;
       gen_read_addr = ARD_ADDR_P;
@@ -489,7 +497,7 @@ module ard_seq
       gen_read_addr = {row[5:0], word[1:0]};
       gen_load_a = 1'b1;
     end else if (issue_chunk && word_first) begin
-      case (ph_mode)
+      case (gen_mode)
         MODE_WEIGHT: begin
           gen_read = 1'b1;
           gen_load_b = 1'b1;
@@ -520,7 +528,6 @@ module ard_seq
           gen_load_b = 1'b1;
           gen_enc = 1'b1;
           gen_enc_kv = 1'b1;
-          gen_enc_addr = {row[6:0], word[0]};
         end
         default: begin
           gen_read = 1'b1;
@@ -629,9 +636,11 @@ module ard_seq
   end
 
   // Read the encoder a cycle late to meet the lanes' receive registers
+  // The address is formed in the late cycle from the registered row and word, off the issue path.
   logic       enc_early;
   logic       enc_early_kv;
-  logic [7:0] enc_early_addr;
+  logic [6:0] enc_early_row;
+  logic [1:0] enc_early_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -645,16 +654,21 @@ module ard_seq
 
   always_ff @(posedge clk) begin
     enc_early_kv <= gen_enc_kv;
-    enc_early_addr <= gen_enc_addr;
+    enc_early_row <= row[6:0];
+    enc_early_word <= word[1:0];
     enc_rd_kv <= enc_early_kv;
-    enc_rd_addr <= enc_early_addr;
+    if (enc_early_kv) begin
+      enc_rd_addr <= {enc_early_row, enc_early_word[0]};
+    end else begin
+      enc_rd_addr <= {enc_early_row[5:0], enc_early_word};
+    end
   end
 
   // Delay the chunk operation to meet its operands
   logic [14:0] chunk_now;
   logic [14:0] chunk_delay [4];
 
-  assign chunk_now = {issue_chunk, (row_chunk == 6'd0), row_end, (ph_mode == MODE_WEIGHT), element_mode, ph_wide,
+  assign chunk_now = {issue_chunk, (row_chunk == 6'd0), row_end, (gen_mode == MODE_WEIGHT), element_mode, ph_wide,
                       element_mode ? element_offset : offset, chunk_size[3:0]};
 
   always_ff @(posedge clk) begin
@@ -709,7 +723,7 @@ module ard_seq
     .wbuf_valid  (wbuf_valid),
     .wbuf_data   (wbuf_data),
     .wbuf_pop    (wbuf_pop),
-    .take        (issue_chunk && (ph_mode == MODE_WEIGHT)),
+    .take        (issue_chunk && (gen_mode == MODE_WEIGHT)),
     .take_count  (chunk_size[3:0]),
     .avail       (avail),
     .weight_data (weight_data)

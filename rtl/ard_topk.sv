@@ -90,19 +90,21 @@ module ard_topk (
     insert_beats <= arrival_beats;
   end
 
-  // Replace z by attlp = sat(z - L, 24); each beam list rotates once over four cycles
-  logic [1:0] prepare_rank;
+  // Replace z by attlp = sat(z - L, 24); each beam list rotates over five cycles
+  // The difference is registered, so it lands in the tail a cycle after its head left: five shifts with this
+  // one-entry delay bring every attlp back to its own rank.
+  logic [2:0] prepare_rank;
   logic       prepare_load;
 
   assign prepare_load = (state == STATE_PREPARE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prepare_rank <= 2'd0;
+      prepare_rank <= 3'd0;
     end else if (state == STATE_IDLE) begin
-      prepare_rank <= 2'd0;
+      prepare_rank <= 3'd0;
     end else if (prepare_load) begin
-      prepare_rank <= prepare_rank + 2'd1;
+      prepare_rank <= prepare_rank + 3'd1;
     end
   end
 
@@ -122,6 +124,7 @@ module ard_topk (
     logic             gated_clk;
     logic [23:0]      beam_limit;
     logic [24:0]      prepare_difference;
+    logic [24:0]      prepare_delta;
     logic [23:0]      prepare_attlp;
     logic [3:0]       beam_valid;
     logic [3:0][23:0] beam_value;
@@ -132,10 +135,10 @@ module ard_topk (
     assign prepare_difference = {beam_value[0][23], beam_value[0]} - {beam_limit[23], beam_limit};
 
     always_comb begin
-      if (prepare_difference[24] != prepare_difference[23]) begin
-        prepare_attlp = prepare_difference[24] ? 24'h800000 : 24'h7fffff;
+      if (prepare_delta[24] != prepare_delta[23]) begin
+        prepare_attlp = prepare_delta[24] ? 24'h800000 : 24'h7fffff;
       end else begin
-        prepare_attlp = prepare_difference[23:0];
+        prepare_attlp = prepare_delta[23:0];
       end
     end
 
@@ -168,6 +171,7 @@ module ard_topk (
           end
         end
       end else if (prepare_load) begin
+        prepare_delta <= prepare_difference;
         beam_value[0] <= beam_value[1];
         beam_value[1] <= beam_value[2];
         beam_value[2] <= beam_value[3];
@@ -297,6 +301,7 @@ module ard_topk (
   logic        step_abort;
   logic        step_fail;
   logic        pipe_flush;
+  logic        watch_gated_clk;
 
   assign last_handshake = cand_handshake & (ctc_cand_index == send_last) & (state == STATE_SEND);
   assign watch_fire = (state == STATE_WAIT) & watch_expired & ~link_complete;
@@ -304,37 +309,71 @@ module ard_topk (
   assign step_fail = watch_fire | step_abort;
   assign pipe_flush = watch_fire | step_abort;
 
-  always_ff @(posedge clk) begin
+  ard_clock_gate u_watch_gate (
+    .clk     (clk),
+    .en      (last_handshake | (state == STATE_WAIT) | rst),
+    .test_en (scan_en),
+    .gclk    (watch_gated_clk)
+  );
+
+  always_ff @(posedge watch_gated_clk) begin
     if (rst) begin
       watch_count <= 24'd0;
-      watch_expired <= 1'b0;
     end else if (last_handshake) begin
       watch_count <= 24'd1;
+    end else begin
+      watch_count <= watch_count + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || last_handshake) begin
       watch_expired <= 1'b0;
     end else if (state == STATE_WAIT) begin
-      watch_count <= watch_count + 24'd1;
       watch_expired <= (watchdog != 24'd0) & (watch_count == watchdog);
     end else begin
       watch_expired <= 1'b0;
     end
   end
 
+  // Local copy of the weights, stable from tk_send to tk_done
+  logic       survivor_clear;
+  logic       weight_gated_clk;
+  logic [7:0] weight_att;
+  logic [7:0] weight_ctc;
+
+  assign survivor_clear = (state == STATE_IDLE) & tk_send;
+
+  ard_clock_gate u_weight_gate (
+    .clk     (clk),
+    .en      (survivor_clear | rst),
+    .test_en (scan_en),
+    .gclk    (weight_gated_clk)
+  );
+
+  always_ff @(posedge weight_gated_clk) begin
+    weight_att <= lambda_att;
+    weight_ctc <= lambda_ctc;
+  end
+
+  // Merge stage valids; a flushed entry is dropped at the survivor list, which only takes entries while merging
+  logic [7:2] stage_valid;
+  logic [7:2] stage_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 6'd0;
+      stage_last <= 6'd0;
+    end else begin
+      stage_valid <= {stage_valid[6:2], link_merge};
+      stage_last <= {stage_last[6:2], link_complete};
+    end
+  end
+
   // Merge stage 1: attlp lookup
-  logic        m2_valid;
-  logic        m2_last;
   logic [3:0]  m2_index;
   logic [23:0] m2_attlp;
   logic [23:0] m2_ctc;
-
-  always_ff @(posedge clk) begin
-    if (rst || pipe_flush) begin
-      m2_valid <= 1'b0;
-      m2_last <= 1'b0;
-    end else begin
-      m2_valid <= link_merge;
-      m2_last <= link_complete;
-    end
-  end
 
   always_ff @(posedge clk) begin
     m2_index <= link_index;
@@ -342,139 +381,126 @@ module ard_topk (
     m2_ctc <= link_value;
   end
 
-  // Merge stage 2: weight products, split by weight nibble for timing
-  logic               m3_valid;
-  logic               m3_last;
-  logic [3:0]         m3_index;
-  logic signed [28:0] m3_att_low;
-  logic signed [28:0] m3_att_high;
-  logic signed [28:0] m3_ctc_low;
-  logic signed [28:0] m3_ctc_high;
-
-  always_ff @(posedge clk) begin
-    if (rst || pipe_flush) begin
-      m3_valid <= 1'b0;
-      m3_last <= 1'b0;
-    end else begin
-      m3_valid <= m2_valid;
-      m3_last <= m2_last;
-    end
-  end
+  // Merge stage 2: weight products by bit pairs, value * weight[2k+1:2k]
+  logic [3:0]              m3_index;
+  logic signed [3:0][25:0] m3_att_pair;
+  logic signed [3:0][25:0] m3_ctc_pair;
 
   always_ff @(posedge clk) begin
     m3_index <= m2_index;
-    m3_att_low <= $signed({1'b0, lambda_att[3:0]}) * $signed(m2_attlp);
-    m3_att_high <= $signed({1'b0, lambda_att[7:4]}) * $signed(m2_attlp);
-    m3_ctc_low <= $signed({1'b0, lambda_ctc[3:0]}) * $signed(m2_ctc);
-    m3_ctc_high <= $signed({1'b0, lambda_ctc[7:4]}) * $signed(m2_ctc);
-  end
-
-  // Merge stage 3: weighted sum, exact in 34 bits
-  logic               s3_valid;
-  logic               s3_last;
-  logic [3:0]         s3_index;
-  logic signed [33:0] s3_sum;
-
-  always_ff @(posedge clk) begin
-    if (rst || pipe_flush) begin
-      s3_valid <= 1'b0;
-      s3_last <= 1'b0;
-    end else begin
-      s3_valid <= m3_valid;
-      s3_last <= m3_last;
+    for (int pair = 0; pair < 4; pair++) begin
+      m3_att_pair[pair] <= (weight_att[2 * pair] ? 26'($signed(m2_attlp)) : 26'd0)
+                           + (weight_att[2 * pair + 1] ? (26'($signed(m2_attlp)) <<< 1) : 26'd0);
+      m3_ctc_pair[pair] <= (weight_ctc[2 * pair] ? 26'($signed(m2_ctc)) : 26'd0)
+                           + (weight_ctc[2 * pair + 1] ? (26'($signed(m2_ctc)) <<< 1) : 26'd0);
     end
   end
 
-  always_ff @(posedge clk) begin
-    s3_index <= m3_index;
-    s3_sum <= 34'(m3_att_low) + 34'(m3_ctc_low) + (34'(m3_att_high) <<< 4) + (34'(m3_ctc_high) <<< 4);
-  end
-
-  // Merge stage 4: round half to even by 8 bits
-  logic signed [25:0] s3_quotient;
-  logic               s3_round_up;
-
-  assign s3_quotient = s3_sum[33:8];
-  assign s3_round_up = (s3_sum[7:0] > 8'd128) | ((s3_sum[7:0] == 8'd128) & s3_sum[8]);
-
-  logic               m4_valid;
-  logic               m4_last;
-  logic [3:0]         m4_index;
-  logic signed [25:0] m4_rounded;
-  logic [23:0]        m4_beam_score;
+  // Merge stage 3: nibble products
+  logic [3:0]              m4_index;
+  logic signed [1:0][27:0] m4_att_nibble;
+  logic signed [1:0][27:0] m4_ctc_nibble;
 
   always_ff @(posedge clk) begin
-    if (rst || pipe_flush) begin
-      m4_valid <= 1'b0;
-      m4_last <= 1'b0;
-    end else begin
-      m4_valid <= s3_valid;
-      m4_last <= s3_last;
+    m4_index <= m3_index;
+    for (int nibble = 0; nibble < 2; nibble++) begin
+      m4_att_nibble[nibble] <= 28'($signed(m3_att_pair[2 * nibble])) + (28'($signed(m3_att_pair[2 * nibble + 1])) <<< 2);
+      m4_ctc_nibble[nibble] <= 28'($signed(m3_ctc_pair[2 * nibble])) + (28'($signed(m3_ctc_pair[2 * nibble + 1])) <<< 2);
     end
   end
 
-  always_ff @(posedge clk) begin
-    m4_index <= s3_index;
-    m4_rounded <= s3_quotient + 26'(s3_round_up);
-    m4_beam_score <= beam_score[s3_index[3:2]];
-  end
+  // Merge stage 4: full products, beam score and the rounding bit
+  // rne(v, 8) = (v + 127 + v[8]) >> 8, so v[8] of v = att + ctc is formed here from the low bits alone.
+  logic [3:0]         m5_index;
+  logic signed [31:0] m5_att;
+  logic signed [31:0] m5_ctc;
+  logic [23:0]        m5_beam_score;
+  logic               m5_odd;
+  logic [8:0]         m4_att_low;
+  logic [8:0]         m4_ctc_low;
+  logic [8:0]         m4_weighted_low;
 
-  // Merge stage 5: joint = sat(score_b + weighted, 24)
-  logic signed [26:0] m4_sum;
-  logic [23:0]        m4_joint;
-
-  assign m4_sum = 27'($signed(m4_beam_score)) + 27'(m4_rounded);
-
-  always_comb begin
-    if (m4_sum[26:23] != 4'b0000 && m4_sum[26:23] != 4'b1111) begin
-      m4_joint = m4_sum[26] ? 24'h800000 : 24'h7fffff;
-    end else begin
-      m4_joint = m4_sum[23:0];
-    end
-  end
-
-  logic        m5_valid;
-  logic        m5_last;
-  logic [3:0]  m5_index;
-  logic [23:0] m5_joint;
-
-  always_ff @(posedge clk) begin
-    if (rst || pipe_flush) begin
-      m5_valid <= 1'b0;
-      m5_last <= 1'b0;
-    end else begin
-      m5_valid <= m4_valid;
-      m5_last <= m4_last;
-    end
-  end
+  assign m4_att_low = m4_att_nibble[0][8:0] + {m4_att_nibble[1][4:0], 4'd0};
+  assign m4_ctc_low = m4_ctc_nibble[0][8:0] + {m4_ctc_nibble[1][4:0], 4'd0};
+  assign m4_weighted_low = m4_att_low + m4_ctc_low;
 
   always_ff @(posedge clk) begin
     m5_index <= m4_index;
-    m5_joint <= m4_joint;
+    m5_att <= 32'($signed(m4_att_nibble[0])) + (32'($signed(m4_att_nibble[1])) <<< 4);
+    m5_ctc <= 32'($signed(m4_ctc_nibble[0])) + (32'($signed(m4_ctc_nibble[1])) <<< 4);
+    m5_beam_score <= beam_score[m4_index[3:2]];
+    m5_odd <= m4_weighted_low[8];
   end
 
-  // Merge stage 6: insert into the survivor list; ties go to the lower index
+  // Merge stage 5: score * 256 + att + ctc + 127 + odd, one carry-save step and one adder
+  logic signed [35:0] m5_score_term;
+  logic signed [35:0] m5_att_term;
+  logic signed [35:0] m5_ctc_term;
+  logic [35:0]        m5_save_sum;
+  logic [35:0]        m5_save_carry;
+  logic [35:0]        m5_total;
+  logic [3:0]         m6_index;
+  logic signed [27:0] m6_sum;
+
+  assign m5_score_term = {{4{m5_beam_score[23]}}, m5_beam_score, 8'd127};
+  assign m5_att_term = 36'(m5_att);
+  assign m5_ctc_term = 36'(m5_ctc);
+  assign m5_save_sum = m5_score_term ^ m5_att_term ^ m5_ctc_term;
+  assign m5_save_carry = {(m5_score_term[34:0] & m5_att_term[34:0]) | (m5_score_term[34:0] & m5_ctc_term[34:0])
+                          | (m5_att_term[34:0] & m5_ctc_term[34:0]), m5_odd};
+  assign m5_total = m5_save_sum + m5_save_carry;
+
+  always_ff @(posedge clk) begin
+    m6_index <= m5_index;
+    m6_sum <= m5_total[35:8];
+  end
+
+  // Merge stage 6: joint = sat(sum, 24)
+  logic [23:0] m6_joint;
+  logic [3:0]  m7_index;
+  logic [23:0] m7_joint;
+
+  always_comb begin
+    if (m6_sum[27:23] != 5'b00000 && m6_sum[27:23] != 5'b11111) begin
+      m6_joint = m6_sum[27] ? 24'h800000 : 24'h7fffff;
+    end else begin
+      m6_joint = m6_sum[23:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m7_index <= m6_index;
+    m7_joint <= m6_joint;
+  end
+
+  // Merge stage 7: insert into the survivor list; ties go to the lower index
+  logic       m7_valid;
+  logic       m7_last;
+  logic       merge_open;
+  logic       survivor_load;
   logic [3:0]       survivor_valid;
   logic [3:0][3:0]  survivor_index;
   logic [3:0][23:0] survivor_joint;
   logic [3:0]       merge_beats;
 
+  assign m7_valid = stage_valid[7];
+  assign m7_last = stage_last[7];
+  assign merge_open = (state == STATE_SEND) | (state == STATE_WAIT) | (state == STATE_MERGE);
+  assign survivor_load = m7_valid & merge_open;
+
   always_comb begin
     for (int rank = 0; rank < 4; rank++) begin
       merge_beats[rank] = ~survivor_valid[rank]
-                          | ($signed(m5_joint) > $signed(survivor_joint[rank]))
-                          | ((m5_joint == survivor_joint[rank]) & (m5_index < survivor_index[rank]));
+                          | ($signed(m7_joint) > $signed(survivor_joint[rank]))
+                          | ((m7_joint == survivor_joint[rank]) & (m7_index < survivor_index[rank]));
     end
   end
 
   logic survivor_gated_clk;
-  logic survivor_clear;
-
-  assign survivor_clear = (state == STATE_IDLE) & tk_send;
 
   ard_clock_gate u_survivor_gate (
     .clk     (clk),
-    .en      (m5_valid | survivor_clear | rst),
+    .en      (survivor_load | survivor_clear | rst),
     .test_en (scan_en),
     .gclk    (survivor_gated_clk)
   );
@@ -482,18 +508,18 @@ module ard_topk (
   always_ff @(posedge survivor_gated_clk) begin
     if (rst || survivor_clear) begin
       survivor_valid <= 4'd0;
-    end else if (m5_valid) begin
+    end else if (survivor_load) begin
       survivor_valid <= {survivor_valid[2:0], 1'b1};
     end
   end
 
   always_ff @(posedge survivor_gated_clk) begin
-    if (m5_valid) begin
+    if (survivor_load) begin
       for (int rank = 0; rank < 4; rank++) begin
         if (merge_beats[rank]) begin
           if (rank == 0 || !merge_beats[(rank + 3) % 4]) begin
-            survivor_index[rank] <= m5_index;
-            survivor_joint[rank] <= m5_joint;
+            survivor_index[rank] <= m7_index;
+            survivor_joint[rank] <= m7_joint;
           end else begin
             survivor_index[rank] <= survivor_index[(rank + 3) % 4];
             survivor_joint[rank] <= survivor_joint[(rank + 3) % 4];
@@ -518,7 +544,7 @@ module ard_topk (
   always_ff @(posedge clk) begin
     if (rst) begin
       ctc_surv_valid <= 1'b0;
-    end else if (m5_valid && m5_last && !pipe_flush) begin
+    end else if (m7_valid && m7_last && (state == STATE_MERGE) && !step_abort) begin
       ctc_surv_valid <= 1'b1;
     end else if (surv_handshake) begin
       ctc_surv_valid <= 1'b0;
@@ -584,7 +610,7 @@ module ard_topk (
         STATE_PREPARE: begin
           if (step_abort) begin
             state <= STATE_IDLE;
-          end else if (prepare_rank == 2'd3) begin
+          end else if (prepare_rank == 3'd4) begin
             state <= STATE_SEND;
           end
         end
@@ -607,7 +633,7 @@ module ard_topk (
         STATE_MERGE: begin
           if (step_abort) begin
             state <= STATE_DRAIN;
-          end else if (m5_valid && m5_last) begin
+          end else if (m7_valid && m7_last) begin
             state <= STATE_SURV;
           end
         end
