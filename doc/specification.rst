@@ -491,7 +491,7 @@ core unit tests at ``M`` = 8 and 12 give these steps.
      - 34,667
      - 3,484 (10%)
 
-The merge takes 7 cycles in the workload run (``FIGURE merge_cycles``) against the bound of 9.
+The merge takes 8 cycles in the workload run (``FIGURE merge_cycles``) against the bound of 9.
 
 The testbench reports the longest step of the workload run as ``FIGURE step_cycles``, ``M`` as ``FIGURE lane_mults``
 and the longest merge interval as ``FIGURE merge_cycles``. ``STEP_CYCLES`` and ``MERGE_CYCLES`` give the same figures

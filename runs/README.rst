@@ -46,6 +46,15 @@ table.
      - --
      - --
      - 97,139 cells, 12,566 um2 of standard cells
+   * - 04
+     - shallower top-k, sequencer and lane stages
+     - repair after global placement
+     - -22.4
+     - -0.094
+     - --
+     - --
+     - --
+     - 94,369 cells, 12,494 um2 of standard cells
 
 Records
 -------
@@ -53,5 +62,6 @@ Records
 - ``01-cell-count.rst``: the first synthesis at M = 8 and M = 6, and the choice of M.
 - ``02-first-placement.rst``: the first placement, -636 ps, and the causes read from its paths.
 - ``03-placed-timing.rst``: placement after pipelining and per-unit mapping, -99.5 ps.
+- ``04-placed-timing-closed.rst``: placement within 5% of the period, -22.4 ps.
 
-``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 03's placed database.
+``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database.

@@ -18,14 +18,14 @@ The picture is drawn by `scripts/layout_picture.py` from the placed database of 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -99.5 ps (estimated wires, ideal clock) | flow run 03, `runs/03-placed-timing.rst` |
-| Scan shift mode | 10 ns | placed WNS +191 ps | flow run 03 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -22.4 ps, TNS -0.094 ns (estimated wires, ideal clock) | flow run 04, `runs/04-placed-timing-closed.rst` |
+| Scan shift mode | 10 ns | placed WNS +215 ps | flow run 04 |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
-| Beam merge | at most 9 cycles | 7 cycles | bench, every run (`FIGURE merge_cycles`) |
-| Cell count | about 49,000 planned | 97,139 synthesized (see `runs/01-cell-count.rst`) | flow run 03 |
-| Outline aspect ratio | 1.0 to 1.3 | 1.12 (core 232.7 x 261.4 um) | flow run 03 floorplan |
-| Starting utilization | 53% | 53.17% | flow run 03 floorplan |
-| SLVT share | at most 32% of cells | 0.3% | flow run 03 repair |
+| Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
+| Cell count | about 49,000 planned | 94,369 synthesized (see `runs/01-cell-count.rst`) | flow run 04 |
+| Outline aspect ratio | 1.0 to 1.3 | 1.12 (core 232.4 x 261.4 um) | flow run 04 floorplan |
+| Starting utilization | 53% | 53.11% | flow run 04 floorplan |
+| SLVT share | at most 32% of cells | 0.3% | flow run 04 repair |
 | Clock insertion and skew | at most 350 ps and 80 ps | not met yet, see `runs/` | back-end trial |
 | Hold at FF, IR drop, DRC, LVS | met | not run yet | |
 
