@@ -4,6 +4,8 @@ module ard_tb_port_check (
   input logic rst_n,
   input logic apb_pclk,
   input logic apb_presetn,
+  input logic apb_psel,
+  input logic apb_penable,
   input logic apb_pready,
   input logic apb_irq,
   input logic axi_arvalid,
@@ -91,10 +93,12 @@ module ard_tb_port_check (
       flag("axi_rready low outside reset");
   end
 
-  // bridge quiet in its own reset; the interrupt falls within four cycles of a core reset
+  // pready only ends an access; bridge quiet in its own reset; the interrupt falls within four cycles of a core reset
   always @(negedge apb_pclk) begin
     if (!rst_n && core_low_apb_edges >= ASSERT_EDGES && apb_irq)
       flag("apb_irq high four APB cycles into a core reset");
+    if (apb_presetn && apb_pready && !(apb_psel && apb_penable))
+      flag("apb_pready high outside an access phase");
     if (!apb_presetn && apb_low_edges >= ASSERT_EDGES) begin
       if (apb_pready)
         flag("apb_pready high in APB reset");

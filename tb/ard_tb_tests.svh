@@ -15,13 +15,45 @@
 
   // 24 tokens, then the refused 25th step
 
+  // ABORT performed around the survivor handshake, which lands k core cycles after the bridge raises the request;
+  // whichever comes first, the step completes
+  task automatic abort_at_survivors(input int s, input int k);
+    int id;
+    longint limit;
+    note($sformatf("step %0d with an ABORT and the survivor handshake %0d core cycles after the request", s, k));
+    measure_steps = 1'b0;
+    u_ctc.surv_ready_delay = 1_000_000;
+    apply_step_regs(s);
+    start_step(s);
+    limit = clk_cycle + 400000;
+    while (!u_ctc.surv_pending && clk_cycle < limit)
+      wait_cycles(16);
+    fork
+      reg_write(R_CTRL, C_ABORT);
+    join_none
+    do
+      @(posedge apb_pclk);
+    while (!(apb_psel && apb_penable));
+    repeat (k - 2)
+      @(posedge clk);
+    u_ctc.surv_wait = 0;
+    u_ctc.surv_ready_delay = 0;
+    while (reg_done != reg_request)
+      @(negedge apb_pclk);
+    finish_step(s);
+    measure_steps = 1'b1;
+  endtask
+
   task automatic test_full_utterance();
     run_limit_cycles = 1_600_000;
     power_on();
     case_begin("full_utterance", -1);
     measure_steps = 1'b1;
     for (int s = 0; s < u_case.step_count; s++)
-      run_step(s);
+      if (s >= 1 && s <= 6)
+        abort_at_survivors(s, s + 1);
+      else
+        run_step(s);
     $display("FIGURE step_cycles %0d", max_step_cycles);
     $display("FIGURE lane_mults %0d", lane_mults);
   endtask
@@ -310,6 +342,9 @@
     abort_score_wait(2);
     abort_candidate_offered(2);
     default_options();
+
+    // an ABORT late in the vocabulary pass leaves a partial top-4 behind for the next run of the step
+    abort_streaming(2, 1130);
     abort_survivor_offered(2);
     reg_write(R_CTRL, C_ABORT);
     wait_cycles(100);
@@ -833,6 +868,104 @@
     reg_write(R_ENC_EXPECT, expect_saved);
   endtask
 
+  // rq8 and the softmax weight of n equal scores, as the specification defines them
+  function automatic longint round_even_shift(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    if (shift == 0)
+      return value;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    if (remainder > (64'sd1 <<< (shift - 1)) || (remainder == (64'sd1 <<< (shift - 1)) && quotient[0]))
+      quotient++;
+    return quotient;
+  endfunction
+
+  function automatic int requant8(input longint acc, input logic [31:0] rq);
+    longint value;
+    value = round_even_shift(acc * longint'(rq[15:0]), int'(rq[20:16]));
+    return value > 127 ? 127 : (value < -128 ? -128 : int'(value));
+  endfunction
+
+  function automatic int equal_weight(input int n);
+    longint sum;
+    int exponent;
+    int fraction;
+    int log_sum;
+    int k;
+    int weight;
+    sum = 32768 * longint'(n);
+    exponent = $clog2(sum + 1) - 1;
+    fraction = int'(((sum << 8) >> exponent) & 255);
+    log_sum = (exponent - 15) * 2839 + int'($floor(4096.0 * $ln(1.0 + real'(fraction) / 256.0) + 0.5));
+    k = log_sum >> 8;
+    if (k > 255)
+      k = 255;
+    weight = int'($floor(32768.0 * $exp(-real'(k) / 16.0) + 0.5)) >> 8;
+    return weight > 127 ? 127 : weight;
+  endfunction
+
+  // FRAMES = 3 over three frames with frame 0's key, their values chosen so that the cross AV matches one frame
+  // of weight 127: step 0 must then give the results of the FRAMES = 0 step, while F = 1 would see a zero frame
+  task automatic frames_three_equal();
+    logic [255:0] key [0:3];
+    logic [255:0] value [0:255];
+    logic [31:0] rq_cav;
+    int weight;
+    int target;
+    int best;
+    int first;
+    int second;
+    int third;
+    int address;
+    note("FRAMES = 3 over three equal frames");
+    u_case.load("frames_clamp");
+    for (int i = 0; i < u_case.enc_count; i++) begin
+      address = int'(u_case.enc[i][264:256]);
+      if (address < 4)
+        key[address] = u_case.enc[i][255:0];
+      if (address >= 256)
+        value[address - 256] = u_case.enc[i][255:0];
+    end
+    rq_cav = u_case.reg_value(12'h060, 32'h0);
+    weight = equal_weight(3);
+
+    // split each channel's sum over frames 0 to 2, frame 0 kept near zero
+    for (int j = 0; j < 128; j++) begin
+      target = requant8(127 * longint'($signed(value[2 * j][7:0])), rq_cav);
+      best = 1000;
+      for (int sum = -384; sum <= 381; sum++)
+        if (requant8(longint'(weight * sum), rq_cav) == target
+            && (best == 1000 || (weight * sum - 127 * $signed(value[2 * j][7:0])) ** 2
+                < (weight * best - 127 * $signed(value[2 * j][7:0])) ** 2))
+          best = sum;
+      if (best == 1000)
+        fail($sformatf("no frame split for cross AV channel %0d", j));
+      second = best > 127 ? 127 : (best < -128 ? -128 : best);
+      third = best - second > 127 ? 127 : (best - second < -128 ? -128 : best - second);
+      first = best - second - third;
+      value[2 * j][23:0] = {8'(third), 8'(second), 8'(first)};
+    end
+    for (int i = 0; i < u_case.enc_count; i++) begin
+      address = int'(u_case.enc[i][264:256]);
+      if (address >= 4 && address < 12)
+        u_case.enc[i][255:0] = key[address & 3];
+      if (address >= 256 && address % 2 == 0)
+        u_case.enc[i][255:0] = value[address - 256];
+    end
+
+    // the step of FRAMES = 0 with FRAMES = 3
+    end_utterance();
+    apply_step_regs(0);
+    enc_write_lines(0, u_case.enc_count);
+    reg_expect(R_ENC_WORDS, 32'(u_case.enc_count), 32'h3FF, "ENC_WORDS after the equal frames");
+    reg_write(R_FRAMES, 32'd3);
+    for (int n = 0; n < 4; n++)
+      beam_token[n] = 10'(start_token);
+    start_step(0);
+    finish_step(0);
+  endtask
+
   task automatic test_config();
     run_limit_cycles = 900_000;
     power_on();
@@ -846,6 +979,8 @@
         apply_step_regs(s + 1);
       finish_step(s);
     end
+
+    frames_three_equal();
 
     // saturation; the configuration changes while each step runs and is put back after
     case_begin("saturation", -1);

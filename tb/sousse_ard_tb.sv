@@ -214,6 +214,8 @@ module sousse_ard_tb;
     .rst_n(rst_n),
     .apb_pclk(apb_pclk),
     .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
     .apb_pready(apb_pready),
     .apb_irq(apb_irq),
     .axi_arvalid(axi_arvalid),
