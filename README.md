@@ -50,3 +50,14 @@ and the design review. Run records are in `runs/`.
 - Verilator returns 0 for a whole part-select whose start is negative (verilator/verilator issue 1027). Yosys writes a
   variable part-select that way, so the RTL as Yosys reads it failed the mutant flow. The lane's write packer uses
   shifts instead, which was proved equal by a SAT miter.
+
+## Known weaknesses
+
+- Mutant survivors that no port-level test has been found to show (from the sign-off mutant check, which passes its
+  bars at 26 of 30 and 17 of 20): a held valid bit of a top-4 list (every beam inserts all 1,024 scores, so the bit is
+  set before it is read), the core's request arming after reset (with the minimum reset length the bridge drops the
+  request first), the weight buffer's flush on abort (START flushes it again in the cycle the step begins), the reset
+  value of two lane valid bits (the first element of every row reloads the accumulator), and a stale rotation register
+  in top-k. A carry-save bit of the softmax product can change a result only for a chosen vector; a case for it is
+  being generated.
+- The bench's seven runs take about 33 s on an idle machine and up to 45 s when a routing job shares the cores.
