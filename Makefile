@@ -101,3 +101,14 @@ ci-flow: place check-floorplan check-floorplan-bad early
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Back end and the project's own checks
+include flow/backend.mk
+
+# Everything from a clean checkout to GDS, then the sign-off command and the project's checks
+.PHONY: signoff
+signoff: final
+	@checks=0; $(MAKE) -k checks || checks=1; \
+	signoff run signoff/sousse_ard.toml; verdict=$$?; \
+	echo "project checks: $$([ $$checks = 0 ] && echo pass || echo FAIL), sign-off exit $$verdict"; \
+	exit $$((checks | verdict))
