@@ -1,0 +1,126 @@
+# Back end of sousse_ard: scan, clock tree, routing, hand-off views and the project's own checks
+# Included from the Makefile, which defines FLOW, LOGS, HASHES, SDC, SETTINGS, OPENROAD and hash.
+
+CASES := tests/cases
+SIM := $(FLOW)/sim
+CORNERS := SS TT FF
+
+.PHONY: scan cts route final views backend checks checks-bad \
+	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
+	check-clock-bad check-registers-bad check-share-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+
+# Scan: swap to scan flops and stitch 16 chains by placement
+scan: $(FLOW)/scan.odb
+$(FLOW)/scan.odb: $(call hash,flow/scan.tcl $(SETTINGS) $(SDC) $(FLOW)/placed.odb)
+	@mkdir -p $(LOGS)
+	@echo "scan: openroad, log in $(LOGS)/scan.log"
+	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
+	@grep -E "^Flip-flops|^Chain|^Synchronizer" $(LOGS)/scan.log
+
+# Clock tree, then repair at the slow and fast corners
+cts: $(FLOW)/cts.odb
+$(FLOW)/cts.odb: $(call hash,flow/cts.tcl $(SETTINGS) $(SDC) $(FLOW)/scan.odb)
+	@mkdir -p $(LOGS)
+	@echo "cts: openroad, log in $(LOGS)/cts.log"
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(FLOW)/reports/cts.txt
+
+# Global and detailed routing, antennas and fill
+route: $(FLOW)/route.odb
+$(FLOW)/route.odb: $(call hash,flow/route.tcl $(SETTINGS) $(SDC) $(FLOW)/cts.odb)
+	@mkdir -p $(LOGS)
+	@echo "route: openroad, log in $(LOGS)/route.log"
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@cat $(FLOW)/reports/global_route.txt $(FLOW)/reports/route.txt
+
+# Hand-off views: database, DEF, netlist, LEF, SPEF, SDC and GDS, then one Liberty view a corner, each in its own session
+final: $(FLOW)/final.gds $(FLOW)/sousse_ard_ss.lib $(FLOW)/sousse_ard_ff.lib
+views: final
+$(FLOW)/final.gds: $(call hash,flow/final.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb)
+	@mkdir -p $(LOGS)
+	@echo "final: openroad, log in $(LOGS)/final.log"
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+$(FLOW)/sousse_ard_%.lib: $(call hash,flow/final.tcl $(SETTINGS) $(SDC)) $(FLOW)/final.gds
+	@echo "liberty $*: openroad, log in $(LOGS)/liberty_$*.log"
+	FINAL_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/final.tcl > $(LOGS)/liberty_$*.log 2>&1 || { tail -20 $(LOGS)/liberty_$*.log; exit 1; }
+
+backend: final checks
+
+# Project checks: clock insertion and skew at every corner, after the tree and after routing
+check-clock-tree: $(FLOW)/cts.odb
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	for corner in $(CORNERS); do \
+		CLOCK_DB=$(FLOW)/cts.odb CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_REPORT=$(FLOW)/reports/clock_tree_$$corner.txt \
+			$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_tree_$$corner.log 2>&1 || failed=1; \
+		grep -E "registers|macro|early|CLOCK" $(LOGS)/clock_tree_$$corner.log || true; \
+	done; test -z "$$failed"
+
+check-clock-route: $(FLOW)/route.odb
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	for corner in $(CORNERS); do \
+		CLOCK_DB=$(FLOW)/route.odb CLOCK_CORNER=$$corner CLOCK_STAGE=route CLOCK_REPORT=$(FLOW)/reports/clock_route_$$corner.txt \
+			$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_route_$$corner.log 2>&1 || failed=1; \
+		grep -E "registers|macro|early|CLOCK" $(LOGS)/clock_route_$$corner.log || true; \
+	done; test -z "$$failed"
+
+# Scripted registers against their recorded sites, after routing
+check-registers: $(FLOW)/route.odb
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	PLACEMENT_DB=$(FLOW)/route.odb PLACEMENT_SITES=$(FLOW)/reports/registers_scripted.txt \
+		PLACEMENT_REPORT=$(FLOW)/reports/register_placement.txt \
+		$(OPENROAD) scripts/register_placement.tcl > $(LOGS)/register_placement.log 2>&1 || { tail -5 $(LOGS)/register_placement.log; exit 1; }
+	@tail -2 $(LOGS)/register_placement.log
+
+# SLVT share of the routed design, utilization of the floorplan at the starting 53%
+check-share: $(FLOW)/route.odb $(FLOW)/floorplan.odb
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	SHARE_DB=$(FLOW)/route.odb SHARE_REPORT=$(FLOW)/reports/share_route.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 \
+		$(OPENROAD) scripts/design_share.tcl > $(LOGS)/share_route.log 2>&1 || { tail -5 $(LOGS)/share_route.log; exit 1; }
+	@grep -E "^Cells|^Utilization|SHARE" $(LOGS)/share_route.log
+	SHARE_DB=$(FLOW)/floorplan.odb SHARE_REPORT=$(FLOW)/reports/share_floorplan.txt UTIL_MIN_PCT=52.5 UTIL_MAX_PCT=53.5 \
+		$(OPENROAD) scripts/design_share.tcl > $(LOGS)/share_floorplan.log 2>&1 || { tail -5 $(LOGS)/share_floorplan.log; exit 1; }
+	@grep -E "^Utilization|SHARE" $(LOGS)/share_floorplan.log
+
+# Cell count of the synthesized netlist against 49,000
+check-cells: $(FLOW)/synth.v
+	@mkdir -p $(FLOW)/reports
+	tclsh scripts/cell_count.tcl $(FLOW)/synth.v $(FLOW)/reports/cell_count.txt
+
+# Four-state reset simulation of the synthesized netlist
+check-reset-sim: $(FLOW)/synth.v
+	tclsh scripts/reset_sim.tcl $(FLOW)/synth.v $(SIM)/reset
+
+# Scan shift through every chain of the final netlist
+check-scan-sim: $(FLOW)/final.gds
+	tclsh scripts/scan_sim.tcl $(FLOW)/final.v $(FLOW)/scan_order.txt $(SIM)/scan
+
+checks: check-cells check-reset-sim check-share check-clock-tree check-clock-route check-registers check-scan-sim
+
+# Each check must reject its recorded bad input
+expect_fail = if $(1) > $(2) 2>&1; then echo "$(3) passed a bad input"; tail -5 $(2); exit 1; else tail -2 $(2); echo "$(3) rejected the bad input, as it must"; fi
+
+check-clock-bad: $(FLOW)/cts.odb
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,CLOCK_DB=$(FLOW)/cts.odb CLOCK_CORNER=SS CLOCK_STAGE=bad CLOCK_REPORT=$(LOGS)/clock_bad.txt CLOCK_EDIT=$(CASES)/clock_late_register/edit.tcl $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_bad.log,clock_report)
+
+check-registers-bad: $(FLOW)/route.odb
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,PLACEMENT_DB=$(FLOW)/route.odb PLACEMENT_SITES=$(FLOW)/reports/registers_scripted.txt PLACEMENT_REPORT=$(LOGS)/register_placement_bad.txt PLACEMENT_EDIT=$(CASES)/register_moved/edit.tcl $(OPENROAD) scripts/register_placement.tcl,$(LOGS)/register_placement_bad.log,register_placement)
+
+check-share-bad: $(FLOW)/route.odb
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,SHARE_DB=$(FLOW)/route.odb SHARE_REPORT=$(LOGS)/share_bad.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 SHARE_EDIT=$(CASES)/slvt_heavy/edit.tcl $(OPENROAD) scripts/design_share.tcl,$(LOGS)/share_bad.log,design_share)
+
+check-cells-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,tclsh scripts/cell_count.tcl $(CASES)/cell_count_small/sousse_ard.v $(LOGS)/cell_count_bad.txt,$(LOGS)/cell_count_bad.log,cell_count)
+
+check-reset-sim-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,tclsh scripts/reset_sim.tcl $(CASES)/reset_unknown/sousse_ard.v $(SIM)/reset_bad,$(LOGS)/reset_sim_bad.log,reset_sim)
+
+check-scan-sim-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,tclsh scripts/scan_sim.tcl $(CASES)/scan_broken/sousse_ard.v $(CASES)/scan_broken/scan_order.txt $(SIM)/scan_bad,$(LOGS)/scan_sim_bad.log,scan_sim)
+
+checks-bad: check-clock-bad check-registers-bad check-share-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
