@@ -337,6 +337,15 @@ def case_definitions():
         "registers": {0: base_registers(64, 1023, lambda_value=0xFFFF, rq=saturated_rq())},
         "steps": plain_steps(4, order="reverse", ties=False),
     })
+
+    # Vocabulary sum 269311 (Q15): one more crosses an ln_q12 mantissa step (L + 15)
+    cases.append({
+        "name": "softmax_rescale",
+        "about": "one FIRST step, START_TOKEN 378, 40 frames: the vocabulary sum ends one below an ln mantissa step",
+        "seed": 102, "frames_valid": 64, "key_frames": 64,
+        "registers": {0: base_registers(40, 378)},
+        "steps": plain_steps(1, order="index", ties=False),
+    })
     return cases
 
 

@@ -9,6 +9,11 @@
     measure_steps = 1'b1;
     for (int s = 0; s < u_case.step_count; s++)
       run_step(s);
+
+    // vocabulary sum one below an ln mantissa step: an off-by-one in the rescale moves every BEAM_SCORE
+    measure_steps = 1'b0;
+    case_begin("softmax_rescale", -1);
+    run_step(0);
     $display("FIGURE step_cycles %0d", max_step_cycles);
     $display("FIGURE lane_mults %0d", lane_mults);
   endtask
