@@ -53,11 +53,10 @@ and the design review. Run records are in `runs/`.
 
 ## Known weaknesses
 
-- Mutant survivors that no port-level test has been found to show (from the sign-off mutant check, which passes its
-  bars at 26 of 30 and 17 of 20): a held valid bit of a top-4 list (every beam inserts all 1,024 scores, so the bit is
-  set before it is read), the core's request arming after reset (with the minimum reset length the bridge drops the
-  request first), the weight buffer's flush on abort (START flushes it again in the cycle the step begins), the reset
-  value of two lane valid bits (the first element of every row reloads the accumulator), and a stale rotation register
-  in top-k. A carry-save bit of the softmax product can change a result only for a chosen vector; a case for it is
-  being generated.
+- Six mutant survivors have no port-level test (the sign-off mutant check passes its bars at 26 of 30 and 17 of
+  20). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
+  The core's request arming after reset differs only if a request is still high when the core leaves reset, which the
+  minimum reset length prevents. The weight buffer's flush on abort is repeated by START in the cycle the step begins.
+  The reset values of two lane valid bits are overwritten by the first element of every row. A rotation register in
+  top-k holds a stale value that the next rotation overwrites; this last one was not analysed in full.
 - The bench's seven runs take about 33 s on an idle machine and up to 45 s when a routing job shares the cores.
