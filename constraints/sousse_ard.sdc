@@ -76,6 +76,14 @@ if {$sdc_mode eq "func"} {
 }
 set test_budget 4000
 
+# Scan data ports have no budget of the specification's in func mode. They carry no functional data, but the chains
+# make real paths from them, so they get the AXI edge's budget rather than an exception.
+if {$sdc_mode eq "func"} {
+    set scan_budget 470
+} else {
+    set scan_budget 4000
+}
+
 # AXI4 read master, south edge
 set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_rready}]
@@ -109,12 +117,28 @@ set_output_delay {*}$apb_arrival -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # Scan ports, timed in both modes because the chains reach them once stitched
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival -max $test_budget $test_inputs
 set_input_delay {*}$core_arrival -min 0 $test_inputs
-set_output_delay {*}$core_arrival -max $test_budget $test_outputs
-set_output_delay {*}$core_arrival -min 0 $test_outputs
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_arrival -max $scan_budget $scan_inputs
+set_input_delay {*}$core_arrival -min 0 $scan_inputs
+set_output_delay {*}$core_arrival -max $scan_budget $scan_outputs
+set_output_delay {*}$core_arrival -min 0 $scan_outputs
+
+# Chain 15 holds the apb_pclk domain, so its ports count from that clock
+if {$sdc_mode eq "func"} {
+    set apb_scan_budget $apb_budget
+} else {
+    set apb_scan_budget $scan_budget
+}
+set_input_delay {*}$apb_arrival -max $apb_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_arrival -max $apb_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 if {$sdc_mode eq "func"} {

@@ -23,7 +23,7 @@ if {$final_corner eq ""} {
     write_def $final_dir/final.def
 
     # Netlist without physical-only cells
-    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $final_dir/final.v
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $final_dir/final.v
 
     # Abstract
     write_abstract_lef -bloat_occupied_layers $final_dir/$design_top.lef

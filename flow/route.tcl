@@ -75,8 +75,11 @@ if {[check_antennas -report_file $output_dir/reports/antenna.rpt] > 0} {
     detailed_route -output_drc $output_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# Fill the empty sites
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Keep the routing before fill, so a fault from here on does not cost the detailed route
+write_db [file rootname $route_output]_unfilled.odb
+
+# Fill the empty sites, with each flavour's own fillers for its implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 

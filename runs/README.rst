@@ -55,6 +55,15 @@ table.
      - --
      - --
      - 94,369 cells, 12,494 um2 of standard cells
+   * - 05
+     - run 03's placement, scan, H-tree, routing
+     - detailed route (stopped at fill)
+     - -4,574.2 (scan ports)
+     - -121.2
+     - -142.2 at FF
+     - 0
+     - 0
+     - 26,498 hold buffers added
 
 Records
 -------
@@ -63,5 +72,7 @@ Records
 - ``02-first-placement.rst``: the first placement, -636 ps, and the causes read from its paths.
 - ``03-placed-timing.rst``: placement after pipelining and per-unit mapping, -99.5 ps.
 - ``04-placed-timing-closed.rst``: placement within 5% of the period, -22.4 ps.
+- ``05-backend-trial.rst``: the first scan, clock tree and routing trial, which routed clean but missed the clock
+  budgets and stopped at fill.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database.
