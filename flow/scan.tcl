@@ -341,8 +341,12 @@ for {set index 0} {$index < 16} {incr index} {
     # that net rather than taking it over.
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old_net [$bterm getNet]
-    if {$old_net ne "NULL"} { $bterm disconnect }
-    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    if {$old_net ne "NULL"} {
+        $bterm disconnect
+        # A tie net left with the port's name would short the port to it in a written netlist
+        if {[$old_net getName] eq [$bterm getName]} { $old_net rename "scan_out_tie_$index" }
+    }
+    set port_net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $port_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous

@@ -64,6 +64,15 @@ table.
      - 0
      - 0
      - 26,498 hold buffers added
+   * - 06
+     - run 05 with the fill fix
+     - final views, GDS
+     - -257 (extracted, SS)
+     - -30.2
+     - -175 at FF
+     - 0
+     - 0
+     - about 124,000 cells after hold repair
 
 Records
 -------
@@ -74,5 +83,6 @@ Records
 - ``04-placed-timing-closed.rst``: placement within 5% of the period, -22.4 ps.
 - ``05-backend-trial.rst``: the first scan, clock tree and routing trial, which routed clean but missed the clock
   budgets and stopped at fill.
+- ``06-first-routed-pass.rst``: the same chain to GDS and views, with the clock and hold misses extracted.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database.

@@ -7,9 +7,9 @@ sixteen candidates for the CTC prefix scorer, and the scored candidates are merg
 ASAP7 block at 1.06 GHz with eight SRAM macros, taken from RTL to layout with the project's own Yosys and OpenROAD Tcl
 driven by make.
 
-**Status: not signed off.** The design meets placed timing within 5% of the period. A first trial of scan, clock tree
-and routing routed without overflow or router markers but missed the clock budgets and stopped at fill, so there is
-no GDS and no full sign-off run yet, and the RTL is not frozen. Open items stand in `signoff/pending` and in the table
+**Status: not signed off.** The design meets placed timing within 5% of the period. A first pass of scan, clock tree
+and routing (run 06, on an earlier placement) reached GDS and the hand-off views with no router marker, but misses the
+clock, setup and hold budgets; no full sign-off run has been made, and the RTL is not frozen. Open items stand in `signoff/pending` and in the table
 below.
 
 ![Placed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band](runs/placed.png)
@@ -28,8 +28,9 @@ The picture is drawn by `scripts/layout_picture.py` from the placed database of 
 | Outline aspect ratio | 1.0 to 1.3 | 1.12 (core 232.4 x 261.4 um) | flow run 04 floorplan |
 | Starting utilization | 53% | 53.11% | flow run 04 floorplan |
 | SLVT share | at most 32% of cells | 0.3% | flow run 04 repair |
-| Clock insertion and skew | at most 350 ps and 80 ps | 676 ps and 517 ps, gated branches not balanced | back-end trial, `runs/05-backend-trial.rst` |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers (trial, stopped at fill) | run 05 |
+| Clock insertion and skew | at most 350 ps and 80 ps | 362 ps and 245 ps at SS after routing, gated branches not balanced | `runs/06-first-routed-pass.rst` |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations | run 06 |
+| Routed setup and hold | met at SS and FF | setup -257 ps at SS, hold -175 ps at FF | run 06 |
 | Hold at FF, IR drop, DRC, LVS, full sign-off | met | not run yet | |
 
 ## Using it
