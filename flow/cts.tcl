@@ -215,7 +215,8 @@ if {$clock_plan eq "htree"} {
     set tap_net(ne) [add_clock_buffer clk_tap_ne $trunk_cell $east_arm [expr {$centre_x + $quarter_x}] [expr {$centre_y + $quarter_y}]]
 }
 
-# Find the registers behind the AXI outputs
+# Find the registers behind the AXI outputs: they stay on the ordinary tree, within the register mean like every
+# port register (doc/specification.rst, clocking)
 proc driver_inst {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
@@ -239,21 +240,6 @@ foreach bterm [$block getBTerms] {
     lappend axi_registers $inst
 }
 puts "AXI output registers: [llength $axi_registers]"
-
-# The AXI registers' clock loads: their own pins, or their clock gate's
-set early_loads {}
-foreach inst $axi_registers {
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq $root_net} {
-        lappend early_loads [$inst findITerm CLK]
-        continue
-    }
-    set gate [driver_inst $clock_net]
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} { fail "[$inst getName] has an unknown clock source" }
-    if {[[$gate findITerm CLK] getNet] ne $root_net} { fail "[$gate getName] is not clocked from clk" }
-    if {[lsearch -exact $early_loads [$gate findITerm CLK]] < 0} { lappend early_loads [$gate findITerm CLK] }
-}
-puts "Clock loads of the AXI output registers: [llength $early_loads]"
 
 # Find the registers that drive each macro's inputs, through logic but not through other registers
 proc fanin_registers {inst} {
@@ -483,7 +469,7 @@ if {$clock_plan eq "htree"} {
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set clock_term [$inst findITerm CLK]
-        if {![is_free_clock_net [$clock_term getNet]] || [lsearch -exact $early_loads $clock_term] >= 0} continue
+        if {![is_free_clock_net [$clock_term getNet]]} continue
         set gated [register_arrivals [[$inst findITerm GCLK] getNet]]
         if {[llength $gated] == 0} continue
         set before [mean $gated]
@@ -491,7 +477,6 @@ if {$clock_plan eq "htree"} {
         move_load $clock_term [expr {[arrival $clock_term] - ($before - $target)}] 100.0 $nodes
     }
     foreach clock_term [free_register_terms $root_net] {
-        if {[lsearch -exact $early_loads $clock_term] >= 0} continue
         set before [arrival $clock_term]
         lappend moves [list $clock_term $before [$clock_term getNet]]
         move_load $clock_term $target 60.0 $nodes
@@ -521,17 +506,6 @@ if {$clock_plan eq "htree"} {
     }
     close $gate_report
     puts "Clock loads balanced: [llength $moves], put back: $reverted"
-}
-
-# Clock the AXI output registers early, from a node about 120 ps ahead of the register mean
-# The port budget leaves 445 ps from the pin, less the insertion delay, so these registers are clocked early on purpose.
-set nodes [free_nodes]
-foreach term $early_loads {
-    move_load $term [expr {$target - 120.0}] 120.0 $nodes
-}
-estimate_parasitics -placement
-foreach term $early_loads {
-    puts [format "Early AXI clock load %s/%s at %.1f ps" [[$term getInst] getName] [[$term getMTerm] getName] [arrival $term]]
 }
 
 # The free net that stands for a register: its own clock net, or its gate's

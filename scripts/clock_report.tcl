@@ -49,24 +49,6 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# Registers behind the AXI outputs, clocked early on purpose
-set early {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^axi_(arvalid|araddr|arlen|rready)} [$bterm getName]]} continue
-    set net [$bterm getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
-        if {$driver eq ""} break
-        if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm A] getNet]
-            continue
-        }
-        if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { dict set early [string map {\\ {}} [$driver getName]] 1 }
-        break
-    }
-}
-
 # Arrival of the rising edge at a clock pin
 proc arrival_of {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -81,17 +63,11 @@ set failures {}
 foreach clock {clk apb_pclk} {
     set pins [all_registers -clock $clock -clock_pins -edge_triggered]
     set arrivals {}
-    set early_arrivals {}
     foreach pin $pins {
         set inst_name [get_full_name [get_cells -of_objects $pin]]
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-        set value [arrival_of $pin]
-        if {[dict exists $early [string map {\\ {}} $inst_name]]} {
-            lappend early_arrivals [list $inst_name $value]
-        } else {
-            lappend arrivals $value
-        }
+        lappend arrivals [arrival_of $pin]
     }
     if {[llength $arrivals] == 0} { fail "no registers on $clock" }
     set latest [tcl::mathfunc::max {*}$arrivals]
@@ -102,17 +78,6 @@ foreach clock {clk apb_pclk} {
     puts [format "%-8s %d registers: insertion %.1f ps, earliest %.1f ps, mean %.1f ps, skew %.1f ps" $clock [llength $arrivals] $latest $earliest $mean $skew]
     if {$latest > $insertion_limit} { lappend failures "$clock insertion [format %.1f $latest] ps over $insertion_limit" }
     if {$skew > $skew_limit} { lappend failures "$clock skew [format %.1f $skew] ps over $skew_limit" }
-
-    # Early AXI registers, apart from the skew figure but within the insertion limit
-    foreach entry $early_arrivals {
-        lassign $entry name value
-        puts $channel [format "early %s %s %.1f offset %.1f" $clock $name $value [expr {$value - $mean}]]
-        if {$value > $insertion_limit} { lappend failures "$name insertion [format %.1f $value] ps" }
-    }
-    if {[llength $early_arrivals] > 0} {
-        set values [lmap entry $early_arrivals { lindex $entry 1 }]
-        puts [format "%-8s %d early AXI registers: %.1f to %.1f ps" $clock [llength $early_arrivals] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
 
     # Macro clock pins, all on clk, listed apart with their offset from the register mean
     foreach inst [$block getInsts] {
