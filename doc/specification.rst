@@ -827,9 +827,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a trial outline from the flow run. RTL freeze has not been declared, so the outline stays
-provisional, and the frozen synthesis figures will replace the numbers below. The floorplan script derives it from the
-synthesized standard-cell area and the eight macros at 53% utilization.
+The RTL is frozen (see RTL freeze below), and the outline is fixed from the frozen synthesis. The rule: the
+standard-cell area of the synthesized netlist plus the eight macros, over 53% utilization, with the longer side at
+most 1.3 times the shorter. ``flow/settings.tcl`` holds the two core figures, and ``flow/floorplan.tcl`` prints the
+figure that the current synthesis would give beside them.
 
 .. list-table::
    :header-rows: 1
@@ -840,30 +841,41 @@ synthesized standard-cell area and the eight macros at 53% utilization.
      - Area (um2)
    * - fakeram7_256x256, six
      - 33.25 x 84 um
-     - 16,758
+     - 16,758.0
    * - fakeram_256x128, two
      - 16.72 x 84 um
-     - 2,809
-   * - Standard cells, current synthesis (97,139 cells)
+     - 2,809.0
+   * - Standard cells, frozen synthesis (94,361 cells)
      -
-     - 12,566
+     - 12,494.0
    * - Standard cells and macros
      -
-     - 32,133
-   * - Core at 53% utilization
+     - 32,061.0
+   * - Core needed at 53%
      -
-     - 60,628
-   * - Core chosen, 232.686 um wide by 261.360 um high
-     - aspect 1.12
-     - 60,815
+     - 60,492.5
+   * - Core, 232.416 um wide by 261.360 um high
+     - aspect 1.125
+     - 60,744.2
    * - Die, with a 2.16 um margin on every side
-     - 237.006 x 265.680 um
-     -
+     - 236.736 x 265.680 um
+     - 62,896.0
 
-The width is rounded to the 0.054 um grid, and the height is rounded to a multiple of 2.16 um so that rows (0.27 um)
-and M4 tracks (0.048 um) both land on the macro pins. With the tap cells the utilization is 53.17% (cells, taps and
-macros over the core). The aspect ratio must lie between 1.0 and 1.3. Rows are cut 2 um clear of every macro. Hold
-buffers beside the macros come later and are counted in the area of the channels next to the macros, not in the 53%.
+Derivation: 32,061.0 / 0.53 = 60,492.5 um2. At a height of 1.12 times the width, the width is
+sqrt(60,492.5 / 1.12) = 232.40 um, rounded to the 0.054 um placement grid: 232.416 um. The height is 1.12 x 232.416
+= 260.31 um, rounded to a multiple of 2.16 um so that rows (0.27 um) and M4 tracks (0.048 um) both land on the macro
+pins: 121 x 2.16 = 261.360 um. The aspect ratio is 1.125, inside the 1.0 to 1.3 window. With the 202.4 um2 of tap
+cells the utilization is 53.11% (netlist cells, taps and macros over the core), which the project's utilization check
+reads from the netlist and the floorplan database. Rows are cut 2 um clear of every macro. Hold buffers beside the
+macros come later and are counted in the area of the channels next to the macros, not in the 53%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``ARD_LANE_MULTS`` = 6 with the synthesis above (94,361 standard cells, 12,494.0 um2). After the
+freeze an RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason in
+the run table (``runs/README.rst``). The synthesis stays above the planned 49,000 cells: that miss is listed in
+``signoff/pending`` and in the design review table, and the frozen outline is sized from the real synthesis.
 
 Placement
 ~~~~~~~~~

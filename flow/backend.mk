@@ -7,7 +7,7 @@ CORNERS := SS TT FF
 
 .PHONY: scan cts route final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
-	check-clock-bad check-registers-bad check-share-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
 
 # Scan: swap to scan flops and stitch 16 chains by placement
 scan: $(FLOW)/scan.odb
@@ -72,14 +72,14 @@ check-registers: $(FLOW)/route.odb
 	@tail -2 $(LOGS)/register_placement.log
 
 # SLVT share of the routed design, utilization of the floorplan at the starting 53%
-check-share: $(FLOW)/route.odb $(FLOW)/floorplan.odb
+check-share: $(FLOW)/route.odb $(FLOW)/floorplan.odb $(FLOW)/synth.v
 	@mkdir -p $(LOGS) $(FLOW)/reports
 	SHARE_DB=$(FLOW)/route.odb SHARE_REPORT=$(FLOW)/reports/share_route.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 \
 		$(OPENROAD) scripts/design_share.tcl > $(LOGS)/share_route.log 2>&1 || { tail -5 $(LOGS)/share_route.log; exit 1; }
 	@grep -E "^Cells|^Utilization|SHARE" $(LOGS)/share_route.log
-	SHARE_DB=$(FLOW)/floorplan.odb SHARE_REPORT=$(FLOW)/reports/share_floorplan.txt UTIL_MIN_PCT=52.5 UTIL_MAX_PCT=53.5 \
+	SHARE_DB=$(FLOW)/floorplan.odb SHARE_REPORT=$(FLOW)/reports/share_floorplan.txt UTIL_MIN_PCT=52.5 UTIL_MAX_PCT=53.5 UTIL_NETLIST=$(FLOW)/synth.v \
 		$(OPENROAD) scripts/design_share.tcl > $(LOGS)/share_floorplan.log 2>&1 || { tail -5 $(LOGS)/share_floorplan.log; exit 1; }
-	@grep -E "^Utilization|SHARE" $(LOGS)/share_floorplan.log
+	@grep -E "^Netlist|^Database|^Utilization|SHARE" $(LOGS)/share_floorplan.log
 
 # Cell count of the synthesized netlist against 49,000
 check-cells: $(FLOW)/synth.v
@@ -111,6 +111,10 @@ check-share-bad: $(FLOW)/route.odb
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,SHARE_DB=$(FLOW)/route.odb SHARE_REPORT=$(LOGS)/share_bad.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 SHARE_EDIT=$(CASES)/slvt_heavy/edit.tcl $(OPENROAD) scripts/design_share.tcl,$(LOGS)/share_bad.log,design_share)
 
+check-util-bad: $(FLOW)/floorplan.odb
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,SHARE_DB=$(FLOW)/floorplan.odb SHARE_REPORT=$(LOGS)/util_bad.txt UTIL_MIN_PCT=52.5 UTIL_MAX_PCT=53.5 UTIL_NETLIST=$(CASES)/cell_count_small/sousse_ard.v $(OPENROAD) scripts/design_share.tcl,$(LOGS)/util_bad.log,design_share utilization)
+
 check-cells-bad:
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,tclsh scripts/cell_count.tcl $(CASES)/cell_count_small/sousse_ard.v $(LOGS)/cell_count_bad.txt,$(LOGS)/cell_count_bad.log,cell_count)
@@ -123,4 +127,4 @@ check-scan-sim-bad:
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,tclsh scripts/scan_sim.tcl $(CASES)/scan_broken/sousse_ard.v $(CASES)/scan_broken/scan_order.txt $(SIM)/scan_bad,$(LOGS)/scan_sim_bad.log,scan_sim)
 
-checks-bad: check-clock-bad check-registers-bad check-share-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+checks-bad: check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad

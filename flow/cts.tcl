@@ -87,15 +87,52 @@ set pin_box [$clock_port getBBox]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 puts [format "Clock pin at %.2f, centre tap at %.2f %.2f" $pin_x $centre_x $centre_y]
 
-# Clock plan: htree is the scripted trunk and H-tree with the tree builder below the quadrant taps, stock is the
-# tree builder from the pin with its own balancing of the gated branches
-set clock_plan htree
+# Clock plan: stock is the tree builder's own H-tree from the pin, which balances the gated branches against the
+# free ones; htree is the scripted trunk and H-tree with the tree builder below the quadrant taps and a scripted
+# balance of the gated branches. On the same scan database the stock plan read 91.6 ps of skew on the estimate,
+# where the scripted plan could not balance the gates (runs 06 and 07).
+set clock_plan stock
 if {[info exists ::env(CLOCK_PLAN)]} { set clock_plan $::env(CLOCK_PLAN) }
 if {$clock_plan ni {htree stock}} { fail "CLOCK_PLAN must be htree or stock, not $clock_plan" }
 puts "Clock plan: $clock_plan"
 # SLVT for every clock buffer and gate: at the slow corner it takes about a sixth off each stage, for a few
 # hundred cells of the SLVT share
 set trunk_cell BUFx24_ASAP7_75t_SL
+
+# Take out the buffers that placement repair put on clock nets
+# Before the tree, repair sees the gated clock of the copy crossbar (2,048 registers) as a high-fanout signal and
+# buffers it; the tree builder then skips that net (CTS-0105) and its registers spread over 250 ps (run 06). Each such
+# buffer goes, its loads join its input net, and the tree builder builds the net below its gate.
+set clock_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm apb_pclk] getNet]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend clock_nets $net }
+}
+set clock_buffers_removed 0
+while {[llength $clock_nets] > 0} {
+    set net [lindex $clock_nets 0]
+    set clock_nets [lrange $clock_nets 1 end]
+    set again 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} { fail "clock buffer [$inst getName] drives a port" }
+        foreach load [$output_net getITerms] {
+            if {[$load getInst] eq $inst} continue
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr clock_buffers_removed
+        set again 1
+    }
+    if {$again} { lappend clock_nets $net }
+}
+puts "Buffers taken off clock nets: $clock_buffers_removed"
 
 # Move the clock gates to SLVT
 set gates_swapped 0
@@ -465,7 +502,9 @@ if {$clock_plan eq "htree"} {
     set nodes [free_nodes]
     set gate_report [open $output_dir/reports/clock_gates.txt w]
     puts $gate_report "load target_ps before_ps after_ps"
+    # Measure every load first and move them after, so that the timer is not updated between the readings
     set moves {}
+    set wanted {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set clock_term [$inst findITerm CLK]
@@ -474,12 +513,16 @@ if {$clock_plan eq "htree"} {
         if {[llength $gated] == 0} continue
         set before [mean $gated]
         lappend moves [list $clock_term $before [$clock_term getNet]]
-        move_load $clock_term [expr {[arrival $clock_term] - ($before - $target)}] 100.0 $nodes
+        lappend wanted [list $clock_term [expr {[arrival $clock_term] - ($before - $target)}] 100.0]
     }
     foreach clock_term [free_register_terms $root_net] {
         set before [arrival $clock_term]
         lappend moves [list $clock_term $before [$clock_term getNet]]
-        move_load $clock_term $target 60.0 $nodes
+        lappend wanted [list $clock_term $target 60.0]
+    }
+    foreach entry $wanted {
+        lassign $entry clock_term arrival_wanted reach
+        move_load $clock_term $arrival_wanted $reach $nodes
     }
     estimate_parasitics -placement
 
@@ -490,14 +533,17 @@ if {$clock_plan eq "htree"} {
         return [arrival $term]
     }
     set reverted 0
+    set worse {}
     foreach move $moves {
         lassign $move clock_term before original
         if {[$clock_term getNet] eq $original} continue
-        if {abs([load_arrival $clock_term] - $target) > abs($before - $target)} {
-            $clock_term disconnect
-            $clock_term connect $original
-            incr reverted
-        }
+        if {abs([load_arrival $clock_term] - $target) > abs($before - $target)} { lappend worse $move }
+    }
+    foreach move $worse {
+        lassign $move clock_term before original
+        $clock_term disconnect
+        $clock_term connect $original
+        incr reverted
     }
     estimate_parasitics -placement
     foreach move $moves {
@@ -587,6 +633,27 @@ detailed_placement
 estimate_parasitics -placement
 if {[llength [get_clocks -quiet clk]] != 1} { fail "clk was lost while the tree was built" }
 report_clock_latency -clocks clk -digits 1 > $output_dir/reports/cts_latency_prerepair.txt
+
+# Register arrivals at the slow corner on the estimate, for the log: insertion, earliest, mean and skew of clk
+proc tree_statistics {label} {
+    set values {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend values [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    puts [format "Tree %s: %d registers, insertion %.1f ps, earliest %.1f ps, mean %.1f ps, skew %.1f ps (estimate, SS)" \
+        $label [llength $values] $latest $earliest $mean [expr {$latest - $earliest}]]
+}
+tree_statistics built
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    # Trial of the tree alone, without the repair
+    write_db $cts_output
+    exit 0
+}
 
 # Constrain again with the tree in place
 # Signoff reads the SDC with clock_tree_built set, so port delays then count from the mean register arrival.

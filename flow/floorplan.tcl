@@ -11,7 +11,8 @@ link_design $design_top
 read_mode_sdc func
 
 # Size the core for 53% utilization
-# The outline follows the first synthesis: cell area plus the eight macros, over the target utilization.
+# The rule: cell area of the synthesis plus the eight macros, over the target utilization. Since RTL freeze the
+# outline is the frozen one from settings.tcl, and this synthesis's own figure is printed beside it.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -29,6 +30,10 @@ set grid_x 0.054
 set core_width [expr {round(sqrt($core_area / $aspect) / $grid_x) * $grid_x}]
 set core_height [expr {round($core_width * $aspect / $grid_y) * $grid_y}]
 set margin 2.16
+puts [format "Outline from this synthesis: core %.3f x %.3f um" $core_width $core_height]
+# The frozen outline stands; a synthesis that would size it differently shows in the utilization check.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "Cell area %.1f um2, core %.3f x %.3f um (aspect %.3f)" $cell_area $core_width $core_height [expr {$core_height / $core_width}]]

@@ -56,6 +56,13 @@ set signal_top_layer M7
 set target_utilization 0.53
 set macro_area_um2 19567.0
 
+# Outline fixed at RTL freeze (doc/specification.rst, Outline): the frozen synthesis has 94,361 standard cells of
+# 12,494.0 um2; with the macros' 19,567.0 um2 that is 32,061.0 um2, which at 53% needs 60,492.5 um2 of core. At a
+# height of 1.12 times the width, the width rounds to the 0.054 um grid (232.416 um) and the height to a multiple of
+# 2.16 um (261.360 um), a core of 60,744.2 um2 and an aspect of 1.125. The die adds a 2.16 um margin on every side.
+set frozen_core_width 232.416
+set frozen_core_height 261.360
+
 # Read the kit, the macros and the checkpoint into an OpenROAD session
 proc read_physical {} {
     global tech_lef cell_lefs macro_lefs

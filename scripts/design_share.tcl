@@ -50,6 +50,38 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set util_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
+# With a netlist given, utilization counts that netlist's standard cells (the synthesis that sized the outline),
+# with the database's taps and macros. The floorplan database has lost the buffers that ABC added for its own load
+# model, so its own count reads lower than the outline's rule.
+set netlist_area ""
+if {[info exists ::env(UTIL_NETLIST)]} {
+    set netlist $::env(UTIL_NETLIST)
+    if {![file exists $netlist]} { fail "no netlist $netlist" }
+    set db [ord::get_db]
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]]} {
+            set tap_area [expr {$tap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    set netlist_area 0.0
+    set netlist_cells 0
+    set channel [open $netlist]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S+\s*\(} $line -> cell]} continue
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} { fail "netlist cell $cell is not in the library" }
+        set netlist_area [expr {$netlist_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        incr netlist_cells
+    }
+    close $channel
+    if {$netlist_cells == 0} { fail "no standard cells read from $netlist" }
+    puts [format "Netlist %s: %d standard cells, %.1f um2" [file tail $netlist] $netlist_cells $netlist_area]
+    puts [format "Database: standard cells and taps %.1f um2 (after the flow's edits)" $cell_area]
+    set util_pct [expr {100.0 * ($netlist_area + $tap_area + $macro_area) / $core_area}]
+}
+
 set channel [open $report_file w]
 puts $channel "# SLVT share and utilization, [file tail $database]"
 puts $channel "cells_lvt [dict get $counts L]"
@@ -59,6 +91,7 @@ puts $channel [format "slvt_share_pct %.2f" $slvt_pct]
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "core_area_um2 %.1f" $core_area]
+if {$netlist_area ne ""} { puts $channel [format "netlist_cell_area_um2 %.1f" $netlist_area] }
 puts $channel [format "utilization_pct %.2f" $util_pct]
 close $channel
 puts [format "Cells: LVT %d, SLVT %d, other %d; SLVT share %.2f%% (limit %d%%)" [dict get $counts L] [dict get $counts SL] [dict get $counts other] $slvt_pct $vt_fast_cap_pct]
