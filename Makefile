@@ -97,7 +97,7 @@ early: $(FLOW)/placed.odb
 	signoff run signoff/sousse_ard.toml --early $(FLOW)/placed.odb
 
 # What CI runs of the flow
-ci-flow: place check-floorplan check-floorplan-bad early
+ci-flow: place check-floorplan check-floorplan-bad early check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
 
 clean-flow:
 	rm -rf $(FLOW)

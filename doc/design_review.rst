@@ -84,14 +84,18 @@ in the specification, and the test or run that covers it.
        balance gated branches. A case with 72 gates reached 84 ps of skew against 80 ps.
      - High
      - One gating level, at the register banks. The tree builder works below the taps with the gated nets in scope, or
-       each gated branch is balanced by script.
+       each gated branch is balanced by script. Run 07 found the scripted balancing unable to balance the gates
+       (169.9 ps of skew on the estimate) where the tree builder's own H-tree from the pin, with its balancing of the
+       gated branches, read 91.6 ps; the flow uses the latter, and keeps the scripted trunk as ``CLOCK_PLAN=htree``.
+       Gates whose registers spread over more than one 50 um tile are copied per tile, and buffers that placement
+       repair put on a clock net are taken off before the tree.
      - Clock script report of insertion and skew at every corner, after the tree and after routing
    * - B2
      - About 1,900 macro inputs need 50 ps of hold at the fast corner. A centre pair driven from one register but
        clocked from two quadrants needed up to 10,000 hold buffers that no budget held.
      - Medium
      - Each centre macro pair shares one leaf branch with its driving registers. Macro clocks may be taken one level
-       early. Hold buffers are counted in the channel area. The current synthesis holds 97,139 cells against the
+       early. Hold buffers are counted in the channel area. The frozen synthesis holds 94,361 cells against the
        specification's sign-off limit of 98,000.
      - Hold at the fast corner and the hold-buffer count in the flow run records
    * - B3

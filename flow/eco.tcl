@@ -1,0 +1,172 @@
+# Timing ECO on the routed sousse_ard: repair the last setup misses at SS and hold misses at FF on extracted
+# parasitics, then route the changed nets again
+# ECO_STEP=extract writes the extracted parasitics in a session of its own, since extraction in the editing session
+# drops the router's patches from the database it writes. ECO_STEP=repair reads them, one corner at a time.
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set eco_input $build_dir/route.odb
+set eco_output $build_dir/eco.odb
+if {[info exists ::env(ECO_INPUT)]} { set eco_input $::env(ECO_INPUT) }
+if {[info exists ::env(ECO_OUTPUT)]} { set eco_output $::env(ECO_OUTPUT) }
+set output_dir [file dirname $eco_output]
+file mkdir $output_dir/reports
+set spef_file [file rootname $eco_output]_input.spef
+if {![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) ni {extract repair}} { fail "ECO_STEP must be extract or repair" }
+set step $::env(ECO_STEP)
+
+read_db $eco_input
+suppress_message STA 1212
+set block [ord::get_db_block]
+
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    exit 0
+}
+
+# Read the design at the slow and fast corners, each with the extracted parasitics
+if {![file exists $spef_file]} { fail "no parasitics $spef_file" }
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+foreach corner {SS FF} { read_spef -corner $corner $spef_file }
+
+proc slack_report {label} {
+    global output_dir
+    set channel [open $output_dir/reports/eco_$label.txt w]
+    foreach corner {SS FF} {
+        foreach {kind flag} {setup -max hold -min} {
+            set wns [format %.1f [sta::worst_slack $flag -corner $corner]]
+            set tns [format %.1f [sta::total_negative_slack $flag -corner $corner]]
+            puts $channel "${kind}_wns_${corner}_ps $wns"
+            puts $channel "${kind}_tns_${corner}_ps $tns"
+            puts "ECO $label: $kind at $corner WNS $wns ps, TNS $tns ps"
+        }
+    }
+    close $channel
+}
+slack_report before
+
+# Each instance's cell and place before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set cells_before [llength [$block getInsts]]
+set net_pins {}
+foreach net [$block getNets] { dict set net_pins [$net getName] [llength [$net getITerms]] }
+
+# Repair setup at SS and hold at FF, SRAM inputs included, then hold along the chains with scan_en free
+# The functional SDC holds scan_en low, which hides the chains' QN to SI paths; their setup is left to the shift mode.
+remove_fillers
+global_route -start_incremental
+# Setup by sizing and threshold swaps only: buffering on a routed database needs global routes that a database read
+# back from disk does not hold (RSZ-0074).
+repair_timing -setup -max_passes 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize only new and resized cells: every cell left unchanged is locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y status
+    if {[[$inst getMaster] getName] ne $master || $status ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master x y status
+        lassign [$inst getLocation] new_x new_y
+        if {[[$inst getMaster] getName] eq $master && $new_x == $x && $new_y == $y} continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+# Nets that are new or whose pin count changed: a removed buffer joins its loads to its input net
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+set removed 0
+dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+set wires 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+puts "ECO: $changed cells new, resized or moved, $removed removed, [expr {[llength [$block getInsts]] - $cells_before}] added; wires taken off $wires nets"
+if {[catch {global_route -end_incremental} message]} { fail "global routing after the ECO left overflow: $message" }
+if {[info exists ::env(ECO_TRIAL)]} {
+    # Trial of the edits alone, without the detailed route
+    puts "ECO trial: stopped before the detailed route"
+    exit 0
+}
+
+# Route the changed nets, repair antennas, fill
+detailed_route \
+    -output_drc $output_dir/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+if {[check_antennas -report_file $output_dir/reports/eco_antenna.rpt] > 0} {
+    repair_antennas -iterations 3
+    detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+set violations 0
+if {[file exists $output_dir/reports/eco_drc.rpt]} {
+    set channel [open $output_dir/reports/eco_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $channel
+}
+set channel [open $output_dir/reports/eco.txt w]
+puts $channel "cells_changed $changed"
+puts $channel "cells_removed $removed"
+puts $channel "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+puts $channel "nets_rerouted $wires"
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations [check_antennas]"
+close $channel
+puts "ECO router violations: $violations"
+
+# Write before any extraction; the slack after the ECO is read by the final views and by sign-off
+write_db $eco_output
