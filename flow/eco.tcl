@@ -69,7 +69,61 @@ foreach net [$block getNets] { dict set net_pins [$net getName] [llength [$net g
 # Repair setup at SS and hold at FF, SRAM inputs included, then hold along the chains with scan_en free
 # The functional SDC holds scan_en low, which hides the chains' QN to SI paths; their setup is left to the shift mode.
 remove_fillers
+# The routing's own layers and adjustment (flow/route.tcl), or the incremental global route reads other resources
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
+
+# Clock skew: the registers of clk that arrive more than 75 ps before the latest get one clock buffer more
+# The specification's limit is 80 ps over every register at SS. After routing, the tree builder's balance left a few
+# dozen registers up to 5 ps beyond it (run 08). One buffer in front of each early group, at the group's centre,
+# adds about 12 ps at SS, and every group stays well before the latest register.
+set skew_target 75.0
+proc clock_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value]} { fail "no clock arrival at [get_full_name $pin]" }
+        lappend arrivals [list $pin $value]
+    }
+    return $arrivals
+}
+proc arrival_range {arrivals} {
+    set values [lmap entry $arrivals { lindex $entry 1 }]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set arrivals [clock_arrivals]
+lassign [arrival_range $arrivals] earliest latest
+set groups {}
+foreach entry $arrivals {
+    lassign $entry pin value
+    if {$value < $latest - $skew_target} { dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin }
+}
+set early_registers 0
+set index 0
+dict for {net pins} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+    incr early_registers [llength $pins]
+    incr index
+}
+foreach net [$block getNets] {
+    if {[string match eco_skew_net_* [$net getName]]} { $net setSigType CLOCK }
+}
+lassign [arrival_range [clock_arrivals]] new_earliest new_latest
+puts [format "ECO skew: %d registers more than %.0f ps before the latest, %d clock buffers added; earliest %.1f to %.1f ps, latest %.1f to %.1f ps (SS)" \
+    $early_registers $skew_target $index $earliest $new_earliest $latest $new_latest]
 # Setup by sizing and threshold swaps only: buffering on a routed database needs global routes that a database read
 # back from disk does not hold (RSZ-0074).
 repair_timing -setup -max_passes 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -121,16 +175,23 @@ set removed 0
 dict for {name entry} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
+# The incremental global route may have taken some of these wires off already
 set wires 0
+set unwired 0
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr wires
+    } else {
+        incr unwired
     }
 }
+puts "ECO: [dict size $touched] nets touched, $unwired of them already without wires"
 puts "ECO: $changed cells new, resized or moved, $removed removed, [expr {[llength [$block getInsts]] - $cells_before}] added; wires taken off $wires nets"
-if {[catch {global_route -end_incremental} message]} { fail "global routing after the ECO left overflow: $message" }
+if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/eco_congestion.rpt} message]} {
+    fail "global routing after the ECO left overflow: $message"
+}
 if {[info exists ::env(ECO_TRIAL)]} {
     # Trial of the edits alone, without the detailed route
     puts "ECO trial: stopped before the detailed route"
