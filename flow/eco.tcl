@@ -94,6 +94,15 @@ proc arrival_range {arrivals} {
     set values [lmap entry $arrivals { lindex $entry 1 }]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+# The database instance of a timing pin: its name as the timer prints it, or with the brackets escaped
+proc db_inst_of {pin} {
+    global block
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { fail "no instance $name in the database" }
+    return $inst
+}
 set arrivals [clock_arrivals]
 lassign [arrival_range $arrivals] earliest latest
 set groups {}
@@ -107,7 +116,7 @@ dict for {net pins} $groups {
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
-        set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set box [[db_inst_of $pin] getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
