@@ -10,20 +10,20 @@ are estimates from the placement (clock wires at M5's resistance and capacitance
 What run 06's routed database showed
 ------------------------------------
 
-Register clock arrivals were dumped from run 06 at the tree stage (estimated) and after routing (extracted with the
-platform's rules, the extraction that sign-off also uses), one corner loaded:
+Register clock arrivals were dumped from run 06 at the tree stage (placement estimate) and from its routed database
+after an extraction in the same session. That second reading turned out to carry no wires: an extraction stays in
+the database until it is written as SPEF and read back, and ``report_net`` printed 0.00 of wire capacitance on every
+net. So the "extracted" clock figures of run 06 (362 ps insertion, 245 ps skew) and of this dump are pin loads only,
+about half the figures with wires; the project's clock report has since been changed to write and read the SPEF
+(run 08 gives its figures with wires). Its slack figures came from sessions that read the SPEF and stand. What the
+dump still shows, since the wireless delays keep the order of the registers:
 
-- Of 16,739 registers, the 1,864 on ungated branches arrived within 184.5 to 232.9 ps. The gated ones spread from
-  116.6 to 362.1 ps; without the copy crossbar they spread from 150.7 to 283.0 ps, and 150.7 ps was the AXI output
-  registers, clocked early on purpose then.
-- Both ends were the copy crossbar's 2,048 ``source`` registers. Placement repair had buffered its gated clock as a
-  high-fanout signal net; the tree builder then skipped that net (``CTS-0105 ... already has clock buffer``), and the
-  registers hung on repair buffers at arbitrary depths.
-- The placement estimate read about twice the extracted arrival (fit: extracted = 0.48 x estimate + 44 ps, correlation
-  0.83). The scripted balancing of run 06 aimed at the estimate's mean, which the copy registers (660 ps on the
-  estimate) pulled up, so it moved the other gates later.
-- ``report_net`` printed 0.00 of wire capacitance for every net on the extracted parasitics, so the extracted wire
-  loads could not be read from it; the comparison above rests on arrivals only.
+- Of 16,739 registers, the gated ones spread widest, and both ends were the copy crossbar's 2,048 ``source``
+  registers. Placement repair had buffered its gated clock as a high-fanout signal net; the tree builder then skipped
+  that net (``CTS-0105 ... already has clock buffer``), and the registers hung on repair buffers at arbitrary depths.
+- The AXI output registers were the next earliest, clocked early on purpose then.
+- Run 06's scripted balancing aimed at the estimate's register mean, which the copy registers pulled up, so it
+  moved the other gates later.
 
 Changes
 -------

@@ -42,6 +42,12 @@ if {$routed} {
     puts "Parasitics: extracted from the routing"
     define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The extraction stays in the database until it is written and read back: without read_spef the timer sees the
+    # pins' load alone (runs 06 and 07 read insertion and skew so, about half the figures with wires).
+    set spef_file [file rootname $report_file].spef
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
 } else {
     puts "Parasitics: estimated from the placement"
     set_parasitic_estimates
