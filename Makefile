@@ -107,8 +107,12 @@ include flow/backend.mk
 
 # Everything from a clean checkout to GDS, then the sign-off command and the project's checks
 .PHONY: signoff
+# The project's checks run beside the sign-off command, their log in $(LOGS)/checks.log
 signoff: final
-	@checks=0; $(MAKE) -k checks || checks=1; \
+	@mkdir -p $(LOGS)
+	@$(MAKE) -k checks > $(LOGS)/checks.log 2>&1 & checks_pid=$$!; \
 	signoff run signoff/sousse_ard.toml; verdict=$$?; \
+	wait $$checks_pid; checks=$$?; \
+	grep -E "PASS|FAIL|rejected|Error" $(LOGS)/checks.log; \
 	echo "project checks: $$([ $$checks = 0 ] && echo pass || echo FAIL), sign-off exit $$verdict"; \
-	exit $$((checks | verdict))
+	exit $$(( (checks != 0) | verdict ))
