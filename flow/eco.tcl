@@ -159,6 +159,7 @@ check_placement
 # Take the wires off every net whose pins changed or moved
 set touched {}
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -167,6 +168,7 @@ foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $master && $new_x == $x && $new_y == $y} continue
     }
     incr changed
+    lappend changed_insts $inst
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -184,6 +186,46 @@ set removed 0
 dict for {name entry} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
+# Neighbours of the changed cells: their pins' access points may be gone (DRT-1231 stopped the first ECO's detailed
+# route on an untouched register beside new hold buffers), so their nets are routed again too. Cells are bucketed by
+# 2 um columns and by row; a neighbour overlaps a changed cell's box grown by 0.5 um and one row.
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
+    set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
+    dict lappend buckets "$column $row" $inst
+}
+set neighbour_nets 0
+set grow_x [ord::microns_to_dbu 0.5]
+set grow_y [ord::microns_to_dbu 0.27]
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $grow_x}]
+    set x1 [expr {[$box xMax] + $grow_x}]
+    set y0 [expr {[$box yMin] - $grow_y}]
+    set y1 [expr {[$box yMax] + $grow_y}]
+    set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
+    set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
+    for {set c [expr {$column - 1}]} {$c <= $column + 1} {incr c} {
+        for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+            if {![dict exists $buckets "$c $r"]} continue
+            foreach other [dict get $buckets "$c $r"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                foreach term [$other getITerms] {
+                    set net [$term getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+                    dict set touched [$net getName] $net
+                    incr neighbour_nets
+                }
+            }
+        }
+    }
+}
+puts "ECO: $neighbour_nets nets of neighbouring cells routed again"
+
 # The incremental global route may have taken some of these wires off already
 set wires 0
 set unwired 0
@@ -208,10 +250,22 @@ if {[info exists ::env(ECO_TRIAL)]} {
 }
 
 # Route the changed nets, repair antennas, fill
-detailed_route \
-    -output_drc $output_dir/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# Should a pin still have no access point (DRT-1231), every signal wire goes and the whole design is routed again on
+# the global routes, which kept slack within a few ps where it was tried.
+if {[catch {detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO: detailed route stopped ($message); routing every signal net again"
+    set all_wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr all_wires
+        }
+    }
+    puts "ECO: wires taken off $all_wires nets"
+    detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 if {[check_antennas -report_file $output_dir/reports/eco_antenna.rpt] > 0} {
     repair_antennas -iterations 3
     detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
