@@ -34,13 +34,20 @@ $(FLOW)/route.odb: $(call hash,flow/route.tcl $(SETTINGS) $(SDC) $(FLOW)/cts.odb
 	@cat $(FLOW)/reports/global_route.txt $(FLOW)/reports/route.txt
 
 # Timing ECO on the routed database: extraction in one session, repair and routing of the changed nets in another
+# ECO=0 passes the routed database on as the router left it; the setting is an input of the stage.
+ECO ?= 1
+$(FLOW)/eco_setting: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 eco: $(FLOW)/eco.odb
-$(FLOW)/eco.odb: $(call hash,flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb)
+$(FLOW)/eco.odb: $(call hash,flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb) $(FLOW)/eco_setting
 	@mkdir -p $(LOGS)
-	@echo "eco: openroad, logs in $(LOGS)/eco_extract.log and $(LOGS)/eco.log"
-	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
-	ECO_STEP=repair $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	@grep -E "^ECO" $(LOGS)/eco.log
+	@if [ "$(ECO)" = 0 ]; then echo "eco: skipped (ECO=0), the routed database passes on unchanged"; cp $(FLOW)/route.odb $@; exit 0; fi; \
+	echo "eco: openroad, logs in $(LOGS)/eco_extract.log and $(LOGS)/eco.log"; \
+	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }; \
+	ECO_STEP=repair $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+	grep -E "^ECO" $(LOGS)/eco.log
 
 # Hand-off views: database, DEF, netlist, LEF, SPEF, SDC and GDS, then one Liberty view a corner, each in its own session
 final: $(FLOW)/final.gds $(FLOW)/sousse_ard_ss.lib $(FLOW)/sousse_ard_ff.lib
