@@ -78,3 +78,10 @@ reason = "read data held by the core from ack until the next accepted request; t
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
 reason = "every burst starts on a 128-byte embedding row or a 256-byte weight block and is 8 or 16 beats long, so these bits are always 0 or 1; the ports keep the full AXI4 widths for the interconnect"
+
+# APB byte-address bits below the word
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words; the interface document (Ports, apb_paddr) states that address bits 1 and 0 are ignored"
