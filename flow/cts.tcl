@@ -666,7 +666,11 @@ puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_sl
 
 # Repair setup at the slow corner and hold at the fast one, SRAM inputs included
 # Setup repair is bounded in passes: at the first pass the netlist misses the period by far more than repair can mend.
+# scan_en stays free for the electrical repair: held at 0 by case analysis it is a constant that repair leaves alone,
+# and the clock gates' copies hang on it unbuffered (run 08: 1,011 pins over the slew limit, 839 ps at worst)
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -max_passes 4 -repair_tns 20
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25

@@ -2,6 +2,8 @@
 
 include = "signoff/sousse_ard.limits.toml"
 design = "design.json"
+# The 24-step utterance at gate level gave no verdict within the default 20 minutes (run 08)
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
@@ -85,3 +87,18 @@ reason = "every burst starts on a 128-byte embedding row or a 256-byte weight bl
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words; the interface document (Ports, apb_paddr) states that address bits 1 and 0 are ignored"
+
+# Scan ports in the functional mode, which the specification leaves without a budget
+# In func the chains do not shift (scan_en = 0), so scan_in and scan_out carry no functional data; the SDC still
+# times them against the mean clock arrival, with the AXI budget of 470 ps for the core-domain chains and the APB
+# budget of 2.2 ns for the APB-domain chain. One entry holds the tighter figure for all sixteen.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
