@@ -111,8 +111,8 @@ include flow/backend.mk
 signoff: final
 	@mkdir -p $(LOGS)
 	@$(MAKE) -k checks > $(LOGS)/checks.log 2>&1 & checks_pid=$$!; \
-	signoff run signoff/sousse_ard.toml; verdict=$$?; \
-	wait $$checks_pid; checks=$$?; \
-	grep -E "PASS|FAIL|rejected|Error" $(LOGS)/checks.log; \
+	verdict=0; signoff run signoff/sousse_ard.toml || verdict=$$?; \
+	checks=0; wait $$checks_pid || checks=$$?; \
+	grep -E "PASS|FAIL|rejected|Error" $(LOGS)/checks.log || true; \
 	echo "project checks: $$([ $$checks = 0 ] && echo pass || echo FAIL), sign-off exit $$verdict"; \
 	exit $$(( (checks != 0) | verdict ))

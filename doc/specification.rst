@@ -953,10 +953,14 @@ M4 to M7 track pitches.
 Clock tree
 ----------
 
-The clock enters at the southwest corner, where the SoC clock spine ends. A scripted trunk on M6 and M7, with a
-non-default rule, runs from the pin to a central tap, and an H-tree runs from there to one tap per quadrant. The tree
-builder works below the taps with every gated net in its scope, or else each gated branch is balanced to its tap by
-script. With one gating level, gated and free branches can be balanced together.
+The clock enters at the southwest corner, where the SoC clock spine ends. The plan was a scripted trunk on M6 and
+M7, with a non-default rule, from the pin to a central tap and an H-tree from there to one tap per quadrant, with
+the tree builder below the taps and each gated branch balanced by script. On the same database that plan left the
+gated branches unbalanced (run 07), so the flow builds the tree with the tree builder's own H-tree from the pin,
+which balances gated and free branches together; the scripted plan stays in ``flow/cts.tcl`` as
+``CLOCK_PLAN=htree``. Before the tree, buffers that placement repair left on clock nets are taken off, and each clock
+gate whose registers spread over more than one 50 um tile gets a copy per tile. Run 08 misses both limits below at
+SS (406.6 ps and 92.1 ps after routing) and meets them at TT and FF; ``signoff/pending`` lists it.
 
 .. list-table::
    :header-rows: 1
@@ -978,7 +982,8 @@ script. With one gating level, gated and free branches can be balanced together.
 The project's clock script reports insertion and skew over every register at every corner, after the tree is built
 and again after routing.
 
-The macros' clock pins hang on the register tree and never on a tree of their own. Each centre macro pair (encoder,
+The macros' clock pins hang on the register tree and never on a tree of their own: each macro, or centre pair, gets
+a buffer beside the leaf buffer that clocks most of its driving registers, fed from that leaf's input. Each centre macro pair (encoder,
 weight buffer) and the registers that drive it share one leaf branch, because the eight macros need 50 ps of hold at
 the fast corner on 1,872 inputs (266 on each 256x256 macro, 138 on each 256x128 macro). A macro clock may be taken one
 buffer level early, which also helps its read paths.

@@ -12,12 +12,7 @@ file mkdir $output_dir/reports
 # Read the design at the slow and fast corners
 read_db $cts_input
 suppress_message STA 1212
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_slow_and_fast
 read_mode_sdc func
 set_parasitic_estimates
 # Estimate clock wires on M5, not the platform's 51 ohm/um average: the tree runs on M4 to M7.

@@ -28,15 +28,8 @@ if {$step eq "extract"} {
 
 # Read the design at the slow and fast corners, each with the extracted parasitics
 if {![file exists $spef_file]} { fail "no parasitics $spef_file" }
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
-set ::clock_tree_built 1
-read_mode_sdc func
-set_propagated_clock [all_clocks]
+read_slow_and_fast
+read_built_tree_sdc
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 foreach corner {SS FF} { read_spef -corner $corner $spef_file }

@@ -12,15 +12,8 @@ file mkdir $output_dir/reports
 # Read the design at the slow and fast corners, with the tree built
 read_db $route_input
 suppress_message STA 1212
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
-set ::clock_tree_built 1
-read_mode_sdc func
-set_propagated_clock [all_clocks]
+read_slow_and_fast
+read_built_tree_sdc
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

@@ -106,6 +106,24 @@ proc check_constraints {mode} {
     }
 }
 
+# Define the slow and fast corners and read every view at each, for the back-end stages that repair both
+proc read_slow_and_fast {} {
+    global vt_base vt_fast macro_libs
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [kit_libs $vt_base $corner] [kit_libs $vt_fast $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Constraints with the tree built, for the stages after it
+proc read_built_tree_sdc {} {
+    set ::clock_tree_built 1
+    read_mode_sdc func
+    set_propagated_clock [all_clocks]
+}
+
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
 proc set_parasitic_estimates {} {
     global platform_dir

@@ -73,6 +73,24 @@ table.
      - 0
      - 0
      - about 124,000 cells after hold repair
+   * - 07
+     - clock tree trials on run 04's scan database
+     - clock tree (and repair in one trial)
+     - 0.0 (estimate, SS)
+     - 0.0
+     - +1.6 at FF (estimate)
+     - --
+     - --
+     - 6,201 hold buffers with the stock plan
+   * - 08
+     - clean checkout, ``make signoff``: stock tree, timing ECO, full sign-off run
+     - final views, full sign-off run
+     - -95.4 (sign-off, SS)
+     - -2.42
+     - -0.8 at FF
+     - 0
+     - 0 router; 249 deck markers
+     - 102,738 logic cells, 58.42% utilization
 
 Records
 -------
@@ -83,6 +101,11 @@ Records
 - ``04-placed-timing-closed.rst``: placement within 5% of the period, -22.4 ps.
 - ``05-backend-trial.rst``: the first scan, clock tree and routing trial, which routed clean but missed the clock
   budgets and stopped at fill.
-- ``06-first-routed-pass.rst``: the same chain to GDS and views, with the clock and hold misses extracted.
+- ``06-first-routed-pass.rst``: the same chain to GDS and views, with the clock and hold misses extracted (its
+  clock figures were read without wires; see run 07).
+- ``07-clock-tree-trials.rst``: what run 06's routed clock showed, and the trials that chose the tree builder's own
+  plan.
+- ``08-full-pass-signoff.rst``: the full pass from a clean checkout through the timing ECO, and the full sign-off
+  run.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database.

@@ -7,31 +7,40 @@ sixteen candidates for the CTC prefix scorer, and the scored candidates are merg
 ASAP7 block at 1.06 GHz with eight SRAM macros, taken from RTL to layout with the project's own Yosys and OpenROAD Tcl
 driven by make.
 
-**Status: not signed off.** The design meets placed timing within 5% of the period. A first pass of scan, clock tree
-and routing (run 06, on an earlier placement) reached GDS and the hand-off views with no router marker, but misses the
-clock, setup and hold budgets; no full sign-off run has been made, and the RTL is not frozen. Open items stand in `signoff/pending` and in the table
-below.
+**Status: not signed off.** The RTL is frozen and the outline fixed from it (`doc/specification.rst`, Outline and
+RTL freeze). Run 08 took a clean checkout through `make signoff`: scan, the clock tree, repair, routing on M2 to M7
+with no overflow and no router marker, a timing ECO on the routed database, GDS and the hand-off views, then the full
+sign-off run beside the project's checks. The sign-off run ended `SIGNOFF FAIL`: 20 checks passed (LVS, equivalence,
+RTL match, crossings, routing, IR drop, power, bench, coverage, mutants among them) and 8 failed: setup at SS
+(-95.4 ps), hold at FF (-0.8 ps), shift setup on an unbuffered `scan_en`, slew, one clock pin's slew, 249 DRC markers
+at the power grid's via stacks, one gate-level run that gave no verdict within 20 minutes, two configuration items
+since mended (structure, sdc) and the record, which needs a first `--record` run. The project's clock report misses
+the 350 ps and 80 ps limits at SS (406.6 ps, 92.1 ps) and meets them at TT and FF. Every miss stands in `signoff/pending` with its figure, and in
+the table below.
 
-![Placed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band](runs/placed.png)
+![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the placed database of the run named in `runs/README.rst`.
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 08 (`runs/08-full-pass-signoff.rst`).
+`runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -22.4 ps, TNS -0.094 ns (estimated wires, ideal clock) | flow run 04, `runs/04-placed-timing-closed.rst` |
-| Scan shift mode | 10 ns | placed WNS +215 ps | flow run 04 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | -95.4 ps, 85 endpoints, TNS -2.42 ns (sign-off, extracted, after the ECO); placed -22.4 ps | run 08 sign-off `slack`; run 04 |
+| Hold at FF | WNS >= 0 | -0.8 ps, 6 scan-chain endpoints; 6,201 hold buffers after the tree and 794 in the ECO | run 08 sign-off `slack` |
+| Scan shift mode | 10 ns | -4.66 ns at SS from `scan_en` (unbuffered fan-out); hold -0.8 ps at FF | run 08 sign-off `slack` |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 406.6 ps and 92.1 ps after routing and the ECO; TT and FF within both | run 08 project clock report |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
-| Cell count | about 49,000 planned | 94,369 synthesized (see `runs/01-cell-count.rst`) | flow run 04 |
-| Outline aspect ratio | 1.0 to 1.3 | 1.12 (core 232.4 x 261.4 um) | flow run 04 floorplan |
-| Starting utilization | 53% | 53.11% | flow run 04 floorplan |
-| SLVT share | at most 32% of cells | 0.3% | flow run 04 repair |
-| Clock insertion and skew | at most 350 ps and 80 ps | 362 ps and 245 ps at SS after routing, gated branches not balanced | `runs/06-first-routed-pass.rst` |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations | run 06 |
-| Routed setup and hold | met at SS and FF | setup -257 ps at SS, hold -175 ps at FF | run 06 |
-| Hold at FF, IR drop, DRC, LVS, full sign-off | met | not run yet | |
+| Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis |
+| Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
+| SLVT share | at most 32% of cells | 3.37% (3,466 cells) | run 08 project share check |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC: 221 M6.W.2 and 28 V7.M7.EN.1 markers at the power grid's via stacks | run 08 |
+| Register placement after routing | at most 0.27 um from its site | passes | run 08 project check |
+| IR drop | at most 3% | passes (sign-off `ir`, macro power an estimate) | run 08 sign-off |
+| LVS, equivalence, RTL match, crossings | met | pass | run 08 sign-off |
+| Gate-level simulation | every run on both netlists | 13 of 14: `full_utterance` on the final netlist gave no verdict within 20 minutes | run 08 sign-off `gatesim` |
 
 ## Using it
 
@@ -40,9 +49,12 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off |
+| `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset and scan checks |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, views), then the sign-off command beside the project's checks (about 3 hours on 6 threads) |
+| `make signoff ECO=0` | the same without the timing ECO on the routed database |
+| `make checks`, `make checks-bad` | the project's own checks on the built design, and each one on its recorded bad input |
 | `python3 model/ard_model.py --case tests/cases/workload` | the reference model against a vector case |
 | `python3 model/gen_cases.py`, `python3 model/gen_rtl_tables.py` | regenerate the vectors and the ROM modules |
 
@@ -56,6 +68,19 @@ and the design review. Run records are in `runs/`.
   shifts instead, which was proved equal by a SAT miter.
 
 ## Known weaknesses
+
+- The clock tree is the tree builder's own H-tree from the pin, not the plan's scripted trunk: on the same database
+  the scripted plan could not balance the gated branches (run 07). After routing it misses both clock limits at SS
+  (run 08); the ECO's extra clock buffers narrowed the skew but do not reach 80 ps.
+- The timing ECO repairs setup by sizing and threshold swaps only. Buffering on a database read back from disk
+  stopped with RSZ-0074 (no global routes), and with placement estimates beside the SPEF with EST-0104.
+- The ECO's incremental detailed route stopped twice with DRT-1231 on one untouched register's D pin
+  (``u_lane2.operand_b[122]_reg``) with no changed cell within 3 um; the stage then routed every signal net again,
+  which took about an hour. The cause was not found.
+- Until run 08, the clock report on a routed database timed the tree without wires (an extraction is not seen by the
+  timer until it is read back as SPEF); run 06's routed clock figures are therefore too low.
+- Run 08's sign-off run was made in a clone outside this workspace, where the lock check had nothing to compare (N/A);
+  the lock check passes in CI and when run from the workspace.
 
 - Six mutant survivors have no port-level test (the sign-off mutant check passes its bars at 26 of 30 and 17 of
   20). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
