@@ -183,7 +183,15 @@ Sign-off run
 The run was made in a clone outside the workspace, where the lock check had nothing to compare (N/A); the lock
 check passes from the workspace (``signoff run ... --only lock``) and in CI. After the run, ``apb_paddr[1:0]`` were
 listed as unread inputs (the interface document states that they are ignored), the scan ports got their own func
-budget entries, and ``patience`` was set to 3; those checks were run again alone: structure passes; the sdc check @@SDC@@.
+budget entries, and ``patience`` was set to 3; those checks were run again alone: structure passes; the sdc check passes
+(``signoff run signoff/sousse_ard.toml --only structure,sdc`` on the same build):
+
+::
+
+    PASS  structure    7 of 7 items passed, 62 s
+            note: constant outputs that are listed: 14
+            note: unread inputs that are listed: 2
+    PASS  sdc          21 of 21 items passed, 1365 s
 
 What the misses come from
 -------------------------
