@@ -89,7 +89,7 @@ Sign-off run
 ::
 
     signoff 1.6d: sousse_ard (block, asap7); logs in /var/cache/sousse_ard_rel2/build/signoff/sousse_ard
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the tool found no lock folder beside the clone, so nothing was compared; its path is left out here)
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 40 s
