@@ -50,6 +50,57 @@ proc slack_report {label} {
 }
 slack_report before
 
+# Setup at SS by threshold swaps: each cell of a failing path goes from LVT to SLVT
+# Both flavours have one layout but for the implant, so a swap needs no new placement or routing and the extracted
+# parasitics stay valid. Run 09's sizing and skew-buffer ECO changed 1,441 cells and its detailed route did not
+# converge. Sequential cells and the clock network keep their flavour, so clock-to-output and the tree stay as routed.
+proc fast_twin {master_name} {
+    global vt_base vt_fast
+    if {![regsub "_ASAP7_75t_${vt_base}\$" $master_name "_ASAP7_75t_${vt_fast}" twin]} { return "" }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+proc swap_failing_paths {} {
+    set swapped 0
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
+    set seen {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            set lib_cell [get_property $cell ref_name]
+            if {[string match ICG* $lib_cell] || [string match *DFF* $lib_cell] || [string match SDF* $lib_cell]} continue
+            if {[string match DHL* $lib_cell] || [string match DLL* $lib_cell] || [string match fakeram* $lib_cell]} continue
+            set twin [fast_twin $lib_cell]
+            if {$twin eq ""} continue
+            replace_cell $cell $twin
+            incr swapped
+        }
+    }
+    return [list [llength $paths] $swapped]
+}
+set swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [swap_failing_paths] failing swapped
+    incr swaps $swapped
+    puts [format "ECO swap round %d: %d failing endpoints at SS, %d cells to SLVT, setup WNS now %.1f ps" \
+        $round $failing $swapped [sta::worst_slack -max -corner SS]]
+    if {$failing == 0 || $swapped == 0} break
+}
+set slvt 0
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+puts [format "ECO: %d cells swapped to SLVT, %d SLVT cells in all" $swaps $slvt]
+slack_report swapped
+# The paths that the swaps left, for the record
+report_checks -path_delay max -corner SS -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+    > $output_dir/reports/eco_setup_paths.txt
+
 # Each instance's cell and place before the edits
 set before {}
 foreach inst [$block getInsts] {
@@ -59,76 +110,18 @@ set cells_before [llength [$block getInsts]]
 set net_pins {}
 foreach net [$block getNets] { dict set net_pins [$net getName] [llength [$net getITerms]] }
 
-# Repair setup at SS and hold at FF, SRAM inputs included, then hold along the chains with scan_en free
+# Hold at FF and the electrical limits by buffers, which need placement and routing
 # The functional SDC holds scan_en low, which hides the chains' QN to SI paths; their setup is left to the shift mode.
+# scan_en stays free for the electrical repair, as after the tree.
 remove_fillers
 # The routing's own layers and adjustment (flow/route.tcl), or the incremental global route reads other resources
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
-
-# Clock skew: the registers of clk that arrive more than 75 ps before the latest get one clock buffer more
-# The specification's limit is 80 ps over every register at SS. After routing, the tree builder's balance left a few
-# dozen registers up to 5 ps beyond it (run 08). One buffer in front of each early group, at the group's centre,
-# adds about 12 ps at SS, and every group stays well before the latest register.
-set skew_target 75.0
-proc clock_arrivals {} {
-    set arrivals {}
-    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-        set value [get_property $pin arrival_max_rise]
-        if {![string is double -strict $value]} { fail "no clock arrival at [get_full_name $pin]" }
-        lappend arrivals [list $pin $value]
-    }
-    return $arrivals
-}
-proc arrival_range {arrivals} {
-    set values [lmap entry $arrivals { lindex $entry 1 }]
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-# The database instance of a timing pin: its name as the timer prints it, or with the brackets escaped
-proc db_inst_of {pin} {
-    global block
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-    if {$inst eq "NULL"} { fail "no instance $name in the database" }
-    return $inst
-}
-set arrivals [clock_arrivals]
-lassign [arrival_range $arrivals] earliest latest
-set groups {}
-foreach entry $arrivals {
-    lassign $entry pin value
-    if {$value < $latest - $skew_target} { dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin }
-}
-set early_registers 0
-set index 0
-dict for {net pins} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        set box [[db_inst_of $pin] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
-    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
-    incr early_registers [llength $pins]
-    incr index
-}
-foreach net [$block getNets] {
-    if {[string match eco_skew_net_* [$net getName]]} { $net setSigType CLOCK }
-}
-lassign [arrival_range [clock_arrivals]] new_earliest new_latest
-puts [format "ECO skew: %d registers more than %.0f ps before the latest, %d clock buffers added; earliest %.1f to %.1f ps, latest %.1f to %.1f ps (SS)" \
-    $early_registers $skew_target $index $earliest $new_earliest $latest $new_latest]
-# Setup by sizing and threshold swaps only: buffering on a routed database needs global routes that a database read
-# back from disk does not hold (RSZ-0074).
-repair_timing -setup -max_passes 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+time_reset_removal
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -275,7 +268,13 @@ proc take_wires_near {pin_name reach} {
     }
     return $taken
 }
+# A report left from an earlier run must not count
+file delete -force $output_dir/reports/eco_drc.rpt
 set routed 0
+if {[dict size $touched] == 0} {
+    puts "ECO: no cell added or moved, the routing stands as it is"
+    set routed 1
+}
 for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
     if {![catch {detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
         set routed 1

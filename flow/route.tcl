@@ -27,15 +27,28 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $outp
     fail "global routing left overflow: $message"
 }
 
-# Repair slew, capacitance and setup on global-route parasitics
-# Timing was repaired after the tree, at both corners. A hold repair here ran for over 25 minutes without one
-# pass at 130,000 cells, so hold is left to the ECO on the routed database. Setup is repaired here because the
-# global routes cost run 08 114.6 ps against the estimate after the tree.
+# Repair slew, capacitance, setup and hold on global-route parasitics
+# Setup is repaired here because the global routes cost run 08 114.6 ps against the estimate after the tree.
+# scan_en stays free for the electrical repair, as after the tree: held at 0 it is a constant that repair leaves
+# alone (run 09: the clock gates' SE pins at 372 ps after routing).
+# The slew margin covers the extracted wires: run 09's global-route repair found 62 slew misses, and the extracted
+# routing had 796 pins over 320 ps at SS, the worst at 445 ps.
 estimate_parasitics -global_routing
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 50
+# Hold at FF, the chains included: the routed clock moved run 09's hold from 1.8 ps after the tree to -26.8 ps here.
+# On run 09's tree this repair took 9 minutes for 1,241 buffers and left +4.8 ps at FF on global-route parasitics.
+set before_hold [llength [$block getInsts]]
+time_reset_removal
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+puts "Hold buffers inserted after global route: [expr {[llength [$block getInsts]] - $before_hold}]"
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/congestion_repair.rpt} message]} {
     fail "global routing after repair left overflow: $message"
@@ -52,6 +65,11 @@ foreach corner {SS FF} {
     puts $report "hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min -corner $corner]]"
 }
 close $report
+
+if {[info exists ::env(ROUTE_TRIAL)]} {
+    puts "Route trial: stopped before the detailed route"
+    exit 0
+}
 
 # Repair antennas on the global routes
 # The kit's LEF states no antenna rules, so this finds nothing unless they appear.

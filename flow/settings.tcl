@@ -124,10 +124,32 @@ proc read_built_tree_sdc {} {
     set_propagated_clock [all_clocks]
 }
 
+# Time the reset pins' removal, for hold repair in the functional session
+# The functional SDC skips hold from rst_n and apb_presetn, which are asynchronous there; the shift mode times them
+# from the tester's edge with no minimum delay, and run 09 missed removal there at the first synchronizer stage
+# (-8.7 ps at TT). Giving the functional session the shift mode's minimum delays lets hold repair mend those paths.
+proc time_reset_removal {} {
+    unset_path_exceptions -hold -from [get_ports {rst_n apb_presetn}]
+    set_input_delay {*}$::core_arrival -min 0 [get_ports rst_n]
+    set_input_delay {*}$::apb_arrival -min 0 [get_ports apb_presetn]
+}
+
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
 proc set_parasitic_estimates {} {
     global platform_dir
     source $platform_dir/setRC.tcl
+    # Per-layer values fitted to the project's own extraction of run 09's routing (33,805 nets with 5 um of wire or
+    # more, least squares against each net's extracted total): the platform's values read the capacitance 9% low
+    # overall and 41% low on M7, and M2's resistance 56% high. Vias keep the platform's resistance.
+    set_layer_rc -layer M2 -resistance 2.97e-02 -capacitance 1.99e-01
+    set_layer_rc -layer M3 -resistance 3.13e-02 -capacitance 1.62e-01
+    set_layer_rc -layer M4 -resistance 1.80e-02 -capacitance 1.88e-01
+    set_layer_rc -layer M5 -resistance 1.90e-02 -capacitance 1.90e-01
+    set_layer_rc -layer M6 -resistance 1.19e-02 -capacitance 1.84e-01
+    set_layer_rc -layer M7 -resistance 1.25e-02 -capacitance 2.08e-01
+    # The same fit per um of routed length, vias included, for the placement estimate
+    set_wire_rc -signal -resistance 3.43e-02 -capacitance 1.87e-01
+    set_wire_rc -clock -resistance 5.21e-02 -capacitance 1.75e-01
     set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
     set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
 }
