@@ -235,68 +235,19 @@ if {[info exists ::env(ECO_TRIAL)]} {
     exit 0
 }
 
-# Route the changed nets, repair antennas, fill
-# Should a pin have no access point (DRT-1231), the wires of every net within 3 um of its cell go too and the route
-# is tried again, up to three times. Run 09's ECO routed every signal net again on the incremental global routes
-# after the first DRT-1231 and stopped at 1,854 markers; run 08's, on the same fallback, ended clean. The full
-# reroute, now on fresh global routes, stays the last resort, and the stage fails on any marker left.
-proc take_wires_near {pin_name reach} {
-    global block
-    regsub {/[^/]+$} $pin_name {} inst_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    if {$inst eq "NULL"} { return 0 }
-    set box [$inst getBBox]
-    set grow [ord::microns_to_dbu $reach]
-    set x0 [expr {[$box xMin] - $grow}]
-    set x1 [expr {[$box xMax] + $grow}]
-    set y0 [expr {[$box yMin] - $grow}]
-    set y1 [expr {[$box yMax] + $grow}]
-    set taken 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach term [$other getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr taken
-            }
-        }
-    }
-    return $taken
-}
+# Route again, repair antennas, fill
+# Every signal net is routed afresh once the ECO has added cells. Routed incrementally, with the untouched nets'
+# wires kept, the ECO's detailed route stopped with DRT-1231 (a pin without access point) in its third pass: in run
+# 09 on u_softmax.L_value[31]_reg/SI and, with the wires near it taken off, on u_lane1.operand_b[252]_reg/SI; in the
+# trial of this script on run 09's database without skew buffers or sizing, on the same first pin again. The router
+# then maps an old via on such a pin to access points that lie outside its work box. With no old wires left the
+# route is the routing stage's own, which ended clean in runs 08 and 09.
 # A report left from an earlier run must not count
 file delete -force $output_dir/reports/eco_drc.rpt
-set routed 0
+set all_wires 0
 if {[dict size $touched] == 0} {
     puts "ECO: no cell added or moved, the routing stands as it is"
-    set routed 1
-}
-for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
-    if {![catch {detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        set routed 1
-        break
-    }
-    # The error's text goes to the log only, which the stage writes to build/flow/logs/eco.log (ECO_LOG)
-    set pin_name ""
-    set log_file $build_dir/logs/eco.log
-    if {[info exists ::env(ECO_LOG)]} { set log_file $::env(ECO_LOG) }
-    if {[file exists $log_file]} {
-        set channel [open $log_file]
-        foreach {-> name} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]] { set pin_name $name }
-        close $channel
-    }
-    if {$attempt == 3 || $pin_name eq ""} break
-    set taken [take_wires_near $pin_name 3.0]
-    puts "ECO: detailed route stopped ($message); wires taken off $taken nets within 3 um of $pin_name, routing again"
-    if {$taken == 0} break
-}
-if {!$routed} {
-    puts "ECO: detailed route stopped ($message); routing every signal net again"
-    set all_wires 0
+} else {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
@@ -305,11 +256,13 @@ if {!$routed} {
             incr all_wires
         }
     }
-    puts "ECO: wires taken off $all_wires nets"
+    puts "ECO: wires taken off all $all_wires routed signal nets"
     if {[catch {global_route -congestion_iterations 50 -congestion_report_file $output_dir/reports/eco_congestion_full.rpt} message]} {
         fail "global routing of the whole design after the ECO left overflow: $message"
     }
-    detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $output_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        fail "the ECO's detailed route stopped: $message"
+    }
 }
 if {[check_antennas -report_file $output_dir/reports/eco_antenna.rpt] > 0} {
     repair_antennas -iterations 3
@@ -331,7 +284,7 @@ set channel [open $output_dir/reports/eco.txt w]
 puts $channel "cells_changed $changed"
 puts $channel "cells_removed $removed"
 puts $channel "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
-puts $channel "nets_rerouted $wires"
+puts $channel "nets_rerouted $all_wires"
 puts $channel "router_violations $violations"
 puts $channel "antenna_violations [check_antennas]"
 close $channel
