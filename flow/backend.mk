@@ -5,7 +5,7 @@ CASES := tests/cases
 SIM := $(FLOW)/sim
 CORNERS := SS TT FF
 
-.PHONY: scan cts route eco final views backend checks checks-bad \
+.PHONY: scan cts route eco swap final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
 	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
 
@@ -49,10 +49,20 @@ $(FLOW)/eco.odb: $(call hash,flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb) 
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
 	grep -E "^ECO" $(LOGS)/eco.log
 
+# Threshold swaps on the routed ECO database, for the setup that its routing moved: extraction in one session (the
+# ECO's own extract step), swaps in another
+swap: $(FLOW)/swap.odb
+$(FLOW)/swap.odb: $(call hash,flow/swap.tcl flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/eco.odb)
+	@mkdir -p $(LOGS)
+	@echo "swap: openroad, logs in $(LOGS)/swap_extract.log and $(LOGS)/swap.log"
+	ECO_STEP=extract ECO_INPUT=$(FLOW)/eco.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/swap_extract.log 2>&1 || { tail -20 $(LOGS)/swap_extract.log; exit 1; }
+	$(OPENROAD) flow/swap.tcl > $(LOGS)/swap.log 2>&1 || { tail -20 $(LOGS)/swap.log; exit 1; }
+	@grep -E "^Swap" $(LOGS)/swap.log
+
 # Hand-off views: database, DEF, netlist, LEF, SPEF, SDC and GDS, then one Liberty view a corner, each in its own session
 final: $(FLOW)/final.gds $(FLOW)/sousse_ard_ss.lib $(FLOW)/sousse_ard_ff.lib
 views: final
-$(FLOW)/final.gds: $(call hash,flow/final.tcl $(SETTINGS) $(SDC) $(FLOW)/eco.odb)
+$(FLOW)/final.gds: $(call hash,flow/final.tcl $(SETTINGS) $(SDC) $(FLOW)/swap.odb)
 	@mkdir -p $(LOGS)
 	@echo "final: openroad, log in $(LOGS)/final.log"
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
@@ -71,26 +81,26 @@ check-clock-tree: $(FLOW)/cts.odb
 		grep -E "registers|macro|early|CLOCK" $(LOGS)/clock_tree_$$corner.log || true; \
 	done; test -z "$$failed"
 
-check-clock-route: $(FLOW)/eco.odb
+check-clock-route: $(FLOW)/swap.odb
 	@mkdir -p $(LOGS) $(FLOW)/reports
 	for corner in $(CORNERS); do \
-		CLOCK_DB=$(FLOW)/eco.odb CLOCK_CORNER=$$corner CLOCK_STAGE=route CLOCK_REPORT=$(FLOW)/reports/clock_route_$$corner.txt \
+		CLOCK_DB=$(FLOW)/swap.odb CLOCK_CORNER=$$corner CLOCK_STAGE=route CLOCK_REPORT=$(FLOW)/reports/clock_route_$$corner.txt \
 			$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_route_$$corner.log 2>&1 || failed=1; \
 		grep -E "registers|macro|early|CLOCK" $(LOGS)/clock_route_$$corner.log || true; \
 	done; test -z "$$failed"
 
 # Scripted registers against their recorded sites, after routing
-check-registers: $(FLOW)/eco.odb
+check-registers: $(FLOW)/swap.odb
 	@mkdir -p $(LOGS) $(FLOW)/reports
-	PLACEMENT_DB=$(FLOW)/eco.odb PLACEMENT_SITES=$(FLOW)/reports/registers_scripted.txt \
+	PLACEMENT_DB=$(FLOW)/swap.odb PLACEMENT_SITES=$(FLOW)/reports/registers_scripted.txt \
 		PLACEMENT_REPORT=$(FLOW)/reports/register_placement.txt \
 		$(OPENROAD) scripts/register_placement.tcl > $(LOGS)/register_placement.log 2>&1 || { tail -5 $(LOGS)/register_placement.log; exit 1; }
 	@tail -2 $(LOGS)/register_placement.log
 
 # SLVT share of the routed design, utilization of the floorplan at the starting 53%
-check-share: $(FLOW)/eco.odb $(FLOW)/floorplan.odb $(FLOW)/synth.v
+check-share: $(FLOW)/swap.odb $(FLOW)/floorplan.odb $(FLOW)/synth.v
 	@mkdir -p $(LOGS) $(FLOW)/reports
-	SHARE_DB=$(FLOW)/eco.odb SHARE_REPORT=$(FLOW)/reports/share_route.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 \
+	SHARE_DB=$(FLOW)/swap.odb SHARE_REPORT=$(FLOW)/reports/share_route.txt UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 \
 		$(OPENROAD) scripts/design_share.tcl > $(LOGS)/share_route.log 2>&1 || { tail -5 $(LOGS)/share_route.log; exit 1; }
 	@grep -E "^Cells|^Utilization|SHARE" $(LOGS)/share_route.log
 	SHARE_DB=$(FLOW)/floorplan.odb SHARE_REPORT=$(FLOW)/reports/share_floorplan.txt UTIL_MIN_PCT=52.5 UTIL_MAX_PCT=53.5 UTIL_NETLIST=$(FLOW)/synth.v \

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-set final_input $build_dir/eco.odb
+set final_input $build_dir/swap.odb
 set final_dir $build_dir
 if {[info exists ::env(FINAL_INPUT)]} { set final_input $::env(FINAL_INPUT) }
 if {[info exists ::env(FINAL_DIR)]} { set final_dir $::env(FINAL_DIR) }
