@@ -92,7 +92,9 @@ in the specification, and the test or run that covers it.
        Gates whose registers spread over more than one 50 um tile are copied per tile, and buffers that placement
        repair put on a clock net are taken off before the tree. After the tree a buffer beside the pin drives the
        pin's net, and delay buffers of the tree builder's balance are taken out where all registers below them arrive
-       late (run 09's trials: 390.1 ps and 77.1 ps on the estimate, against 418.8 ps and 91.6 ps).
+       late (run 09's trials: 390.1 ps and 77.1 ps on the estimate, against 418.8 ps and 91.6 ps). With the fitted
+       wire RC of run 10 the same trim left 105.0 ps on the estimate and 126.3 ps after routing; its fixed thresholds
+       scaled to the new arrivals read 90.4 ps in a trial, so the skew limit is still missed.
      - Clock script report of insertion and skew at every corner, after the tree and after routing
    * - B2
      - About 1,900 macro inputs need 50 ps of hold at the fast corner. A centre pair driven from one register but
@@ -100,7 +102,8 @@ in the specification, and the test or run that covers it.
      - Medium
      - Each centre macro pair shares one leaf branch with its driving registers. Macro clocks may be taken one level
        early. Hold buffers are counted in the channel area. The frozen synthesis holds 94,361 cells against the
-       specification's sign-off limit of 98,000.
+       specification's sign-off limit of 98,000. Run 10 took 5,947 hold buffers after the tree, 743 at global route
+       and 150 in the ECO, and missed hold at FF by 6.9 ps on 27 endpoints, none of them a macro input.
      - Hold at the fast corner and the hold-buffer count in the flow run records
    * - B3
      - The signoff command adds the specification's macro power to the macros' own Liberty power (about 3 mW each), so

@@ -965,8 +965,10 @@ driving cell drove alone, and the tree builder's delay buffers are taken out whe
 late (after 345 ps at its latest, and no earlier than 300 ps once the buffer's delay is gone): the builder's own
 balance pads the gated branches past its estimate. Run 08 missed both limits below at SS (406.6 ps and 92.1 ps after
 routing) and met them at TT and FF; with the changes run 09 read 390.1 ps and 77.1 ps at the tree (estimate) and
-391.7 ps and 91.0 ps after routing without the ECO, and met both limits at TT and FF. ``signoff/pending`` lists what
-is missed.
+391.7 ps and 91.0 ps after routing without the ECO, and met both limits at TT and FF. Run 10, with the wire RC
+fitted to the project's extraction (``flow/settings.tcl``), read 412.5 ps and 105.0 ps at the tree and 404.0 ps and
+126.3 ps after routing, and missed the skew at TT and FF too: the trim's thresholds are fixed in picoseconds and were
+chosen on the platform's RC (``runs/10-rc-fit-eco-signoff.rst``). ``signoff/pending`` lists what is missed.
 
 .. list-table::
    :header-rows: 1

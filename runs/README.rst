@@ -100,6 +100,15 @@ table.
      - 0
      - 0 router; 0 judged deck markers
      - 101,301 cells, 58.24% utilization
+   * - 10
+     - fitted wire RC, slew and hold repair at global route, threshold-swap ECO routing every net afresh, swap stage
+     - full sign-off run (``--record``) on the ECO's routed database after the swap stage
+     - +0.6 (sign-off, SS)
+     - 0
+     - -6.9 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 104,284 cells, 58.89% utilization
 
 Records
 -------
@@ -119,5 +128,9 @@ Records
 - ``09-grid-clock-signoff.rst``: the power grid and clock tree trials on run 08's databases, a back-end pass with
   them, the ECO whose route did not converge, and the full sign-off run with ``--record`` on the routed database.
 
+- ``10-rc-fit-eco-signoff.rst``: the wire RC fit, the global-route repair and ECO trials on run 09's databases, a
+  back-end pass with them whose ECO routed clean, the tree's wider skew with the fitted RC, and the full sign-off run
+  with ``--record``.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 09's final DEF (the routed database without the ECO).
+from run 10's final DEF (after the ECO and the swap stage).

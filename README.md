@@ -8,43 +8,41 @@ ASAP7 block at 1.06 GHz with eight SRAM macros, taken from RTL to layout with th
 driven by make.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed from it (`doc/specification.rst`, Outline and
-RTL freeze). Run 09 took a clean checkout through the back end with a power grid that joins each layer to the next
-(M5, M6, M7 straps under the M8 and M9 mesh), a clock pin buffer and a trim of the tree builder's delay buffers, and
-setup repair at global route. Routing was clean, but the timing ECO's detailed route stopped at 1,854 markers, so the
-full sign-off run (`--record`, `runs/signoff.csv`) was made on the routed database without the ECO. It ended
-`SIGNOFF FAIL`: 22 checks passed (DRC, LVS, equivalence, RTL match, crossings, routing, IR drop, power, bench,
-gate-level simulation, coverage, mutants among them); failing items are setup at SS (-77.3 ps), hold (-31.7 ps at FF,
-no repair on extracted wires), shift setup from `scan_en` (a constraint fault, mended since and timed again),
-removal in shift mode, slew, one
-port-skew figure (47.8 ps against 47.15 ps), and rows of `signoff/pending` that no longer fail (taken out since). The
-project's clock report misses the 350 ps insertion at SS (390.1 ps after the tree, 391.7 ps and 91.0 ps of skew after
-routing) and meets both limits at TT and FF. Every miss stands in `signoff/pending` with its figure, and in the table
-below.
+RTL freeze). Run 10 took a clean checkout through the back end with wire RC fitted to the project's own extraction,
+slew and hold repair at global route, a timing ECO that mends setup by LVT-to-SLVT swaps and routes every net afresh
+after its hold buffers, and a swap stage on the ECO's own extraction. Routing, the ECO's included, was clean, and the
+full sign-off run (`make signoff SIGNOFF_ARGS=--record`, `runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed
+(setup in both modes at every corner, DRC, LVS, equivalence, RTL match, crossings, routing, IR drop, power, bench,
+gate-level simulation, coverage, mutants among them); failing items are hold at FF (-6.9 ps, 27 endpoints), slew
+(42 pins at SS, the clock gates' SE pins at TT and FF), one clock pin's slew at TT and one port register's skew. The
+project's clock report misses the insertion and skew limits (404.0 ps and 126.3 ps after routing at SS; skew also at
+TT and FF), wider than run 09's tree with the same script. Every miss stands in `signoff/pending` with its figure,
+and in the table below.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 09, the routed database without the ECO
-(`runs/09-grid-clock-signoff.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 10, after the ECO and the swap stage
+(`runs/10-rc-fit-eco-signoff.rst`).
 `runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | -77.3 ps, 85 endpoints, TNS -2.81 ns (sign-off, extracted, no ECO); -16.2 ps on 7 endpoints after the ECO's sizing (estimate on the SPEF, database not routed clean) | run 09 sign-off `slack`; run 09 ECO log |
-| Hold at FF | WNS >= 0 | -31.7 ps, 202 endpoints (no ECO); 5,292 hold buffers after the tree; run 08 with its ECO: -0.8 ps | run 09 sign-off `slack`; run 08 |
-| Scan shift mode | 10 ns | setup met once the SDC's crossing bound ends at the synchronizers' D pins (run 09's database timed again; -4.64 ns in the full run); hold as in functional mode, removal -8.7 ps at TT | run 09 sign-off `slack`, and its timing rerun |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 390.1 ps and 77.1 ps after the tree (estimate); 391.7 ps and 91.0 ps after routing (no ECO); TT and FF within both | run 09 project clock report |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.6 ps at SS (sign-off, extracted, after the ECO and the swap stage); shift mode +102.9 ps | run 10 sign-off `slack` |
+| Hold at FF | WNS >= 0 | -6.9 ps, 27 endpoints; SS +12.4 ps and TT +2.3 ps pass; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO | run 10 sign-off `slack` |
+| Scan shift mode | 10 ns | setup +102.9 ps, removal +28.2 ps at FF; hold as in functional mode | run 10 sign-off `slack` |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 404.0 ps and 126.3 ps after routing; skew at TT 80.2 and 97.9 ps, at FF 71.9 and 82.3 ps (tree, routed); run 09: 391.7 ps and 91.0 ps routed | run 10 project clock report |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
-| Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in run 09 |
+| Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 and 10 |
 | Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
-| SLVT share | at most 32% of cells | 3.01% (3,053 cells) | run 09 project share check |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC: no judged marker | run 09 |
-| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 09 project check |
-| IR drop | at most 3% | 1.82% (sign-off `ir`, macro power an estimate) | run 09 sign-off |
-| LVS, equivalence, RTL match, crossings | met | pass | run 09 sign-off |
-| Gate-level simulation | every run on both netlists | 15 of 15 | run 09 sign-off `gatesim` |
+| SLVT share | at most 32% of cells | 3.24% (3,383 cells) | run 10 project share check |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO too; sign-off DRC: no judged marker | run 10 |
+| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 10 project check |
+| IR drop | at most 3% | 1.83% (sign-off `ir`, macro power an estimate) | run 10 sign-off |
+| LVS, equivalence, RTL match, crossings | met | pass | run 10 sign-off |
+| Gate-level simulation | every run on both netlists | 14 of 14 | run 10 sign-off `gatesim` |
 
 ## Using it
 
@@ -56,8 +54,8 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 | `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset and scan checks |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, views), then the sign-off command beside the project's checks (about 3 hours on 6 threads) |
-| `make signoff ECO=0` | the same without the timing ECO on the routed database (what run 09 signed off) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, swap stage, views), then the sign-off command beside the project's checks (about 3.5 hours on 6 threads) |
+| `make signoff ECO=0` | the same without the timing ECO's repair and routing on the routed database (the swap stage still runs; what run 09 signed off had neither) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make checks`, `make checks-bad` | the project's own checks on the built design, and each one on its recorded bad input |
 | `python3 model/ard_model.py --case tests/cases/workload` | the reference model against a vector case |
@@ -77,25 +75,28 @@ and the design review. Run records are in `runs/`.
 - The clock tree is the tree builder's own H-tree from the pin, not the plan's scripted trunk: on the same database
   the scripted plan could not balance the gated branches (run 07). Three plans (runs 07, 08, 09) have missed the
   350 ps insertion at SS: the trunk from the southwest pin to the root takes about 120 ps and a gated register sits
-  about 330 ps deep. The skew limit is met after the tree (77.1 ps) and missed after routing without the ECO
-  (91.0 ps), whose clock buffers move the earliest registers later.
-- The timing ECO's detailed route did not converge in run 09: routed again from its guides, and incrementally, it
-  stopped at 1,854 markers both times, with a cause not found. The stage now fails on any marker left, so
-  `make signoff` stops there until it is mended; `make signoff ECO=0` builds what run 09 signed off.
-- The SDC's crossing bound from `clk` to the `apb_pclk` synchronizers' first stages covered `scan_en`'s path to
-  their SE pins, so shift setup failed by the 4 ns input budget in run 09's full sign-off run. The bound now ends at
-  their D pins; run 09's database was timed again with it (slack, clocks, sdc, exceptions, constrained and crossings
-  checks), and shift setup passes. The flow itself has not been run with the mended SDC.
-- Without the ECO nothing repairs slew or hold on extracted wires (796 slew misses at SS, hold -31.7 ps at FF).
-- The timing ECO repairs setup by sizing and threshold swaps only. Buffering on a database read back from disk
-  stopped with RSZ-0074 (no global routes), and with placement estimates beside the SPEF with EST-0104.
-- The ECO's incremental detailed route stopped twice with DRT-1231 on one untouched register's D pin
-  (``u_lane2.operand_b[122]_reg``) with no changed cell within 3 um; the stage then routed every signal net again,
-  which took about an hour. The cause was not found.
+  about 330 ps deep. With the fitted wire RC of run 10 the same script's tree read 412.5 ps and 105.0 ps of skew
+  (run 09: 390.1 ps and 77.1 ps), and 126.3 ps after routing, failing skew at TT and FF too: the delay-buffer trim's
+  thresholds are fixed in picoseconds, chosen on the platform's RC (`runs/10-rc-fit-eco-signoff.rst`). Scaled
+  thresholds read 90.4 ps in a trial of the tree alone; the flow was not run with them.
+- Hold at FF misses by 6.9 ps: the ECO repairs hold on the extraction of the routing before it and then routes every
+  net again, which moved hold; the swap stage after it mends setup only, so hold after the ECO's own routing has no
+  repair.
+- The ECO routes every signal net afresh (about 50 minutes) once it has added cells. Kept wires made its incremental
+  route stop with DRT-1231 in its third pass on `u_softmax.L_value[31]_reg/SI`, in run 09 and in a trial of run 10's
+  scripts on run 09's database; the reading of the router's source (a kept via on a pin whose access points all lie
+  outside the router's work box) was not traced in a debugger.
+- Setup at SS passes by 0.6 ps. The worst path runs from `u_lane0.dest5_pack_copy_reg` through a chain of seven load
+  buffers and three BUFx24 on one fan-out net (about 550 ps); the swaps cannot reach registers or buffers already
+  SLVT.
+- Slew at TT and FF at lane 2's clock gates' SE pins on `scan_en` (about 341 ps at every corner) and 42 pins at SS
+  were not over the limit on the flow's own extraction; which parasitics differ from sign-off's was not traced.
+- The threshold-swap procedures stand twice, in `flow/eco.tcl` and `flow/swap.tcl`; run 10's ECO ran the former.
+- The fitted wire RC rests on one routed database (run 09's), with little wire mainly on M2 (60 nets).
 - Until run 08, the clock report on a routed database timed the tree without wires (an extraction is not seen by the
   timer until it is read back as SPEF); run 06's routed clock figures are therefore too low.
 - The sign-off runs of runs 08 and 09 were made in clones outside this workspace, where the lock check had nothing to
-  compare (N/A); the lock check passes in CI and when run from the workspace.
+  compare (N/A); run 10's was made from the workspace, and its lock check passed.
 
 - Six mutant survivors have no port-level test (the sign-off mutant check passes its bars at 26 of 30 and 17 of
   20). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
