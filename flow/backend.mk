@@ -5,7 +5,7 @@ CASES := tests/cases
 SIM := $(FLOW)/sim
 CORNERS := SS TT FF
 
-.PHONY: scan cts route eco swap final views backend checks checks-bad \
+.PHONY: scan cts route eco touchup swap final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
 	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
 
@@ -49,13 +49,23 @@ $(FLOW)/eco.odb: $(call hash,flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb) 
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
 	grep -E "^ECO" $(LOGS)/eco.log
 
-# Threshold swaps on the routed ECO database, for the setup that its routing moved: extraction in one session (the
-# ECO's own extract step), swaps in another
+# Touch-up on the routed ECO database: registers on branch nets, the electrical limits and hold, on the ECO's own
+# extraction, with an incremental route of the changed nets
+touchup: $(FLOW)/touchup.odb
+$(FLOW)/touchup.odb: $(call hash,flow/touchup.tcl flow/eco_procs.tcl flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/eco.odb)
+	@mkdir -p $(LOGS)
+	@echo "touchup: openroad, logs in $(LOGS)/touchup_extract.log and $(LOGS)/touchup.log"
+	ECO_STEP=extract ECO_INPUT=$(FLOW)/eco.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/touchup_extract.log 2>&1 || { tail -20 $(LOGS)/touchup_extract.log; exit 1; }
+	$(OPENROAD) flow/touchup.tcl > $(LOGS)/touchup.log 2>&1 || { tail -20 $(LOGS)/touchup.log; exit 1; }
+	@grep -E "^Touch-up" $(LOGS)/touchup.log
+
+# Threshold swaps on the touched-up database, for the setup that the routing after the ECO moved: extraction in one
+# session (the ECO's own extract step), swaps in another
 swap: $(FLOW)/swap.odb
-$(FLOW)/swap.odb: $(call hash,flow/swap.tcl flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/eco.odb)
+$(FLOW)/swap.odb: $(call hash,flow/swap.tcl flow/eco_procs.tcl flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/touchup.odb)
 	@mkdir -p $(LOGS)
 	@echo "swap: openroad, logs in $(LOGS)/swap_extract.log and $(LOGS)/swap.log"
-	ECO_STEP=extract ECO_INPUT=$(FLOW)/eco.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/swap_extract.log 2>&1 || { tail -20 $(LOGS)/swap_extract.log; exit 1; }
+	ECO_STEP=extract ECO_INPUT=$(FLOW)/touchup.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/swap_extract.log 2>&1 || { tail -20 $(LOGS)/swap_extract.log; exit 1; }
 	$(OPENROAD) flow/swap.tcl > $(LOGS)/swap.log 2>&1 || { tail -20 $(LOGS)/swap.log; exit 1; }
 	@grep -E "^Swap" $(LOGS)/swap.log
 

@@ -1,0 +1,197 @@
+# Procedures shared by the stages that edit a routed database (flow/touchup.tcl, flow/swap.tcl)
+# flow/eco.tcl holds its own copies of the same procedures (listed in README.md, Known weaknesses).
+
+# Threshold swaps for setup at SS
+# Both flavours have one layout but for the implant, so a swap needs no new placement or routing and the extracted
+# parasitics stay valid. Sequential cells and the clock network keep their flavour, so clock-to-output and the tree
+# stay as routed.
+proc fast_twin {master_name} {
+    global vt_base vt_fast
+    if {![regsub "_ASAP7_75t_${vt_base}\$" $master_name "_ASAP7_75t_${vt_fast}" twin]} { return "" }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+proc swap_failing_paths {} {
+    set swapped 0
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
+    set seen {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            set lib_cell [get_property $cell ref_name]
+            if {[string match ICG* $lib_cell] || [string match *DFF* $lib_cell] || [string match SDF* $lib_cell]} continue
+            if {[string match DHL* $lib_cell] || [string match DLL* $lib_cell] || [string match fakeram* $lib_cell]} continue
+            set twin [fast_twin $lib_cell]
+            if {$twin eq ""} continue
+            replace_cell $cell $twin
+            incr swapped
+        }
+    }
+    return [list [llength $paths] $swapped]
+}
+# Rounds of swaps until no path fails or no cell is left to swap; returns the number of cells swapped
+proc swap_rounds {label} {
+    set swaps 0
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [swap_failing_paths] failing swapped
+        incr swaps $swapped
+        puts [format "%s round %d: %d failing endpoints at SS, %d cells to SLVT, setup WNS now %.1f ps" \
+            $label $round $failing $swapped [sta::worst_slack -max -corner SS]]
+        if {$failing == 0 || $swapped == 0} break
+    }
+    return $swaps
+}
+
+# Slack at both corners on one line
+proc slack_line {label} {
+    set line "$label:"
+    foreach corner {SS FF} {
+        append line [format " setup %s %.1f ps (TNS %.1f), hold %s %.1f ps (TNS %.1f);" \
+            $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            $corner [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    puts $line
+}
+
+# Pins over the slew limit at one corner, from the timer's own report
+# The command goes in as a list, since the body is evaluated outside this procedure.
+proc slew_violations {corner} {
+    sta::with_output_to_variable output [list report_check_types -max_slew -violators -corner $corner]
+    return [regexp -all -line {VIOLATED} $output]
+}
+
+# Each instance's cell, place and status, and each net's pin count, before an edit
+proc design_snapshot {} {
+    set block [ord::get_db_block]
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    set nets {}
+    foreach net [$block getNets] { dict set nets [$net getName] [llength [$net getITerms]] }
+    return [list $insts $nets]
+}
+
+# Legalize only new and resized cells: every cell left unchanged is locked meanwhile
+proc legalize_changed {snapshot} {
+    set before [lindex $snapshot 0]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master x y status
+        if {[[$inst getMaster] getName] ne $master || $status ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+}
+
+# Instances that are new, resized or moved since the snapshot
+proc changed_instances {snapshot} {
+    set before [lindex $snapshot 0]
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master x y status
+            lassign [$inst getLocation] new_x new_y
+            if {[[$inst getMaster] getName] eq $master && $new_x == $x && $new_y == $y} continue
+        }
+        lappend changed $inst
+    }
+    return $changed
+}
+
+# Signal nets of the changed instances, nets that are new or whose pin count changed (a removed buffer joins its
+# loads to its input net), and the nets of the cells beside a changed one, whose pins' access points may have moved
+proc touched_nets {snapshot changed_insts} {
+    set block [ord::get_db_block]
+    set net_pins [lindex $snapshot 1]
+    set touched {}
+    foreach inst $changed_insts {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+            dict set touched $name $net
+        }
+    }
+    # Neighbours: cells are bucketed by 2 um columns and by row; a neighbour overlaps a changed cell's box grown by
+    # 0.5 um and one row
+    set buckets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
+        set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
+        dict lappend buckets "$column $row" $inst
+    }
+    set neighbour_nets 0
+    set grow_x [ord::microns_to_dbu 0.5]
+    set grow_y [ord::microns_to_dbu 0.27]
+    foreach inst $changed_insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $grow_x}]
+        set x1 [expr {[$box xMax] + $grow_x}]
+        set y0 [expr {[$box yMin] - $grow_y}]
+        set y1 [expr {[$box yMax] + $grow_y}]
+        set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
+        set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
+        for {set c [expr {$column - 1}]} {$c <= $column + 1} {incr c} {
+            for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+                if {![dict exists $buckets "$c $r"]} continue
+                foreach other [dict get $buckets "$c $r"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                    foreach term [$other getITerms] {
+                        set net [$term getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+                        dict set touched [$net getName] $net
+                        incr neighbour_nets
+                    }
+                }
+            }
+        }
+    }
+    puts "ECO: $neighbour_nets nets of neighbouring cells routed again"
+    return $touched
+}
+
+# Take the wires off a set of nets (a dict of name and net); returns how many had wires
+proc take_wires_off {nets} {
+    set wires 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wires
+        }
+    }
+    return $wires
+}
+
+# Count the router's markers in a DRC report; a missing report counts as none only when the caller allows it
+proc router_markers {report} {
+    set violations 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" [string trim $line]]} { incr violations }
+        }
+        close $channel
+    }
+    return $violations
+}

@@ -1,0 +1,185 @@
+# Touch-up ECO on the ECO's routed database: registers left on branch nets of the clock tree, the slew and
+# capacitance limits, and hold at FF, on the parasitics extracted from the ECO's own routing, then an incremental
+# route of the changed nets alone
+# The ECO (flow/eco.tcl) repairs on the parasitics of the routing stage and then routes every signal net afresh, which
+# moved run 10's hold from +3 ps to -6.9 ps at FF and left 42 pins over the slew limit at SS, against 13 before its
+# repair. This stage repairs on the routing that stands and keeps every wire it does not have to touch. Setup at SS is
+# mended after it by threshold swaps (flow/swap.tcl), which need no routing.
+source flow/settings.tcl
+source flow/eco_procs.tcl
+set_thread_count $thread_count
+
+set touchup_input $build_dir/eco.odb
+set touchup_output $build_dir/touchup.odb
+if {[info exists ::env(TOUCHUP_INPUT)]} { set touchup_input $::env(TOUCHUP_INPUT) }
+if {[info exists ::env(TOUCHUP_OUTPUT)]} { set touchup_output $::env(TOUCHUP_OUTPUT) }
+set output_dir [file dirname $touchup_output]
+file mkdir $output_dir/reports
+# Written by flow/eco.tcl's extraction step from the input database, in a session of its own
+set spef_file [file rootname $touchup_output]_input.spef
+if {[info exists ::env(TOUCHUP_SPEF)]} { set spef_file $::env(TOUCHUP_SPEF) }
+if {![file exists $spef_file]} { fail "no parasitics $spef_file" }
+
+read_db $touchup_input
+suppress_message STA 1212
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_slow_and_fast
+read_built_tree_sdc
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+foreach corner {SS FF} { read_spef -corner $corner $spef_file }
+
+slack_line "Touch-up before"
+set slew_before_ss [slew_violations SS]
+set slew_before_ff [slew_violations FF]
+puts "Touch-up before: $slew_before_ss pins over the slew limit at SS, $slew_before_ff at FF"
+remove_fillers
+set snapshot [design_snapshot]
+# The routing's own layers and adjustment (flow/route.tcl); the incremental global route then sees every edit
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+
+# Registers on branch nets
+# The tree builder left a few registers on nets that also drive the tree's buffers. Such a register is clocked
+# about one leaf buffer early and may sit far from the branch's driver: in run 10 u_axi.burst_done_reg, 64 um below
+# clkbuf_5_9_0_clk_regs, was the earliest of all (277.7 ps against a mean of 335.0 ps at SS) and missed the port
+# registers' spread, and u_axi.axi_rready_reg's clock pin read 69.6 ps of slew at TT against 60. Each gets a leaf
+# buffer of its own, of the cell of the branch's other leaves, half-way between the branch's driver and the register.
+proc branch_registers {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set buffers {}
+        set registers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set master [[$term getInst] getMaster]
+            set name [$master getName]
+            if {[string match BUF* $name]} {
+                lappend buffers $term
+            } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+                lappend registers $term
+            }
+        }
+        if {[llength $buffers] > 0 && [llength $registers] > 0} { lappend found [list $net $buffers $registers] }
+    }
+    return $found
+}
+set branch_buffers 0
+foreach entry [branch_registers] {
+    lassign $entry net buffers registers
+    set leaf_cell [[[lindex $buffers 0] getInst] getMaster]
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} { fail "branch net [$net getName] has no driving cell" }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach term $registers {
+        set register [$term getInst]
+        lassign [$register getLocation] register_x register_y
+        set name "clkbuf_branch_[incr branch_buffers]_[$net getName]"
+        set inst [odb::dbInst_create $block $leaf_cell $name]
+        set leaf_net [odb::dbNet_create $block "${name}_out"]
+        $leaf_net setSigType CLOCK
+        $term disconnect
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $leaf_net
+        $term connect $leaf_net
+        $inst setLocation [expr {($driver_x + $register_x) / 2}] [expr {($driver_y + $register_y) / 2}]
+        $inst setPlacementStatus PLACED
+        puts "Touch-up: [$register getName] from [$net getName] to a leaf buffer $name ([$leaf_cell getName])"
+    }
+}
+puts "Touch-up: $branch_buffers registers on branch nets given a leaf buffer"
+
+# The electrical limits, then hold at FF, with scan_en free for both as in the earlier repairs
+# The margins cover the estimate of the new wires, which the incremental route then lays.
+set before_repair [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
+time_reset_removal
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+puts "Touch-up: $repair_cells cells from the electrical repair, $hold_buffers hold buffers"
+legalize_changed $snapshot
+
+# Route the changed nets and their neighbours' nets; every other wire stays
+set changed_insts [changed_instances $snapshot]
+set touched [touched_nets $snapshot $changed_insts]
+set wires [take_wires_off $touched]
+puts "Touch-up: [llength $changed_insts] cells new, resized or moved; wires taken off $wires of [dict size $touched] nets"
+# Pin access first: the global router places each pin at its preferred access point as stored in the database, which
+# is the routing stage's. The detailed router computes the access points again for the changed placement, and a pin
+# whose new points fall outside the global route's cell stopped the first trial of this stage with DRT-1231 in its
+# first pass (u_lane0.operand_b[205]_reg/D). With the points stored anew, both routers see the same ones.
+pin_access
+if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/touchup_congestion.rpt} message]} {
+    fail "global routing after the touch-up left overflow: $message"
+}
+if {[info exists ::env(TOUCHUP_TRIAL)]} {
+    puts "Touch-up trial: stopped before the detailed route"
+    exit 0
+}
+
+# Detailed route of the changed nets
+# A pin whose access points all lie outside a worker's box while the worker holds a via of its net stops the router
+# with DRT-1231 (runs 08 and 09, each time a scan flop's D or SI pin, on nets that the ECO had not touched). The old
+# via does not match the pin's new access points, so the wires of that instance's nets are taken off and the route
+# is run again, at most four times; the stage fails if the router still stops.
+set drc_report $output_dir/reports/touchup_drc.rpt
+file delete -force $drc_report
+set retries 0
+while {1} {
+    # The error's text names the pin; the Tcl error carries only its code, so the log is read back
+    utl::teeStringBegin
+    set routed [expr {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]}]
+    set log [utl::teeStringEnd]
+    if {$routed} break
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> pin_inst] || $retries >= 4} {
+        fail "the touch-up's detailed route stopped: $message"
+    }
+    incr retries
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $pin_inst]] }
+    if {$inst eq "NULL"} { fail "the touch-up's detailed route stopped on $pin_inst, which is not in the design" }
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+    puts "Touch-up: DRT-1231 on $pin_inst, retry $retries with the wires off its [dict size $nets] nets ([take_wires_off $nets] wired)"
+}
+if {[check_antennas -report_file $output_dir/reports/touchup_antenna.rpt] > 0} {
+    repair_antennas -iterations 3
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+set violations [router_markers $drc_report]
+set channel [open $output_dir/reports/touchup.txt w]
+puts $channel "branch_leaf_buffers $branch_buffers"
+puts $channel "repair_cells $repair_cells"
+puts $channel "hold_buffers $hold_buffers"
+puts $channel "cells_changed [llength $changed_insts]"
+puts $channel "nets_rerouted $wires"
+puts $channel "router_retries $retries"
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations [check_antennas]"
+close $channel
+puts "Touch-up router violations: $violations, retries $retries"
+if {$violations > 0} { fail "the touch-up's detailed route left $violations markers (see $drc_report)" }
+
+# Write before any extraction; the swap stage extracts this database in a session of its own
+write_db $touchup_output
