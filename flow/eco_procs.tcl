@@ -195,3 +195,38 @@ proc router_markers {report} {
     }
     return $violations
 }
+
+# Write a copy of a SPEF without the nets named in a dict (keys: database net names); returns how many it left out
+# A net that an edit split or joined keeps its name, and with it the extracted parasitics of its old wire: run 10's
+# touch-up trial timed u_copy.copy_word3[82]_reg/QN at 65.3 ps into its old 26 fF after the slew repair had moved all
+# but one load behind a new buffer, and hold on the short path that was left read -23.5 ps once routed. Such nets
+# are estimated instead, and the copy keeps the extraction of every other net. Each named net must be in the SPEF.
+proc spef_without_nets {input output names} {
+    set wanted {}
+    dict for {name net} $names { dict set wanted [string map {\\ {}} $name] 1 }
+    set in [open $input]
+    set out [open $output w]
+    set indices {}
+    set in_map 0
+    set skipping 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[string match "\\*NAME_MAP*" $line]} { set in_map 1 }
+        if {$in_map && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            if {[dict exists $wanted [string map {\\ {}} $name]]} { dict set indices $index 1 }
+        } elseif {[string match "\\*D_NET *" $line]} {
+            set in_map 0
+            if {![regexp {^\*D_NET \*(\d+) } $line -> index]} { fail "unparsed SPEF line: $line" }
+            set skipping [dict exists $indices $index]
+            if {$skipping} { incr dropped }
+        }
+        if {!$skipping} { puts $out $line }
+        if {$skipping && [string match "\\*END*" $line]} { set skipping 0 }
+    }
+    close $in
+    close $out
+    if {$dropped != [dict size $wanted]} {
+        fail "[dict size $wanted] nets to leave out of $input, $dropped found"
+    }
+    return $dropped
+}

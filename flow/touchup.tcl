@@ -102,6 +102,28 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
+# Nets whose loads the edits changed keep their old extraction under their old names (flow/eco_procs.tcl,
+# spef_without_nets): those nets are estimated from the placement, every other net keeps its extraction
+set net_pins [lindex $snapshot 1]
+set before_insts [lindex $snapshot 0]
+set stale {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name]} continue
+    set edited [expr {[dict get $net_pins $name] != [llength [$net getITerms]]}]
+    foreach term [$net getITerms] {
+        if {![dict exists $before_insts [[$term getInst] getName]]} { set edited 1 }
+    }
+    if {$edited} { dict set stale $name $net }
+}
+set kept_spef [file rootname $touchup_output]_kept.spef
+set left_out [spef_without_nets $spef_file $kept_spef $stale]
+estimate_parasitics -placement
+foreach corner {SS FF} { read_spef -corner $corner $kept_spef }
+file delete $kept_spef
+puts "Touch-up: $left_out nets with edited loads estimated from the placement, every other net as extracted"
+slack_line "Touch-up after the electrical repair"
 time_reset_removal
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
