@@ -97,7 +97,8 @@ early: $(FLOW)/placed.odb
 	signoff run signoff/sousse_ard.toml --early $(FLOW)/placed.odb
 
 # What CI runs of the flow
-ci-flow: place check-floorplan check-floorplan-bad early check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+ci-flow: place check-floorplan check-floorplan-bad early check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad \
+	check-spef-filter check-spef-filter-bad
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -7,7 +7,8 @@ CORNERS := SS TT FF
 
 .PHONY: scan cts route eco touchup swap final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
-	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad \
+	check-spef-filter check-spef-filter-bad
 
 # Scan: swap to scan flops and stitch 16 chains by placement
 scan: $(FLOW)/scan.odb
@@ -130,7 +131,12 @@ check-reset-sim: $(FLOW)/synth.v
 check-scan-sim: $(FLOW)/final.gds
 	tclsh scripts/scan_sim.tcl $(FLOW)/final.v $(FLOW)/scan_order.txt $(SIM)/scan
 
-checks: check-cells check-reset-sim check-share check-clock-tree check-clock-route check-registers check-scan-sim
+# The touch-up's SPEF filter on a small case
+check-spef-filter:
+	@mkdir -p $(LOGS)
+	tclsh scripts/spef_filter.tcl $(CASES)/spef_filter/sample.spef $(CASES)/spef_filter/nets.txt $(LOGS)/spef_filter.spef
+
+checks: check-cells check-reset-sim check-share check-clock-tree check-clock-route check-registers check-scan-sim check-spef-filter
 
 # Each check must reject its recorded bad input
 expect_fail = if $(1) > $(2) 2>&1; then echo "$(3) passed a bad input"; tail -5 $(2); exit 1; else tail -2 $(2); echo "$(3) rejected the bad input, as it must"; fi
@@ -163,4 +169,8 @@ check-scan-sim-bad:
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,tclsh scripts/scan_sim.tcl $(CASES)/scan_broken/sousse_ard.v $(CASES)/scan_broken/scan_order.txt $(SIM)/scan_bad,$(LOGS)/scan_sim_bad.log,scan_sim)
 
-checks-bad: check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+check-spef-filter-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,tclsh scripts/spef_filter.tcl $(CASES)/spef_filter/sample.spef $(CASES)/spef_filter/nets_missing.txt $(LOGS)/spef_filter_bad.spef,$(LOGS)/spef_filter_bad.log,spef_filter)
+
+checks-bad: check-spef-filter-bad check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
