@@ -968,7 +968,11 @@ routing) and met them at TT and FF; with the changes run 09 read 390.1 ps and 77
 391.7 ps and 91.0 ps after routing without the ECO, and met both limits at TT and FF. Run 10, with the wire RC
 fitted to the project's extraction (``flow/settings.tcl``), read 412.5 ps and 105.0 ps at the tree and 404.0 ps and
 126.3 ps after routing, and missed the skew at TT and FF too: the trim's thresholds are fixed in picoseconds and were
-chosen on the platform's RC (``runs/10-rc-fit-eco-signoff.rst``). ``signoff/pending`` lists what is missed.
+chosen on the platform's RC (``runs/10-rc-fit-eco-signoff.rst``). The tree builder also left four registers on branch
+nets, without a leaf buffer; the earliest of them set run 10's routed skew. The touch-up after the timing ECO
+(``flow/touchup.tcl``) gives each a leaf buffer of its own, and run 11 read 405.7 ps and 112.9 ps after routing at
+SS, 92.3 ps of skew at TT and 82.7 ps at FF (``runs/11-touchup-signoff.rst``). ``signoff/pending`` lists what is
+missed.
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,16 @@ table.
      - 0
      - 0 router; 0 judged deck markers
      - 104,284 cells, 58.89% utilization
+   * - 11
+     - touch-up between the ECO and the swaps (leaf buffers for branch registers, slew and hold repair on the ECO's
+       extraction, incremental route), in run 10's build
+     - full sign-off run (``--record``) after the touch-up and the swap stage
+     - +0.4 (sign-off, SS)
+     - 0
+     - -0.2 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 104,794 cells, 58.96% utilization
 
 Records
 -------
@@ -132,5 +142,9 @@ Records
   back-end pass with them whose ECO routed clean, the tree's wider skew with the fitted RC, and the full sign-off run
   with ``--record``.
 
+- ``11-touchup-signoff.rst``: what run 10's misses came from, the touch-up stage and its trials on run 10's
+  database (``DRT-1231`` without stored pin access; stale parasitics on split nets), and the full sign-off run with
+  ``--record`` after it.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 10's final DEF (after the ECO and the swap stage).
+from run 11's final DEF (after the ECO, the touch-up and the swap stage).

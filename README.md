@@ -8,41 +8,44 @@ ASAP7 block at 1.06 GHz with eight SRAM macros, taken from RTL to layout with th
 driven by make.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed from it (`doc/specification.rst`, Outline and
-RTL freeze). Run 10 took a clean checkout through the back end with wire RC fitted to the project's own extraction,
-slew and hold repair at global route, a timing ECO that mends setup by LVT-to-SLVT swaps and routes every net afresh
-after its hold buffers, and a swap stage on the ECO's own extraction. Routing, the ECO's included, was clean, and the
-full sign-off run (`make signoff SIGNOFF_ARGS=--record`, `runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed
-(setup in both modes at every corner, DRC, LVS, equivalence, RTL match, crossings, routing, IR drop, power, bench,
-gate-level simulation, coverage, mutants among them); failing items are hold at FF (-6.9 ps, 27 endpoints), slew
-(42 pins at SS, the clock gates' SE pins at TT and FF), one clock pin's slew at TT and one port register's skew. The
-project's clock report misses the insertion and skew limits (404.0 ps and 126.3 ps after routing at SS; skew also at
-TT and FF), wider than run 09's tree with the same script. Every miss stands in `signoff/pending` with its figure,
-and in the table below.
+RTL freeze). Run 11 added a touch-up stage between the timing ECO and the swap stage: on the ECO's own extraction it
+gives the registers that the tree builder left on branch nets a leaf buffer, repairs slew and hold (the nets it
+edits estimated, every other net as extracted), and routes only the changed nets and their neighbours', with pin
+access stored first. It ran in run 10's build (the stages up to the ECO unchanged), and the full sign-off run
+(`make signoff SIGNOFF_ARGS=--record`, `runs/signoff.csv`) ended `SIGNOFF FAIL`: 24 checks passed (setup in both
+modes at every corner, DRC, LVS, equivalence, crossings, routing, IR drop, power, bench, gate-level simulation,
+coverage, mutants among them). The clock-pin slew and the port registers' spread now pass (`clocks` fails only on
+their two pending rows, taken out since); hold at FF misses by 0.2 ps on one endpoint, slew passes at SS and misses
+on 8 pins at TT and 37 at FF; and the `rtl` check, which passed in run 10, failed on this run's netlist (3 outputs
+and 2,465 registers' next states; not yet explained, see Known weaknesses). The project's clock report misses the
+insertion and skew limits (405.7 ps and 112.9 ps after routing at SS). Every miss stands in `signoff/pending` with
+its figure, and in the table below.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 10, after the ECO and the swap stage
-(`runs/10-rc-fit-eco-signoff.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 11, after the ECO, the touch-up and
+the swap stage (`runs/11-touchup-signoff.rst`).
 `runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.6 ps at SS (sign-off, extracted, after the ECO and the swap stage); shift mode +102.9 ps | run 10 sign-off `slack` |
-| Hold at FF | WNS >= 0 | -6.9 ps, 27 endpoints; SS +12.4 ps and TT +2.3 ps pass; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO | run 10 sign-off `slack` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.4 ps at SS (sign-off, extracted, after the touch-up and the swap stage) | run 11 sign-off `slack` |
+| Hold at FF | WNS >= 0 | -0.2 ps, 1 endpoint; SS and TT pass; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 405 in the touch-up | run 11 sign-off `slack` |
 | Scan shift mode | 10 ns | setup +102.9 ps, removal +28.2 ps at FF; hold as in functional mode | run 10 sign-off `slack` |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 404.0 ps and 126.3 ps after routing; skew at TT 80.2 and 97.9 ps, at FF 71.9 and 82.3 ps (tree, routed); run 09: 391.7 ps and 91.0 ps routed | run 10 project clock report |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate, run 10's tree), 405.7 ps and 112.9 ps after routing; skew at TT 80.2 and 92.3 ps, at FF 71.9 and 82.7 ps (tree, routed) | run 11 project clock report |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
 | Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 and 10 |
 | Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
-| SLVT share | at most 32% of cells | 3.24% (3,383 cells) | run 10 project share check |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO too; sign-off DRC: no judged marker | run 10 |
+| SLVT share | at most 32% of cells | 3.33% (3,486 cells), utilization 58.96% | run 11 project share check |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO and the touch-up too; sign-off DRC: no judged marker | runs 10 and 11 |
 | Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 10 project check |
-| IR drop | at most 3% | 1.83% (sign-off `ir`, macro power an estimate) | run 10 sign-off |
-| LVS, equivalence, RTL match, crossings | met | pass | run 10 sign-off |
-| Gate-level simulation | every run on both netlists | 14 of 14 | run 10 sign-off `gatesim` |
+| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 11 sign-off |
+| LVS, equivalence, crossings | met | pass | run 11 sign-off |
+| RTL match | met | fails on run 11's netlist (3 outputs, 2,465 registers), passed on run 10's | run 11 sign-off `rtl` |
+| Gate-level simulation | every run on both netlists | 14 of 14 | run 11 sign-off `gatesim` |
 
 ## Using it
 
@@ -51,10 +54,10 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset and scan checks |
+| `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, the bad inputs of the utilization, cell-count, reset and scan checks, and the touch-up's SPEF filter on its good and bad cases |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, swap stage, views), then the sign-off command beside the project's checks (about 3.5 hours on 6 threads) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command beside the project's checks (about 4.5 hours on 6 threads) |
 | `make signoff ECO=0` | the same without the timing ECO's repair and routing on the routed database (the swap stage still runs; what run 09 signed off had neither) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make checks`, `make checks-bad` | the project's own checks on the built design, and each one on its recorded bad input |
@@ -79,19 +82,25 @@ and the design review. Run records are in `runs/`.
   (run 09: 390.1 ps and 77.1 ps), and 126.3 ps after routing, failing skew at TT and FF too: the delay-buffer trim's
   thresholds are fixed in picoseconds, chosen on the platform's RC (`runs/10-rc-fit-eco-signoff.rst`). Scaled
   thresholds read 90.4 ps in a trial of the tree alone; the flow was not run with them.
-- Hold at FF misses by 6.9 ps: the ECO repairs hold on the extraction of the routing before it and then routes every
-  net again, which moved hold; the swap stage after it mends setup only, so hold after the ECO's own routing has no
-  repair.
-- The ECO routes every signal net afresh (about 50 minutes) once it has added cells. Kept wires made its incremental
-  route stop with DRT-1231 in its third pass on `u_softmax.L_value[31]_reg/SI`, in run 09 and in a trial of run 10's
-  scripts on run 09's database; the reading of the router's source (a kept via on a pin whose access points all lie
-  outside the router's work box) was not traced in a debugger.
-- Setup at SS passes by 0.6 ps. The worst path runs from `u_lane0.dest5_pack_copy_reg` through a chain of seven load
-  buffers and three BUFx24 on one fan-out net (about 550 ps); the swaps cannot reach registers or buffers already
-  SLVT.
-- Slew at TT and FF at lane 2's clock gates' SE pins on `scan_en` (about 341 ps at every corner) and 42 pins at SS
-  were not over the limit on the flow's own extraction; which parasitics differ from sign-off's was not traced.
-- The threshold-swap procedures stand twice, in `flow/eco.tcl` and `flow/swap.tcl`; run 10's ECO ran the former.
+- The `rtl` check failed on run 11's netlist (3 outputs, `axi_arlen[0]` to `[2]`, and 2,465 registers' next states,
+  lanes' accumulators and products among them) after passing on run 10's; `equiv` against the synthesized netlist
+  and gate-level simulation passed on the same netlist. The touch-up adds only buffers, resizes five cells and moves
+  four registers' clock pins behind leaf buffers. The cause was not found when this run was recorded; a run of the
+  check alone was started to see whether it repeats (`runs/11-touchup-signoff.rst`).
+- Hold at FF misses by 0.2 ps on one endpoint: the touch-up repairs hold with a 5 ps margin on estimates for the nets
+  it edits, and its route then moved a few paths.
+- Slew at TT (8 pins) and FF (37 pins): the loads of `net924` (a BUFx24 with 56 loads) and like nets, which passed
+  in run 10 and came out of the touch-up's route with about 10.5 kohm of wire. The touch-up takes off the wires of
+  every net of a changed cell and of the cells beside one (6,384 nets), against DRT-1231; whether `net924` was one of
+  them or was moved by the router's later passes was not checked.
+- The touch-up's detailed route took about 50 minutes, its pass counts (40,339 markers after the first) like a full
+  route's; how many kept wires its later passes ripped up was not checked.
+- DRT-1231 in an ECO's route: with pin access stored before the incremental global route (`flow/touchup.tcl`) the
+  touch-up routed clean, where its first trial stopped in the first pass. The ECO (`flow/eco.tcl`) still routes
+  every net afresh and was not tried with it.
+- The threshold-swap and snapshot procedures stand twice: `flow/eco.tcl` keeps its own copies, and
+  `flow/eco_procs.tcl` serves the touch-up and the swap stage; changing `flow/eco.tcl` would have run the ECO again
+  on run 10's database.
 - The fitted wire RC rests on one routed database (run 09's), with little wire mainly on M2 (60 nets).
 - Until run 08, the clock report on a routed database timed the tree without wires (an extraction is not seen by the
   timer until it is read back as SPEF); run 06's routed clock figures are therefore too low.
