@@ -112,3 +112,23 @@ checks and trial scripts shared the cores). The tool's lines, notes and passing 
 Setup passes at every corner in both modes (+0.42 ps at SS); slew at SS, the clock-pin slew at TT and the port
 registers' spread pass, and their two rows are taken out of ``signoff/pending``. The IR check passed.
 ``runs/signoff.csv`` is this run's record.
+
+The ``rtl`` failure was not seen again: ``signoff run signoff/sousse_ard.toml --only rtl --out
+/var/cache/trial/rtl_rerun`` on the same build, with only CI running beside it, ended ``FAIL  rtl  7 of 9 items
+passed, 462 s``, the two failing items being the pending rows ``sousse_ard:rtl:outputs`` and ``registers`` that had
+been added after the full run (``nothing fails under the pending row ... remove the row``), with the note ``not a full
+proof: 1 of 54196 compare points rest on 20000 random cycles (u_seq.offset[0])``. The rows are taken out again. In the
+full run the check took 2,279 s to report with the cores shared; its item count (4 of 6) differs from the run alone
+(7 real items), and what made it differ was not found. The full run's verdict stands as recorded.
+
+What the misses come from
+-------------------------
+
+- Hold at FF (-0.2 ps, ``u_lane2.rx_copy_word[127]_reg/QN`` to ``u_lane2.wbq_mine_reg/SI``): the touch-up repaired
+  to +5.0 ps on its estimates before its route; the route moved the path by about 5 ps.
+- Slew at TT and FF: ``_089815_/C`` and the other loads of ``net924`` (``load_slew924``, BUFx24, 56 loads, 32.5 fF of
+  wire, about 10.5 kohm of wire resistance in the SPEF), 200 ps of wire delay at SS; in run 10 these pins passed.
+  Whether the touch-up took the net's wires off as a neighbour's net or the router moved it in a later pass was not
+  checked.
+- Clock insertion and skew: the tree is run 10's; the four leaf buffers took the earliest register from 277.7 ps to
+  292.8 ps at SS (mean 335.3 ps), and the skew from 126.3 ps to 112.9 ps.
