@@ -108,14 +108,16 @@ include flow/backend.mk
 
 # Everything from a clean checkout to GDS, then the sign-off command and the project's checks
 .PHONY: signoff
-# The project's checks run beside the sign-off command, their log in $(LOGS)/checks.log
+# The project's checks run after the sign-off command, their log in $(LOGS)/checks.log. Run beside it, as in run 11,
+# they shared the cores with the command's own tools, and its rtl check failed on outputs and registers that it
+# passed when run alone on the same netlist; whether the shared cores made the difference is not known
+# (runs/11-touchup-signoff.rst).
 # SIGNOFF_ARGS passes options to the command, such as --record for a run that writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final
 	@mkdir -p $(LOGS)
-	@$(MAKE) -k checks > $(LOGS)/checks.log 2>&1 & checks_pid=$$!; \
-	verdict=0; signoff run signoff/sousse_ard.toml $(SIGNOFF_ARGS) || verdict=$$?; \
-	checks=0; wait $$checks_pid || checks=$$?; \
+	@verdict=0; signoff run signoff/sousse_ard.toml $(SIGNOFF_ARGS) || verdict=$$?; \
+	checks=0; $(MAKE) -k checks > $(LOGS)/checks.log 2>&1 || checks=$$?; \
 	grep -E "PASS|FAIL|rejected|Error" $(LOGS)/checks.log || true; \
 	echo "project checks: $$([ $$checks = 0 ] && echo pass || echo FAIL), sign-off exit $$verdict"; \
 	exit $$(( (checks != 0) | verdict ))

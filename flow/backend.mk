@@ -42,7 +42,7 @@ $(FLOW)/eco_setting: FORCE
 	@echo "$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 eco: $(FLOW)/eco.odb
-$(FLOW)/eco.odb: $(call hash,flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb) $(FLOW)/eco_setting
+$(FLOW)/eco.odb: $(call hash,flow/eco.tcl flow/eco_procs.tcl $(SETTINGS) $(SDC) $(FLOW)/route.odb) $(FLOW)/eco_setting
 	@mkdir -p $(LOGS)
 	@if [ "$(ECO)" = 0 ]; then echo "eco: skipped (ECO=0), the routed database passes on unchanged"; cp $(FLOW)/route.odb $@; exit 0; fi; \
 	echo "eco: openroad, logs in $(LOGS)/eco_extract.log and $(LOGS)/eco.log"; \

@@ -3,6 +3,7 @@
 # ECO_STEP=extract writes the extracted parasitics in a session of its own, since extraction in the editing session
 # drops the router's patches from the database it writes. ECO_STEP=repair reads them, one corner at a time.
 source flow/settings.tcl
+source flow/eco_procs.tcl
 set_thread_count $thread_count
 
 set eco_input $build_dir/route.odb
@@ -50,47 +51,13 @@ proc slack_report {label} {
 }
 slack_report before
 
-# Setup at SS by threshold swaps: each cell of a failing path goes from LVT to SLVT
+# Setup at SS by threshold swaps: each cell of a failing path goes from LVT to SLVT (flow/eco_procs.tcl)
 # Both flavours have one layout but for the implant, so a swap needs no new placement or routing and the extracted
 # parasitics stay valid. Run 09's sizing and skew-buffer ECO changed 1,441 cells and its detailed route did not
 # converge. Sequential cells and the clock network keep their flavour, so clock-to-output and the tree stay as routed.
-proc fast_twin {master_name} {
-    global vt_base vt_fast
-    if {![regsub "_ASAP7_75t_${vt_base}\$" $master_name "_ASAP7_75t_${vt_fast}" twin]} { return "" }
-    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
-    return $twin
-}
-proc swap_failing_paths {} {
-    set swapped 0
-    set paths [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
-    set seen {}
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {[dict exists $seen $name]} continue
-            dict set seen $name 1
-            set lib_cell [get_property $cell ref_name]
-            if {[string match ICG* $lib_cell] || [string match *DFF* $lib_cell] || [string match SDF* $lib_cell]} continue
-            if {[string match DHL* $lib_cell] || [string match DLL* $lib_cell] || [string match fakeram* $lib_cell]} continue
-            set twin [fast_twin $lib_cell]
-            if {$twin eq ""} continue
-            replace_cell $cell $twin
-            incr swapped
-        }
-    }
-    return [list [llength $paths] $swapped]
-}
-set swaps 0
-for {set round 1} {$round <= 4} {incr round} {
-    lassign [swap_failing_paths] failing swapped
-    incr swaps $swapped
-    puts [format "ECO swap round %d: %d failing endpoints at SS, %d cells to SLVT, setup WNS now %.1f ps" \
-        $round $failing $swapped [sta::worst_slack -max -corner SS]]
-    if {$failing == 0 || $swapped == 0} break
-}
+# The ECO repairs hold with buffers after its swaps, so it swaps without the later stages' hold guard.
+set swap_hold_guard_ps -1e30
+set swaps [swap_rounds "ECO swap"]
 set slvt 0
 foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
@@ -101,14 +68,9 @@ slack_report swapped
 report_checks -path_delay max -corner SS -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     > $output_dir/reports/eco_setup_paths.txt
 
-# Each instance's cell and place before the edits
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
+# Each instance's cell and place, and each net's pin count, before the edits
+set snapshot [design_snapshot]
 set cells_before [llength [$block getInsts]]
-set net_pins {}
-foreach net [$block getNets] { dict set net_pins [$net getName] [llength [$net getITerms]] }
 
 # Hold at FF and the electrical limits by buffers, which need placement and routing
 # The functional SDC holds scan_en low, which hides the chains' QN to SI paths; their setup is left to the shift mode.
@@ -129,101 +91,22 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only new and resized cells: every cell left unchanged is locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master x y status
-    if {[[$inst getMaster] getName] ne $master || $status ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+legalize_changed $snapshot
 
-# Take the wires off every net whose pins changed or moved
-set touched {}
-set changed 0
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master x y status
-        lassign [$inst getLocation] new_x new_y
-        if {[[$inst getMaster] getName] eq $master && $new_x == $x && $new_y == $y} continue
-    }
-    incr changed
-    lappend changed_insts $inst
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-# Nets that are new or whose pin count changed: a removed buffer joins its loads to its input net
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
-        dict set touched $name $net
-    }
-}
+# Take the wires off every net whose pins changed or moved, and off the nets of the cells beside a changed one, whose
+# pins' access points may be gone (DRT-1231 stopped the first ECO's detailed route on an untouched register beside
+# new hold buffers)
+set changed_insts [changed_instances $snapshot]
+set changed [llength $changed_insts]
+set touched [touched_nets $snapshot $changed_insts]
 set removed 0
-dict for {name entry} $before {
+dict for {name entry} [lindex $snapshot 0] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-# Neighbours of the changed cells: their pins' access points may be gone (DRT-1231 stopped the first ECO's detailed
-# route on an untouched register beside new hold buffers), so their nets are routed again too. Cells are bucketed by
-# 2 um columns and by row; a neighbour overlaps a changed cell's box grown by 0.5 um and one row.
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
-    set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
-    dict lappend buckets "$column $row" $inst
-}
-set neighbour_nets 0
-set grow_x [ord::microns_to_dbu 0.5]
-set grow_y [ord::microns_to_dbu 0.27]
-foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $grow_x}]
-    set x1 [expr {[$box xMax] + $grow_x}]
-    set y0 [expr {[$box yMin] - $grow_y}]
-    set y1 [expr {[$box yMax] + $grow_y}]
-    set column [expr {int([ord::dbu_to_microns [$box xMin]] / 2.0)}]
-    set row [expr {int([ord::dbu_to_microns [$box yMin]] / 0.27)}]
-    for {set c [expr {$column - 1}]} {$c <= $column + 1} {incr c} {
-        for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-            if {![dict exists $buckets "$c $r"]} continue
-            foreach other [dict get $buckets "$c $r"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                foreach term [$other getITerms] {
-                    set net [$term getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-                    dict set touched [$net getName] $net
-                    incr neighbour_nets
-                }
-            }
-        }
-    }
-}
-puts "ECO: $neighbour_nets nets of neighbouring cells routed again"
 
 # The incremental global route may have taken some of these wires off already
-set wires 0
-set unwired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr wires
-    } else {
-        incr unwired
-    }
-}
+set wires [take_wires_off $touched]
+set unwired [expr {[dict size $touched] - $wires}]
 puts "ECO: [dict size $touched] nets touched, $unwired of them already without wires"
 puts "ECO: $changed cells new, resized or moved, $removed removed, [expr {[llength [$block getInsts]] - $cells_before}] added; wires taken off $wires nets"
 if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/eco_congestion.rpt} message]} {
@@ -272,14 +155,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement
 
-set violations 0
-if {[file exists $output_dir/reports/eco_drc.rpt]} {
-    set channel [open $output_dir/reports/eco_drc.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} { incr violations }
-    }
-    close $channel
-}
+set violations [router_markers $output_dir/reports/eco_drc.rpt]
 set channel [open $output_dir/reports/eco.txt w]
 puts $channel "cells_changed $changed"
 puts $channel "cells_removed $removed"

@@ -1,5 +1,4 @@
-# Procedures shared by the stages that edit a routed database (flow/touchup.tcl, flow/swap.tcl)
-# flow/eco.tcl holds its own copies of the same procedures (listed in README.md, Known weaknesses).
+# Procedures shared by the stages that edit a routed database (flow/eco.tcl, flow/touchup.tcl, flow/swap.tcl)
 
 # Threshold swaps for setup at SS
 # Both flavours have one layout but for the implant, so a swap needs no new placement or routing and the extracted
@@ -11,28 +10,59 @@ proc fast_twin {master_name} {
     if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
     return $twin
 }
-proc swap_failing_paths {} {
-    set swapped 0
-    set paths [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
-    set seen {}
+# A cell whose paths hold only just at FF keeps its flavour: a faster cell shortens the hold path too. Run 11's swap
+# stage took 25 cells to SLVT and ended with one hold path at -0.2 ps (FF).
+set swap_hold_guard_ps 5.0
+proc hold_slack_of {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_min]
+        # An unconstrained pin reads INF or nothing
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+# The cells of a set of paths, each once, in path order. Every path, and every slack that a guard reads, is read
+# before any cell changes: in the first trial of the hold guard a path read after a swap crashed the timer (its
+# storage freed by the update), and with a slack read between swaps the timer's worst setup slack read -806.4 ps
+# after 506 swaps where the same swaps made in one batch read +3.1 ps (the routing stage's placed database).
+proc data_path_cells {paths} {
+    set cells {}
     foreach path $paths {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
             set cell [get_cells -of_objects $pin]
             set name [get_full_name $cell]
-            if {[dict exists $seen $name]} continue
-            dict set seen $name 1
+            if {[dict exists $cells $name]} continue
             set lib_cell [get_property $cell ref_name]
             if {[string match ICG* $lib_cell] || [string match *DFF* $lib_cell] || [string match SDF* $lib_cell]} continue
             if {[string match DHL* $lib_cell] || [string match DLL* $lib_cell] || [string match fakeram* $lib_cell]} continue
-            set twin [fast_twin $lib_cell]
-            if {$twin eq ""} continue
-            replace_cell $cell $twin
-            incr swapped
+            dict set cells $name $lib_cell
         }
     }
-    return [list [llength $paths] $swapped]
+    return $cells
+}
+proc swap_failing_paths {} {
+    global swap_hold_guard_ps
+    set swapped 0
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
+    set failing [llength $paths]
+    set cells [data_path_cells $paths]
+    unset paths
+    set chosen {}
+    dict for {name lib_cell} $cells {
+        set twin [fast_twin $lib_cell]
+        if {$twin eq ""} continue
+        set cell [get_cells $name]
+        if {$swap_hold_guard_ps > -1e29 && [hold_slack_of $cell] < $swap_hold_guard_ps} continue
+        lappend chosen $cell $twin
+    }
+    foreach {cell twin} $chosen {
+        replace_cell $cell $twin
+        incr swapped
+    }
+    return [list $failing $swapped]
 }
 # Rounds of swaps until no path fails or no cell is left to swap; returns the number of cells swapped
 proc swap_rounds {label} {
@@ -42,6 +72,53 @@ proc swap_rounds {label} {
         incr swaps $swapped
         puts [format "%s round %d: %d failing endpoints at SS, %d cells to SLVT, setup WNS now %.1f ps" \
             $label $round $failing $swapped [sta::worst_slack -max -corner SS]]
+        if {$failing == 0 || $swapped == 0} break
+    }
+    return $swaps
+}
+
+# Threshold swaps back for hold at FF
+# A data-path cell in SLVT on a path that misses hold at FF goes back to LVT when its setup slack allows: the same
+# layout, so the routing stands. Paths of LVT cells alone are left as they are.
+set hold_swap_setup_guard_ps 20.0
+proc slow_twin {master_name} {
+    global vt_base vt_fast
+    if {![regsub "_ASAP7_75t_${vt_fast}\$" $master_name "_ASAP7_75t_${vt_base}" twin]} { return "" }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+proc setup_slack_of {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc hold_swap_rounds {label} {
+    global hold_swap_setup_guard_ps
+    set swaps 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set paths [find_timing_paths -path_delay min -corner FF -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+        set failing [llength $paths]
+        set cells [data_path_cells $paths]
+        unset paths
+        set swapped 0
+        set chosen {}
+        dict for {name lib_cell} $cells {
+            set twin [slow_twin $lib_cell]
+            if {$twin eq ""} continue
+            set cell [get_cells $name]
+            if {[setup_slack_of $cell] < $hold_swap_setup_guard_ps} continue
+            lappend chosen $cell $twin
+        }
+        foreach {cell twin} $chosen {
+            replace_cell $cell $twin
+            incr swapped
+        }
+        incr swaps $swapped
+        puts [format "%s hold round %d: %d failing endpoints at FF, %d cells back to LVT, hold WNS now %.1f ps" \
+            $label $round $failing $swapped [sta::worst_slack -min -corner FF]]
         if {$failing == 0 || $swapped == 0} break
     }
     return $swaps
@@ -110,6 +187,7 @@ proc changed_instances {snapshot} {
     return $changed
 }
 
+set neighbour_pin_limit 8
 # Signal nets of the changed instances, nets that are new or whose pin count changed (a removed buffer joins its
 # loads to its input net), and the nets of the cells beside a changed one, whose pins' access points may have moved
 proc touched_nets {snapshot changed_insts} {
@@ -130,7 +208,13 @@ proc touched_nets {snapshot changed_insts} {
         }
     }
     # Neighbours: cells are bucketed by 2 um columns and by row; a neighbour overlaps a changed cell's box grown by
-    # 0.5 um and one row
+    # 0.5 um and one row. A neighbour's net of more than neighbour_pin_limit pins keeps its wires: in run 11 the loads
+    # of net924 (a BUFx24 with 56 loads), which passed the slew limit in run 10, came out of the touch-up's route with
+    # about 10.5 kohm of wire and 37 pins over the limit at FF (whether it had been taken off as a neighbour's net was
+    # not checked), and a long net routed again among standing wires can only get longer. The detailed router still
+    # mends such a net where a new cell's shapes meet it; a pin left without access stops it with DRT-1231, which the
+    # touch-up handles.
+    global neighbour_pin_limit
     set buckets {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -140,6 +224,7 @@ proc touched_nets {snapshot changed_insts} {
         dict lappend buckets "$column $row" $inst
     }
     set neighbour_nets 0
+    set kept {}
     set grow_x [ord::microns_to_dbu 0.5]
     set grow_y [ord::microns_to_dbu 0.27]
     foreach inst $changed_insts {
@@ -159,6 +244,10 @@ proc touched_nets {snapshot changed_insts} {
                     foreach term [$other getITerms] {
                         set net [$term getNet]
                         if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+                        if {[llength [$net getITerms]] > $neighbour_pin_limit} {
+                            dict set kept [$net getName] 1
+                            continue
+                        }
                         dict set touched [$net getName] $net
                         incr neighbour_nets
                     }
@@ -166,7 +255,7 @@ proc touched_nets {snapshot changed_insts} {
             }
         }
     }
-    puts "ECO: $neighbour_nets nets of neighbouring cells routed again"
+    puts "ECO: $neighbour_nets nets of neighbouring cells routed again, [dict size $kept] of more than $neighbour_pin_limit pins kept as routed"
     return $touched
 }
 

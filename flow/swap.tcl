@@ -24,10 +24,19 @@ set_parasitic_estimates
 foreach corner {SS FF} { read_spef -corner $corner $spef_file }
 
 slack_line "Swap before"
-# Each cell of a failing path at SS goes from LVT to SLVT; sequential cells and the clock network keep theirs
+# Each cell of a failing path at SS goes from LVT to SLVT, but for cells on paths that hold only just at FF;
+# sequential cells and the clock network keep theirs
 set swaps [swap_rounds "Swap"]
+# Then SLVT cells on paths that miss hold at FF go back to LVT where their setup slack allows
+set hold_swaps [hold_swap_rounds "Swap"]
 slack_line "Swap after"
-puts "Swap: $swaps cells to SLVT; [slew_violations SS] pins over the slew limit at SS, [slew_violations FF] at FF"
+puts "Swap: $swaps cells to SLVT, $hold_swaps back to LVT; [slew_violations SS] pins over the slew limit at SS,\
+ [slew_violations FF] at FF"
+foreach corner {SS FF} {
+    report_check_types -max_slew -violators -corner $corner > $output_dir/reports/swap_slew_$corner.txt
+}
+report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+    > $output_dir/reports/swap_hold_paths.txt
 report_checks -path_delay max -corner SS -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     > $output_dir/reports/swap_setup_paths.txt
 

@@ -125,11 +125,14 @@ file delete $kept_spef
 puts "Touch-up: $left_out nets with edited loads estimated from the placement, every other net as extracted"
 slack_line "Touch-up after the electrical repair"
 time_reset_removal
+# The margin covers the route that follows: run 11 repaired to +5.0 ps at FF with a margin of 5 ps on these
+# estimates, and its route moved the worst path by 5.2 ps (-0.2 ps at sign-off)
+set hold_margin_ps 10
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 puts "Touch-up: $repair_cells cells from the electrical repair, $hold_buffers hold buffers"
