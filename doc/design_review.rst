@@ -95,7 +95,7 @@ in the specification, and the test or run that covers it.
        late (run 09's trials: 390.1 ps and 77.1 ps on the estimate, against 418.8 ps and 91.6 ps). With the fitted
        wire RC of run 10 the same trim left 105.0 ps on the estimate and 126.3 ps after routing; its fixed thresholds
        scaled to the new arrivals read 90.4 ps in a trial, so the skew limit is still missed. Run 11's touch-up gives
-       the four registers left on branch nets a leaf buffer: 112.9 ps after routing at SS.
+       the four registers left on branch nets a leaf buffer: 112.9 ps after routing at SS (run 12: 110.5 ps).
      - Clock script report of insertion and skew at every corner, after the tree and after routing
    * - B2
      - About 1,900 macro inputs need 50 ps of hold at the fast corner. A centre pair driven from one register but

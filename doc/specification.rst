@@ -971,8 +971,9 @@ fitted to the project's extraction (``flow/settings.tcl``), read 412.5 ps and 10
 chosen on the platform's RC (``runs/10-rc-fit-eco-signoff.rst``). The tree builder also left four registers on branch
 nets, without a leaf buffer; the earliest of them set run 10's routed skew. The touch-up after the timing ECO
 (``flow/touchup.tcl``) gives each a leaf buffer of its own, and run 11 read 405.7 ps and 112.9 ps after routing at
-SS, 92.3 ps of skew at TT and 82.7 ps at FF (``runs/11-touchup-signoff.rst``). ``signoff/pending`` lists what is
-missed.
+SS, 92.3 ps of skew at TT and 82.7 ps at FF (``runs/11-touchup-signoff.rst``); run 12, built from an empty build,
+read 402.9 ps and 110.5 ps at SS, 89.7 ps at TT and 80.1 ps at FF (``runs/12-clean-build-signoff.rst``).
+``signoff/pending`` lists what is missed.
 
 .. list-table::
    :header-rows: 1

@@ -13,15 +13,17 @@ proc fast_twin {master_name} {
 # A cell whose paths hold only just at FF keeps its flavour: a faster cell shortens the hold path too. Run 11's swap
 # stage took 25 cells to SLVT and ended with one hold path at -0.2 ps (FF).
 set swap_hold_guard_ps 5.0
-proc hold_slack_of {cell} {
+# The worst slack over a cell's outputs, slack_min (hold) or slack_max (setup), at any corner
+proc output_slack {cell property} {
     set worst 1e30
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-        set slack [get_property $pin slack_min]
+        set slack [get_property $pin $property]
         # An unconstrained pin reads INF or nothing
         if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
     }
     return $worst
 }
+proc hold_slack_of {cell} { return [output_slack $cell slack_min] }
 # The cells of a set of paths, each once, in path order. Every path, and every slack that a guard reads, is read
 # before any cell changes: in the first trial of the hold guard a path read after a swap crashed the timer (its
 # storage freed by the update), and with a slack read between swaps the timer's worst setup slack read -806.4 ps
@@ -87,14 +89,7 @@ proc slow_twin {master_name} {
     if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
     return $twin
 }
-proc setup_slack_of {cell} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
+proc setup_slack_of {cell} { return [output_slack $cell slack_max] }
 proc hold_swap_rounds {label} {
     global hold_swap_setup_guard_ps
     set swaps 0

@@ -120,6 +120,17 @@ table.
      - 0 router; 0 judged deck markers
      - 104,794 cells, 58.96% utilization
 
+   * - 12
+     - hold guard and hold swaps in the swap stage, 10 ps touch-up hold margin, big neighbour nets kept; everything
+       from an empty build
+     - full sign-off run (``--record``) after the touch-up and the swap stage
+     - +2.3 (sign-off, SS)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 106,307 cells, 59.14% utilization
+
 Records
 -------
 
@@ -146,5 +157,9 @@ Records
   database (``DRT-1231`` without stored pin access; stale parasitics on split nets), and the full sign-off run with
   ``--record`` after it.
 
+- ``12-clean-build-signoff.rst``: the swap stage's hold guard and its trials, the wider touch-up hold margin, and
+  the full flow from an empty build with the full sign-off run (``--record``), in which every setup and hold item
+  and the ``rtl`` check passed.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 11's final DEF (after the ECO, the touch-up and the swap stage).
+from run 12's final DEF (after the ECO, the touch-up and the swap stage).

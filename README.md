@@ -8,44 +8,44 @@ ASAP7 block at 1.06 GHz with eight SRAM macros, taken from RTL to layout with th
 driven by make.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed from it (`doc/specification.rst`, Outline and
-RTL freeze). Run 11 added a touch-up stage between the timing ECO and the swap stage: on the ECO's own extraction it
-gives the registers that the tree builder left on branch nets a leaf buffer, repairs slew and hold (the nets it
-edits estimated, every other net as extracted), and routes only the changed nets and their neighbours', with pin
-access stored first. It ran in run 10's build (the stages up to the ECO unchanged), and the full sign-off run
-(`make signoff SIGNOFF_ARGS=--record`, `runs/signoff.csv`) ended `SIGNOFF FAIL`: 24 checks passed (setup in both
-modes at every corner, DRC, LVS, equivalence, crossings, routing, IR drop, power, bench, gate-level simulation,
-coverage, mutants among them). The clock-pin slew and the port registers' spread now pass (`clocks` fails only on
-their two pending rows, taken out since); hold at FF misses by 0.2 ps on one endpoint, slew passes at SS and misses
-on 8 pins at TT and 37 at FF; and the `rtl` check failed within the full run (3 outputs and 2,465 registers' next
-states) but passed all seven items when run alone on the same netlist on an idle machine (see Known weaknesses). The project's clock report misses the
-insertion and skew limits (405.7 ps and 112.9 ps after routing at SS). Every miss stands in `signoff/pending` with
-its figure, and in the table below.
+RTL freeze). Run 12 built everything from an empty build with `make signoff SIGNOFF_ARGS=--record`
+(`runs/12-clean-build-signoff.rst`, `runs/signoff.csv`): synthesis, scan, clock tree, routing, the timing ECO, the
+touch-up (leaf buffers for registers on branch nets, slew and hold repair on the ECO's extraction with a 10 ps hold
+margin, an incremental route) and the swap stage (SLVT swaps for setup that spare cells on near-critical hold paths).
+Every setup and hold item of the sign-off command passed in both modes at every corner (setup +2.3 ps at SS, hold
++5.0 ps at FF), and so did the `rtl` check, DRC, LVS, equivalence, crossings, routing, IR drop, power, bench,
+gate-level simulation, coverage and mutants: 26 checks passed. The run ended `SIGNOFF FAIL` on `slack` only because
+its pending row for hold had nothing left under it (the row is taken out since; `--only slack,electrical` on the
+same build then passed `slack`, 45 of 45 items), with `electrical` open: 7 load pins
+of one 54-load net over the slew limit at FF by up to 4.1 ps. The project's clock report misses the insertion and
+skew limits (402.9 ps and 110.5 ps after routing at SS), and the cell count stands against the plan's 49,000. Every
+miss stands in `signoff/pending` with its figure, and in the table below.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 11, after the ECO, the touch-up and
-the swap stage (`runs/11-touchup-signoff.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 12, after the ECO, the touch-up and
+the swap stage (`runs/12-clean-build-signoff.rst`).
 `runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.4 ps at SS (sign-off, extracted, after the touch-up and the swap stage) | run 11 sign-off `slack` |
-| Hold at FF | WNS >= 0 | -0.2 ps, 1 endpoint; SS and TT pass; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 405 in the touch-up | run 11 sign-off `slack` |
-| Scan shift mode | 10 ns | setup +102.9 ps, removal +28.2 ps at FF; hold as in functional mode | run 10 sign-off `slack` |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate, run 10's tree), 405.7 ps and 112.9 ps after routing; skew at TT 80.2 and 92.3 ps, at FF 71.9 and 82.7 ps (tree, routed) | run 11 project clock report |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +2.3 ps at SS (sign-off, extracted, after the touch-up and the swap stage); +149.4 ps at TT, +213.1 ps at FF | run 12 sign-off `slack` |
+| Hold at FF | WNS >= 0 | +5.0 ps at FF, +12.2 ps at TT, +17.5 ps at SS, both modes; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 1,918 cells added by the touch-up's hold repair | run 12 sign-off `slack` |
+| Scan shift mode | 10 ns | setup +99.7 ps at SS (run 12); removal +28.2 ps at FF (run 10); hold as in functional mode | runs 10 and 12 sign-off `slack` |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 402.9 ps and 110.5 ps after routing; skew at TT 80.2 and 89.7 ps, at FF 71.9 and 80.1 ps (tree, routed) | run 12 project clock report |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
-| Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 and 10 |
+| Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 to 12 |
 | Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
-| SLVT share | at most 32% of cells | 3.33% (3,486 cells), utilization 58.96% | run 11 project share check |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO and the touch-up too; sign-off DRC: no judged marker | runs 10 and 11 |
-| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 10 project check |
-| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 11 sign-off |
-| LVS, equivalence, crossings | met | pass | run 11 sign-off |
-| RTL match | met | failed in the full run (3 outputs, 2,465 registers); 7 of 7 items passed in a run of `rtl` alone on the same netlist | run 11 sign-off `rtl`, and `--only rtl` |
-| Gate-level simulation | every run on both netlists | 14 of 14 | run 11 sign-off `gatesim` |
+| SLVT share | at most 32% of cells | 3.27% (3,480 cells), utilization 59.14% | run 12 project share check |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO and the touch-up too; sign-off DRC: no judged marker | runs 10 to 12 |
+| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 12 project check |
+| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 12 sign-off |
+| LVS, equivalence, crossings | met | pass | run 12 sign-off |
+| RTL match | met | pass, 7 of 7 items within the full run (run 11 had failed it within its full run and passed it alone) | run 12 sign-off `rtl` |
+| Gate-level simulation | every run on both netlists | 14 of 14 | run 12 sign-off `gatesim` |
 
 ## Using it
 
@@ -57,7 +57,7 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 | `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, the bad inputs of the utilization, cell-count, reset and scan checks, and the touch-up's SPEF filter on its good and bad cases |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command beside the project's checks (about 4.5 hours on 6 threads) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command and after it the project's checks (about 4.75 hours on 6 threads in run 12) |
 | `make signoff ECO=0` | the same without the timing ECO's repair and routing on the routed database (the swap stage still runs; what run 09 signed off had neither) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make checks`, `make checks-bad` | the project's own checks on the built design, and each one on its recorded bad input |
@@ -83,25 +83,22 @@ and the design review. Run records are in `runs/`.
   thresholds are fixed in picoseconds, chosen on the platform's RC (`runs/10-rc-fit-eco-signoff.rst`). Scaled
   thresholds read 90.4 ps in a trial of the tree alone; the flow was not run with them.
 - The `rtl` check failed within run 11's full sign-off run (3 outputs, `axi_arlen[0]` to `[2]`, which the netlist
-  ties high, and 2,465 registers' next states) after passing in run 10's; `signoff run signoff/sousse_ard.toml --only
-  rtl --out /var/cache/trial/rtl_rerun` on the same netlist and build, with the machine otherwise idle but for CI,
-  passed its seven items (one compare point, `u_seq.offset[0]`, on 20,000 random cycles). The full run shared the
-  cores with the project's checks and trial scripts; why the check's result differed was not found. Only a full run
-  with `rtl` passing counts.
-- Hold at FF misses by 0.2 ps on one endpoint: the touch-up repairs hold with a 5 ps margin on estimates for the nets
-  it edits, and its route then moved a few paths.
-- Slew at TT (8 pins) and FF (37 pins): the loads of `net924` (a BUFx24 with 56 loads) and like nets, which passed
-  in run 10 and came out of the touch-up's route with about 10.5 kohm of wire. The touch-up takes off the wires of
-  every net of a changed cell and of the cells beside one (6,384 nets), against DRT-1231; whether `net924` was one of
-  them or was moved by the router's later passes was not checked.
-- The touch-up's detailed route took about 50 minutes, its pass counts (40,339 markers after the first) like a full
-  route's; how many kept wires its later passes ripped up was not checked.
+  ties high, and 2,465 registers' next states) and passed when run alone on the same netlist; in run 12, with the
+  project's checks moved after the sign-off command, it passed all seven items within the full run. Why run 11's
+  result differed was not found.
+- Hold at FF passes by 5.0 ps (run 12): the touch-up's 10 ps margin added 1,918 cells where 5 ps added 405; a
+  margin between the two was not tried.
+- Slew at FF (7 pins, worst 324.1 ps against 320 ps): all are loads of `net921` (a BUFx24 with 54 loads, about 9.5
+  kohm of wire), as routed by the ECO's full route; the touch-up's `repair_design` did not split it, and no stage
+  splits a net that the extraction finds over the limit.
+- The touch-up's detailed route took 48 minutes in run 12, its pass counts (41,175 markers after the first) like a
+  full route's; how many kept wires its later passes ripped up was not checked.
 - DRT-1231 in an ECO's route: with pin access stored before the incremental global route (`flow/touchup.tcl`) the
   touch-up routed clean, where its first trial stopped in the first pass. The ECO (`flow/eco.tcl`) still routes
   every net afresh and was not tried with it.
-- The threshold-swap and snapshot procedures stand twice: `flow/eco.tcl` keeps its own copies, and
-  `flow/eco_procs.tcl` serves the touch-up and the swap stage; changing `flow/eco.tcl` would have run the ECO again
-  on run 10's database.
+- The ECO's cell counts include the filler cells, which it takes out after its snapshot and puts back at the end:
+  its log line and `eco.txt` give 785,898 cells removed in run 12, the log -785,736 added and `eco.txt` -239 (the
+  new fill), for 163 cells new, resized or moved; the other figures are not affected.
 - The fitted wire RC rests on one routed database (run 09's), with little wire mainly on M2 (60 nets).
 - Until run 08, the clock report on a routed database timed the tree without wires (an extraction is not seen by the
   timer until it is read back as SPEF); run 06's routed clock figures are therefore too low.
