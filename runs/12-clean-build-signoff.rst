@@ -1,10 +1,13 @@
 Run 12: the whole flow from an empty build, with hold guards in the swaps and a wider touch-up hold margin
-========================================================================================================
+==========================================================================================================
 
 Run 11 ended with hold at FF 0.2 ps short on one endpoint, 8 slew misses at TT and 37 at FF, and an ``rtl`` check that
 failed within the full sign-off run but passed alone. This run changed the stages after the routing (``fc1d267``) and
 then built everything from an empty ``build/`` on a new machine: ``make eco``, then ``make signoff
-SIGNOFF_ARGS=--record`` from the workspace. Six threads a tool. After the run, ``hold_slack_of`` and
+SIGNOFF_ARGS=--record`` from the workspace. Six threads a tool. The first ``make eco`` started from ``3343dab``
+while the change was written; it was stopped as the routing stage began (the clock tree written, 00:46) and started
+again from ``fc1d267``, so every stage from the routing on ran from that commit, and the stages before it have the
+same inputs in both. After the run, ``hold_slack_of`` and
 ``setup_slack_of`` were merged into one procedure (``output_slack``) with the same reads; the flow has not run with
 that form, and it changes the input of the ECO and later stages, which a build therefore runs again.
 
@@ -150,3 +153,13 @@ CLOCK):
      - SCAN PASS: 16 chains, longest 1,149 flops, 1,405 shift cycles
    * - SPEF filter
      - SPEF FILTER PASS
+
+Next
+----
+
+- Slew at FF: ``repair_design`` in the touch-up judges a net over the limit on the extraction but plans its buffers
+  on its own wire estimate, which left ``net921`` (55 pins in both the ECO's and the touch-up's extraction) whole. A
+  step that splits such a net explicitly, a buffer for the loads farthest from the driver placed among them, ahead
+  of the touch-up's hold repair, is the next change; it needs the touch-up and everything after it again (about two
+  hours with the sign-off command).
+- The clock report's insertion and skew: unchanged since run 10's tree (see ``signoff/pending``).
