@@ -1,6 +1,6 @@
-# Touch-up ECO on the ECO's routed database: registers left on branch nets of the clock tree, the slew and
-# capacitance limits, and hold at FF, on the parasitics extracted from the ECO's own routing, then an incremental
-# route of the changed nets alone
+# Touch-up ECO on the ECO's routed database: registers left on branch nets of the clock tree, nets near the slew
+# limit split by place, the slew and capacitance limits, and hold at FF, on the parasitics extracted from the ECO's
+# own routing, then an incremental route of the changed nets alone
 # The ECO (flow/eco.tcl) repairs on the parasitics of the routing stage and then routes every signal net afresh, which
 # moved run 10's hold from +3 ps to -6.9 ps at FF and left 42 pins over the slew limit at SS, against 13 before its
 # repair. This stage repairs on the routing that stands and keeps every wire it does not have to touch. Setup at SS is
@@ -94,6 +94,126 @@ foreach entry [branch_registers] {
     }
 }
 puts "Touch-up: $branch_buffers registers on branch nets given a leaf buffer"
+
+# Nets that come near the slew limit on the extraction, split by place
+# The detailed router of a later edit mends kept nets where new shapes meet them, and such a net can come out slower:
+# in run 12, net921 (load_slew921, a BUFx24 with 54 loads) read 293.0 ps at its worst load at FF on the ECO's
+# extraction and 324.1 ps at sign-off, its wire partly routed again by the touch-up's router (1,557 wire records
+# before, 1,458 after) although the touch-up had kept it. The slew repair plans on its own wire estimate and leaves
+# such a net whole. Here every signal net with a pin within slew_split_margin_ps of the limit at SS or FF is split:
+# its loads are halved by place, across the longer side of their box, until each group spans at most
+# slew_split_span_um (half-perimeter) and holds at most slew_split_pins loads; the group nearest the driver stays on
+# the net if its centre lies within that span of the driver, and every other group gets a buffer at its centre.
+# Pins near the limit are found by lowering the design's limit for the timer's report and raising it again; the
+# timer takes the lower of the design's and the library's limit (the libraries' own 320 ps at both corners).
+set slew_split_margin_ps 40
+set slew_split_span_um 40
+set slew_split_pins 16
+proc near_slew_nets {limit_ps} {
+    set_max_transition $limit_ps [current_design]
+    set names {}
+    foreach corner {SS FF} {
+        sta::with_output_to_variable output [list report_check_types -max_slew -violators -corner $corner]
+        set found 0
+        foreach line [split $output \n] {
+            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            incr found
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            if {$net eq ""} { fail "slew split: pin $pin_name has no net" }
+            dict set names [get_full_name $net] $net
+        }
+        if {$found != [regexp -all -line {VIOLATED} $output]} {
+            fail "slew split: a line of the slew report at $corner was not read"
+        }
+    }
+    # Far above every library limit, so that the libraries' limits rule again
+    set_max_transition 1e6 [current_design]
+    return $names
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Groups of loads (each a list of term x y), halved across the longer side until small enough
+proc split_loads {loads span max_pins} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $max_pins && $width + $height <= $span)} { return [list $loads] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span $max_pins] \
+                [split_loads [lrange $sorted $half end] $span $max_pins]]
+}
+proc split_near_slew_nets {} {
+    global slew_split_margin_ps slew_split_span_um slew_split_pins vt_base
+    set block [ord::get_db_block]
+    set span [ord::microns_to_dbu $slew_split_span_um]
+    set nets [near_slew_nets [expr {320.0 - $slew_split_margin_ps}]]
+    set buffers 0
+    set split_nets 0
+    set left {}
+    dict for {name sta_net} $nets {
+        set net [sta::sta_to_db_net $sta_net]
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+            lappend left "$name (port or not a signal net)"
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+            lappend loads [list $pin {*}[inst_centre [[sta::sta_to_db_pin $pin] getInst]]]
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            lappend left "$name (no driving cell or no load)"
+            continue
+        }
+        lassign [inst_centre $driver] driver_x driver_y
+        set groups {}
+        foreach group [split_loads $loads $span $slew_split_pins] {
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
+        }
+        set groups [lsort -integer -index 0 $groups]
+        if {[lindex $groups 0 0] <= $span} { set groups [lrange $groups 1 end] }
+        if {[llength $groups] == 0} {
+            lappend left "$name (one group beside its driver: left to the slew repair)"
+            continue
+        }
+        incr split_nets
+        foreach entry $groups {
+            lassign $entry distance x y group
+            set pins {}
+            foreach load $group { lappend pins [lindex $load 0] }
+            set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_$vt_base" : "BUFx4f_ASAP7_75t_$vt_base"}]
+            incr buffers
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -buffer_name slew_split_$buffers -net_name slew_split_net_$buffers \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
+    foreach line $left { puts "Slew split: $line" }
+    puts "Slew split: [dict size $nets] nets within $slew_split_margin_ps ps of the limit,\
+        $split_nets split with $buffers buffers, [llength $left] left"
+    return $buffers
+}
+
+set slew_split_buffers [split_near_slew_nets]
 
 # The electrical limits, then hold at FF, with scan_en free for both as in the earlier repairs
 # The margins cover the estimate of the new wires, which the incremental route then lays.
@@ -195,6 +315,7 @@ check_placement
 set violations [router_markers $drc_report]
 set channel [open $output_dir/reports/touchup.txt w]
 puts $channel "branch_leaf_buffers $branch_buffers"
+puts $channel "slew_split_buffers $slew_split_buffers"
 puts $channel "repair_cells $repair_cells"
 puts $channel "hold_buffers $hold_buffers"
 puts $channel "cells_changed [llength $changed_insts]"
