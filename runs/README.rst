@@ -131,6 +131,16 @@ table.
      - 0 router; 0 judged deck markers
      - 106,307 cells, 59.14% utilization
 
+   * - 13
+     - nets near the slew limit split in the touch-up; the ECO and later stages on run 12's build
+     - full sign-off run (``--record``) after the touch-up and the swap stage
+     - +0.3 (sign-off, SS)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 59.17% utilization, 3,428 SLVT cells
+
 Records
 -------
 
@@ -160,6 +170,10 @@ Records
 - ``12-clean-build-signoff.rst``: the swap stage's hold guard and its trials, the wider touch-up hold margin, and
   the full flow from an empty build with the full sign-off run (``--record``), in which every setup and hold item
   and the ``rtl`` check passed.
+
+- ``13-slew-split.rst``: why ``net921`` crossed the limit after the touch-up, the split of nets near the slew limit,
+  and the full sign-off run (``--record``) in which FF slew passed and eight pins at SS and one port register's
+  clock missed.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
 from run 12's final DEF (after the ECO, the touch-up and the swap stage).

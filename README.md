@@ -9,43 +9,43 @@ driven by make.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed from it (`doc/specification.rst`, Outline and
 RTL freeze). Run 12 built everything from an empty build with `make signoff SIGNOFF_ARGS=--record`
-(`runs/12-clean-build-signoff.rst`, `runs/signoff.csv`): synthesis, scan, clock tree, routing, the timing ECO, the
-touch-up (leaf buffers for registers on branch nets, slew and hold repair on the ECO's extraction with a 10 ps hold
-margin, an incremental route) and the swap stage (SLVT swaps for setup that spare cells on near-critical hold paths).
-Every setup and hold item of the sign-off command passed in both modes at every corner (setup +2.3 ps at SS, hold
-+5.0 ps at FF), and so did the `rtl` check, DRC, LVS, equivalence, crossings, routing, IR drop, power, bench,
-gate-level simulation, coverage and mutants: 26 checks passed. The run ended `SIGNOFF FAIL` on `slack` only because
-its pending row for hold had nothing left under it (the row is taken out since; `--only slack,electrical` on the
-same build then passed `slack`, 45 of 45 items), with `electrical` open: 7 load pins
-of one 54-load net over the slew limit at FF by up to 4.1 ps. The project's clock report misses the insertion and
-skew limits (402.9 ps and 110.5 ps after routing at SS), and the cell count stands against the plan's 49,000. Every
-miss stands in `signoff/pending` with its figure, and in the table below.
+(`runs/12-clean-build-signoff.rst`): synthesis, scan, clock tree, routing, the timing ECO, the touch-up (leaf
+buffers for registers on branch nets, slew and hold repair on the ECO's extraction with a 10 ps hold margin, an
+incremental route) and the swap stage (SLVT swaps for setup that spare cells on near-critical hold paths). Run 13
+(`runs/13-slew-split.rst`, `runs/signoff.csv`) added a split of nets near the slew limit to the touch-up and ran the
+ECO and every later stage again on that build. In its full sign-off run every setup and hold item passed in both
+modes at every corner (setup +0.3 ps at SS, hold +5.1 ps at FF), and so did the `rtl` check, DRC, LVS, equivalence,
+crossings, routing, IR drop, power, bench, gate-level simulation, coverage and mutants: 26 checks passed. It ended
+`SIGNOFF FAIL` on `clocks`, one port register's clock 0.3 ps outside the port skew limit (17 of 617 registers over),
+with `electrical` open: 8 pins over the slew limit at SS (FF, which run 12 missed, now passes). The project's clock
+report misses the insertion and skew limits (405.0 ps and 112.3 ps after routing at SS), and the cell count stands
+against the plan's 49,000. Every miss stands in `signoff/pending` with its figure, and in the table below.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 12, after the ECO, the touch-up and
-the swap stage (`runs/12-clean-build-signoff.rst`).
+the swap stage (`runs/12-clean-build-signoff.rst`); run 13's differs from it by the touch-up's new buffers.
 `runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +2.3 ps at SS (sign-off, extracted, after the touch-up and the swap stage); +149.4 ps at TT, +213.1 ps at FF | run 12 sign-off `slack` |
-| Hold at FF | WNS >= 0 | +5.0 ps at FF, +12.2 ps at TT, +17.5 ps at SS, both modes; 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 1,918 cells added by the touch-up's hold repair | run 12 sign-off `slack` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.3 ps at SS (sign-off, extracted, after the touch-up and the swap stage); run 12: +2.3 ps | run 13 sign-off `slack` |
+| Hold at FF | WNS >= 0 | +5.1 ps at FF, both modes (run 12: +5.0 ps at FF, +12.2 ps at TT, +17.5 ps at SS); 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 1,915 added by the touch-up's hold repair | run 13 sign-off `slack` |
 | Scan shift mode | 10 ns | setup +99.7 ps at SS (run 12); removal +28.2 ps at FF (run 10); hold as in functional mode | runs 10 and 12 sign-off `slack` |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 402.9 ps and 110.5 ps after routing; skew at TT 80.2 and 89.7 ps, at FF 71.9 and 80.1 ps (tree, routed) | run 12 project clock report |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 405.0 ps and 112.3 ps after routing; skew at TT 80.2 and 91.7 ps, at FF 71.9 and 81.8 ps (tree, routed); sign-off port skew 47.4 ps against 47.15 ps | run 13 project clock report and sign-off `clocks` |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
 | Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 to 12 |
 | Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
-| SLVT share | at most 32% of cells | 3.27% (3,480 cells), utilization 59.14% | run 12 project share check |
+| SLVT share | at most 32% of cells | 3.22% (3,428 cells), utilization 59.17% | run 13 project share check |
 | Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO and the touch-up too; sign-off DRC: no judged marker | runs 10 to 12 |
-| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 12 project check |
-| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 12 sign-off |
-| LVS, equivalence, crossings | met | pass | run 12 sign-off |
-| RTL match | met | pass, 7 of 7 items within the full run (run 11 had failed it within its full run and passed it alone) | run 12 sign-off `rtl` |
-| Gate-level simulation | every run on both netlists | 14 of 14 | run 12 sign-off `gatesim` |
+| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 13 project check |
+| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 12 sign-off; passed in run 13 |
+| LVS, equivalence, crossings | met | pass | run 13 sign-off |
+| RTL match | met | pass, 7 of 7 items within the full run (runs 12 and 13; run 11 had failed it within its full run and passed it alone) | run 13 sign-off `rtl` |
+| Gate-level simulation | every run on both netlists | 14 of 14 | run 13 sign-off `gatesim` |
 
 ## Using it
 
@@ -86,11 +86,15 @@ and the design review. Run records are in `runs/`.
   ties high, and 2,465 registers' next states) and passed when run alone on the same netlist; in run 12, with the
   project's checks moved after the sign-off command, it passed all seven items within the full run. Why run 11's
   result differed was not found.
-- Hold at FF passes by 5.0 ps (run 12): the touch-up's 10 ps margin added 1,918 cells where 5 ps added 405; a
-  margin between the two was not tried.
-- Slew at FF (7 pins, worst 324.1 ps against 320 ps): all are loads of `net921` (a BUFx24 with 54 loads, about 9.5
-  kohm of wire), as routed by the ECO's full route; the touch-up's `repair_design` did not split it, and no stage
-  splits a net that the extraction finds over the limit.
+- Hold at FF passes by 5.1 ps (run 13): the touch-up's 10 ps margin added 1,915 buffers where 5 ps added 405 (run
+  11); a margin between the two was not tried. The repair's own log counts 329 hold buffers where run 12's stage
+  added 1,918 `BUFx2` cells named `hold*`; what the log's figure counts was not looked up.
+- Slew at SS (8 pins, worst 348.9 ps against 320 ps, run 13): the touch-up's split put a buffer at the far load of
+  five nets with an x1 driver and one or two loads, which leaves the long wire before it, and a scan flop's net
+  came out of the touch-up's route 121 ps slower as a neighbour's net. The flow after run 13 buffers such drivers
+  beside the driver; no sign-off run has been made with it yet.
+- The touch-up's router changes wires that the stage keeps, clock wires among them: `net921` in run 12 and a leaf
+  buffer's input in run 13 (port skew 47.4 ps against 47.15 ps, passed in run 12). Nothing holds those wires.
 - The touch-up's detailed route took 48 minutes in run 12, its pass counts (41,175 markers after the first) like a
   full route's; how many kept wires its later passes ripped up was not checked.
 - DRT-1231 in an ECO's route: with pin access stored before the incremental global route (`flow/touchup.tcl`) the
