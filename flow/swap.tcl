@@ -29,9 +29,39 @@ slack_line "Swap before"
 set swaps [swap_rounds "Swap"]
 # Then SLVT cells on paths that miss hold at FF go back to LVT where their setup slack allows
 set hold_swaps [hold_swap_rounds "Swap"]
+
+# Drivers of pins still over the slew limit go to SLVT, the same footprint and a stronger drive, where their paths
+# hold by the guard at every corner; registers and the clock network keep their flavour. Every pin and slack is read
+# before the first swap (flow/eco_procs.tcl, data_path_cells).
+proc slew_swaps {} {
+    global swap_hold_guard_ps
+    set chosen {}
+    foreach corner {SS FF} {
+        sta::with_output_to_variable output [list report_check_types -max_slew -violators -corner $corner]
+        foreach line [split $output \n] {
+            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+            set driver [get_pins -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} continue
+            set cell [get_cells -of_objects $driver]
+            set lib_cell [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $lib_cell] || [dict exists $chosen [get_full_name $cell]]} continue
+            set twin [fast_twin $lib_cell]
+            if {$twin eq "" || [hold_slack_of $cell] < $swap_hold_guard_ps} continue
+            dict set chosen [get_full_name $cell] [list $cell $twin]
+        }
+    }
+    dict for {name entry} $chosen {
+        puts "Swap: $name to [lindex $entry 1] for the slew limit"
+        replace_cell {*}$entry
+    }
+    return [dict size $chosen]
+}
+set slew_swaps [slew_swaps]
 slack_line "Swap after"
-puts "Swap: $swaps cells to SLVT, $hold_swaps back to LVT; [slew_violations SS] pins over the slew limit at SS,\
- [slew_violations FF] at FF"
+puts "Swap: $swaps cells to SLVT, $hold_swaps back to LVT, $slew_swaps to SLVT for the slew limit;\
+ [slew_violations SS] pins over the slew limit at SS, [slew_violations FF] at FF"
 foreach corner {SS FF} {
     report_check_types -max_slew -violators -corner $corner > $output_dir/reports/swap_slew_$corner.txt
 }

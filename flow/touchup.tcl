@@ -104,6 +104,7 @@ puts "Touch-up: $branch_buffers registers on branch nets given a leaf buffer"
 # its loads are halved by place, across the longer side of their box, until each group spans at most
 # slew_split_span_um (half-perimeter) and holds at most slew_split_pins loads; the group nearest the driver stays on
 # the net if its centre lies within that span of the driver, and every other group gets a buffer at its centre.
+# A weak driver's net of one group keeps its loads, and the driver gets a buffer beside it.
 # Pins near the limit are found by lowering the design's limit for the timer's report and raising it again; the
 # timer takes the lower of the design's and the library's limit (the libraries' own 320 ps at both corners).
 set slew_split_margin_ps 40
@@ -156,6 +157,7 @@ proc split_near_slew_nets {} {
     set span [ord::microns_to_dbu $slew_split_span_um]
     set nets [near_slew_nets [expr {320.0 - $slew_split_margin_ps}]]
     set buffers 0
+    set driver_buffers 0
     set split_nets 0
     set left {}
     dict for {name sta_net} $nets {
@@ -190,8 +192,9 @@ proc split_near_slew_nets {} {
             lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
         }
         set groups [lsort -integer -index 0 $groups]
-        if {[lindex $groups 0 0] <= $span} { set groups [lrange $groups 1 end] }
-        if {[llength $groups] == 0} {
+        set weak [regexp {x(p[0-9]+|1|2)f?_ASAP7_75t_} [[$driver getMaster] getName]]
+        if {[lindex $groups 0 0] <= $span || ($weak && [llength $groups] == 1)} { set groups [lrange $groups 1 end] }
+        if {[llength $groups] == 0 && !$weak} {
             lappend left "$name (one group beside its driver: left to the slew repair)"
             continue
         }
@@ -206,42 +209,63 @@ proc split_near_slew_nets {} {
                 -buffer_name slew_split_$buffers -net_name slew_split_net_$buffers \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
+        # A weak driver (x2 or less, every scan flop) gets a buffer beside it for the whole net: in run 13 the
+        # split left four x1 drivers' nets (three scan flops' QN) over the limit at SS, a buffer at the far load
+        # changing nothing on the long wire before it
+        if {$weak} {
+            incr buffers
+            incr driver_buffers
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt_base \
+                -load_pins [get_pins -of_objects $sta_net -filter "direction==input"] \
+                -buffer_name slew_split_$buffers -net_name slew_split_net_$buffers \
+                -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+        }
     }
     foreach line $left { puts "Slew split: $line" }
     puts "Slew split: [dict size $nets] nets within $slew_split_margin_ps ps of the limit,\
-        $split_nets split with $buffers buffers, [llength $left] left"
+        $split_nets split with $buffers buffers ($driver_buffers beside a weak driver), [llength $left] left"
     return $buffers
 }
 
 set slew_split_buffers [split_near_slew_nets]
 
+# Nets whose loads the edits changed keep their old extraction under their old names (flow/eco_procs.tcl,
+# spef_without_nets): those nets and the new ones are estimated from the placement, every other net keeps its
+# extraction
+proc annotate_edited {snapshot spef_file kept_spef} {
+    set block [ord::get_db_block]
+    set net_pins [lindex $snapshot 1]
+    set before_insts [lindex $snapshot 0]
+    set stale {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $net_pins $name]} continue
+        set edited [expr {[dict get $net_pins $name] != [llength [$net getITerms]]}]
+        foreach term [$net getITerms] {
+            if {![dict exists $before_insts [[$term getInst] getName]]} { set edited 1 }
+        }
+        if {$edited} { dict set stale $name $net }
+    }
+    set left_out [spef_without_nets $spef_file $kept_spef $stale]
+    estimate_parasitics -placement
+    foreach corner {SS FF} { read_spef -corner $corner $kept_spef }
+    file delete $kept_spef
+    return $left_out
+}
+
 # The electrical limits, then hold at FF, with scan_en free for both as in the earlier repairs
-# The margins cover the estimate of the new wires, which the incremental route then lays.
+# The margins cover the estimate of the new wires, which the incremental route then lays. The split and leaf nets
+# are estimated first: without estimates the repair took them as bare pins (EST-0027, wire load models) and in run
+# 13 left five split buffers' input nets, from an x1 driver across the long wire, over the limit at SS.
 set before_repair [llength [$block getInsts]]
+puts "Touch-up: [annotate_edited $snapshot $spef_file [file rootname $touchup_output]_kept.spef] nets with edited loads estimated before the slew repair"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
-# Nets whose loads the edits changed keep their old extraction under their old names (flow/eco_procs.tcl,
-# spef_without_nets): those nets are estimated from the placement, every other net keeps its extraction
-set net_pins [lindex $snapshot 1]
-set before_insts [lindex $snapshot 0]
-set stale {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $net_pins $name]} continue
-    set edited [expr {[dict get $net_pins $name] != [llength [$net getITerms]]}]
-    foreach term [$net getITerms] {
-        if {![dict exists $before_insts [[$term getInst] getName]]} { set edited 1 }
-    }
-    if {$edited} { dict set stale $name $net }
-}
 set kept_spef [file rootname $touchup_output]_kept.spef
-set left_out [spef_without_nets $spef_file $kept_spef $stale]
-estimate_parasitics -placement
-foreach corner {SS FF} { read_spef -corner $corner $kept_spef }
-file delete $kept_spef
+set left_out [annotate_edited $snapshot $spef_file $kept_spef]
 puts "Touch-up: $left_out nets with edited loads estimated from the placement, every other net as extracted"
 slack_line "Touch-up after the electrical repair"
 time_reset_removal
