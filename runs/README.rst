@@ -141,6 +141,17 @@ table.
      - 0 router; 0 judged deck markers
      - 59.17% utilization, 3,428 SLVT cells
 
+   * - 14
+     - weak drivers buffered in the touch-up's split, slew swaps in the swap stage; touch-up and later stages on a copy
+       of run 13's build
+     - full sign-off run (``--record``) after the touch-up and the swap stage
+     - +7.7 (sign-off, SS)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 59.17% utilization, 3,384 SLVT cells
+
 Records
 -------
 
@@ -175,5 +186,8 @@ Records
   and the full sign-off run (``--record``) in which FF slew passed and eight pins at SS and one port register's
   clock missed.
 
+- ``14-weak-driver-buffers.rst``: buffers beside weak drivers in the split and slew swaps, and the full sign-off run
+  (``--record``) with one pin over the slew limit at FF and the port skew passing.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 12's final DEF (after the ECO, the touch-up and the swap stage).
+from run 14's final DEF (after the ECO, the touch-up and the swap stage).

@@ -11,41 +11,43 @@ driven by make.
 RTL freeze). Run 12 built everything from an empty build with `make signoff SIGNOFF_ARGS=--record`
 (`runs/12-clean-build-signoff.rst`): synthesis, scan, clock tree, routing, the timing ECO, the touch-up (leaf
 buffers for registers on branch nets, slew and hold repair on the ECO's extraction with a 10 ps hold margin, an
-incremental route) and the swap stage (SLVT swaps for setup that spare cells on near-critical hold paths). Run 13
-(`runs/13-slew-split.rst`, `runs/signoff.csv`) added a split of nets near the slew limit to the touch-up and ran the
-ECO and every later stage again on that build. In its full sign-off run every setup and hold item passed in both
-modes at every corner (setup +0.3 ps at SS, hold +5.1 ps at FF), and so did the `rtl` check, DRC, LVS, equivalence,
+incremental route) and the swap stage (SLVT swaps for setup that spare cells on near-critical hold paths).
+Runs 13 and 14 (`runs/13-slew-split.rst`, `runs/14-weak-driver-buffers.rst`, `runs/signoff.csv` from run 14) added to the
+touch-up a split of nets near the slew limit, with a buffer beside each weak driver, and to the swap stage SLVT
+swaps of drivers left over the limit. In run 14's full sign-off run every setup and hold item passed in both modes at
+every corner (setup +7.7 ps at SS, hold +5.5 ps at FF), and so did the `rtl` check, DRC, LVS, equivalence,
 crossings, routing, IR drop, power, bench, gate-level simulation, coverage and mutants: 26 checks passed. It ended
-`SIGNOFF FAIL` on `clocks`, one port register's clock 0.3 ps outside the port skew limit (17 of 617 registers over),
-with `electrical` open: 8 pins over the slew limit at SS (FF, which run 12 missed, now passes). The project's clock
-report misses the insertion and skew limits (405.0 ps and 112.3 ps after routing at SS), and the cell count stands
-against the plan's 49,000. Every miss stands in `signoff/pending` with its figure, and in the table below.
+`SIGNOFF FAIL` on `clocks` only because the port skew, which run 13 missed by 0.3 ps, passed and its pending row
+was stale (taken out since). `electrical` stayed open on one pin over the slew limit at FF (320.8 ps against 320 ps,
+a split buffer's input on a scan-enable net). The project's clock report misses the insertion and skew limits
+(401.1 ps and 108.5 ps after routing at SS), and the cell count stands against the plan's 49,000. Every miss stands
+in `signoff/pending` with its figure, and in the table below.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 12, after the ECO, the touch-up and
-the swap stage (`runs/12-clean-build-signoff.rst`); run 13's differs from it by the touch-up's new buffers.
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 14, after the ECO, the touch-up and
+the swap stage (`runs/14-weak-driver-buffers.rst`).
 `runs/placed.png` is run 04's placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +0.3 ps at SS (sign-off, extracted, after the touch-up and the swap stage); run 12: +2.3 ps | run 13 sign-off `slack` |
-| Hold at FF | WNS >= 0 | +5.1 ps at FF, both modes (run 12: +5.0 ps at FF, +12.2 ps at TT, +17.5 ps at SS); 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 1,915 added by the touch-up's hold repair | run 13 sign-off `slack` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +7.7 ps at SS (sign-off, extracted, after the touch-up and the swap stage); run 13: +0.3 ps | run 14 sign-off `slack` |
+| Hold at FF | WNS >= 0 | +5.5 ps at FF, both modes (run 12: +5.0 ps at FF, +12.2 ps at TT, +17.5 ps at SS); 5,947 hold buffers after the tree, 743 at global route, 150 in the ECO, 1,914 added by the touch-up's hold repair | run 14 sign-off `slack` |
 | Scan shift mode | 10 ns | setup +99.7 ps at SS (run 12); removal +28.2 ps at FF (run 10); hold as in functional mode | runs 10 and 12 sign-off `slack` |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 405.0 ps and 112.3 ps after routing; skew at TT 80.2 and 91.7 ps, at FF 71.9 and 81.8 ps (tree, routed); sign-off port skew 47.4 ps against 47.15 ps | run 13 project clock report and sign-off `clocks` |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 412.5 ps and 105.0 ps after the tree (estimate), 401.1 ps and 108.5 ps after routing; skew at TT 80.2 and 88.9 ps, at FF 71.9 and 79.1 ps (tree, routed); sign-off port skew passes (run 13 missed it by 0.3 ps) | run 14 project clock report and sign-off `clocks` |
 | Step cycles x multipliers per lane | at most 416,000 (52,000 at M = 8) | 58,054 x 6 = 348,324 | bench `test=workload` (`FIGURE step_cycles`) |
 | Beam merge | at most 9 cycles | 8 cycles | bench, every run (`FIGURE merge_cycles`) |
 | Cell count | about 49,000 planned, corrected to 94,361 at freeze | 94,361 synthesized standard cells and 8 macros (the plan's check fails) | run 08 synthesis, repeated in runs 09 to 12 |
 | Outline | 53% starting utilization, longer side at most 1.3 times the shorter | core 232.416 x 261.360 um, aspect 1.125, 53.11% | frozen outline, `doc/specification.rst` |
-| SLVT share | at most 32% of cells | 3.22% (3,428 cells), utilization 59.17% | run 13 project share check |
+| SLVT share | at most 32% of cells | 3.18% (3,384 cells), utilization 59.17% | run 14 project share check |
 | Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations, after the ECO and the touch-up too; sign-off DRC: no judged marker | runs 10 to 12 |
-| Register placement after routing | at most 0.27 um from its site | passes, worst 0.108 um | run 13 project check |
-| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 12 sign-off; passed in run 13 |
-| LVS, equivalence, crossings | met | pass | run 13 sign-off |
-| RTL match | met | pass, 7 of 7 items within the full run (runs 12 and 13; run 11 had failed it within its full run and passed it alone) | run 13 sign-off `rtl` |
-| Gate-level simulation | every run on both netlists | 14 of 14 | run 13 sign-off `gatesim` |
+| Register placement after routing | at most 0.27 um from its site | passes | run 14 project check |
+| IR drop | at most 3% | 1.84% (sign-off `ir`, macro power an estimate) | run 12 sign-off; passed in runs 13 and 14 |
+| LVS, equivalence, crossings | met | pass | run 14 sign-off |
+| RTL match | met | pass, 7 of 7 items within the full run (runs 12 to 14; run 11 had failed it within its full run and passed it alone) | run 14 sign-off `rtl` |
+| Gate-level simulation | every run on both netlists | 14 of 14 | run 14 sign-off `gatesim` |
 
 ## Using it
 
@@ -57,7 +59,7 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 | `.ci/run` | the test command, run by CI: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, the bad inputs of the utilization, cell-count, reset and scan checks, and the touch-up's SPEF filter on its good and bad cases |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 30 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command and after it the project's checks (about 4.75 hours on 6 threads in run 12) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command and after it the project's checks (about 4.75 hours on 6 threads in run 12; from the touch-up on, about 2.5 hours in run 14) |
 | `make signoff ECO=0` | the same without the timing ECO's repair and routing on the routed database (the swap stage still runs; what run 09 signed off had neither) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make checks`, `make checks-bad` | the project's own checks on the built design, and each one on its recorded bad input |
@@ -86,15 +88,16 @@ and the design review. Run records are in `runs/`.
   ties high, and 2,465 registers' next states) and passed when run alone on the same netlist; in run 12, with the
   project's checks moved after the sign-off command, it passed all seven items within the full run. Why run 11's
   result differed was not found.
-- Hold at FF passes by 5.1 ps (run 13): the touch-up's 10 ps margin added 1,915 buffers where 5 ps added 405 (run
+- Hold at FF passes by 5.5 ps (run 14): the touch-up's 10 ps margin added 1,914 buffers where 5 ps added 405 (run
   11); a margin between the two was not tried. The repair's own log counts 329 hold buffers where run 12's stage
   added 1,918 `BUFx2` cells named `hold*`; what the log's figure counts was not looked up.
-- Slew at SS (8 pins, worst 348.9 ps against 320 ps, run 13): the touch-up's split put a buffer at the far load of
-  five nets with an x1 driver and one or two loads, which leaves the long wire before it, and a scan flop's net
-  came out of the touch-up's route 121 ps slower as a neighbour's net. The flow after run 13 buffers such drivers
-  beside the driver; no sign-off run has been made with it yet.
+- Slew at FF (1 pin, 320.8 ps against 320 ps, run 14): the touch-up's split gave the scan-enable net `net5542` 16
+  buffers over about 130 um, so the net from its BUFx24 to the farthest buffer stays long (221.4 ps on the
+  placement estimate, 320.8 ps extracted). The split builds one level of buffers only. Run 13 missed at SS instead
+  (8 pins, x1 drivers' nets split at the far load).
 - The touch-up's router changes wires that the stage keeps, clock wires among them: `net921` in run 12 and a leaf
-  buffer's input in run 13 (port skew 47.4 ps against 47.15 ps, passed in run 12). Nothing holds those wires.
+  buffer's input in run 13 (port skew 47.4 ps against 47.15 ps, passed in runs 12 and 14). Nothing holds those
+  wires.
 - The touch-up's detailed route took 48 minutes in run 12, its pass counts (41,175 markers after the first) like a
   full route's; how many kept wires its later passes ripped up was not checked.
 - DRT-1231 in an ECO's route: with pin access stored before the incremental global route (`flow/touchup.tcl`) the
