@@ -55,9 +55,18 @@ notes are left out::
 
 Setup passed by 7.7 ps at SS and hold by 5.5 ps at FF (``runs/signoff.csv``). Slew at SS, which run 13 missed at
 eight pins, passes, and the one pin at FF is the one that the swap stage reported. The port skew passed here, so
-``clocks`` failed only on run 13's pending row for it, which is taken out since. A run of ``--only
-clocks,electrical`` on the same build with the row removed is listed below if it ended before this record was
-written. A whole run with the present pending list has not been made.
+``clocks`` failed only on run 13's pending row for it, which is taken out since. With the row removed,
+``signoff run signoff/sousse_ard.toml --only clocks,electrical --out /var/cache/trial/confirm14`` on the same build
+ended::
+
+    OPEN  electrical   11 of 13 items passed, 633 s
+            fail slew/func/FF: 1 pins over; worst slew_split_2014996/A 0.3208 ns (at most 0.32) [open: ...]
+            fail slew/shift/FF: the same pin [open: ...]
+    PASS  clocks       16 of 16 items passed, 1306 s
+    SIGNOFF PARTIAL sousse_ard (not signed off): 1 passed; open: electrical; not run: ...
+
+That partial run is not a full run. A whole run with the present pending list has not been made, and the recorded
+verdict of run 14 is the ``SIGNOFF FAIL`` above.
 
 Project checks: COUNT FAIL (pending ``cell_count``), RESET PASS, SHARE PASS (3,384 SLVT cells, 3.18%, utilization
 59.17%), CLOCK FAIL after the tree (as in runs 12 and 13) and after routing at SS (401.1 ps, skew 108.5 ps) and TT
