@@ -159,6 +159,8 @@ proc split_near_slew_nets {} {
     set buffers 0
     set driver_buffers 0
     set split_nets 0
+    set trunk_nets 0
+    set trunk_buffers 0
     set left {}
     dict for {name sta_net} $nets {
         set net [sta::sta_to_db_net $sta_net]
@@ -209,6 +211,39 @@ proc split_near_slew_nets {} {
                 -buffer_name slew_split_$buffers -net_name slew_split_net_$buffers \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
+        # A second level where the buffers and loads left on the driver's net still lie far from it: in run 14
+        # the scan-enable net net5542 kept 16 split buffers over about 130 um on its BUFx24, and its farthest
+        # buffer's input read 320.8 ps at FF on the extraction (221.4 ps on the placement estimate). Those loads
+        # are grouped again at twice the span, and each group whose centre lies beyond the span from the driver
+        # gets a buffer at its centre, so that the driver's own wire reaches only a few nearby buffers.
+        set trunk {}
+        set far 0
+        foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+            lassign [inst_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+            lappend trunk [list $pin $x $y]
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $span} { set far 1 }
+        }
+        if {$far} {
+            incr trunk_nets
+            foreach group [split_loads $trunk [expr {2 * $span}] $slew_split_pins] {
+                set sum_x 0
+                set sum_y 0
+                set pins {}
+                foreach load $group {
+                    set sum_x [expr {$sum_x + [lindex $load 1]}]
+                    set sum_y [expr {$sum_y + [lindex $load 2]}]
+                    lappend pins [lindex $load 0]
+                }
+                set x [expr {$sum_x / [llength $group]}]
+                set y [expr {$sum_y / [llength $group]}]
+                if {abs($x - $driver_x) + abs($y - $driver_y) <= $span} continue
+                incr buffers
+                incr trunk_buffers
+                insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt_base -load_pins $pins \
+                    -buffer_name slew_split_$buffers -net_name slew_split_net_$buffers \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            }
+        }
         # A weak driver (x2 or less, every scan flop) gets a buffer beside it for the whole net: in run 13 the
         # split left four x1 drivers' nets (three scan flops' QN) over the limit at SS, a buffer at the far load
         # changing nothing on the long wire before it
@@ -223,7 +258,8 @@ proc split_near_slew_nets {} {
     }
     foreach line $left { puts "Slew split: $line" }
     puts "Slew split: [dict size $nets] nets within $slew_split_margin_ps ps of the limit,\
-        $split_nets split with $buffers buffers ($driver_buffers beside a weak driver), [llength $left] left"
+        $split_nets split with $buffers buffers ($driver_buffers beside a weak driver, $trunk_buffers on the\
+        driver's net of $trunk_nets nets split twice), [llength $left] left"
     return $buffers
 }
 
