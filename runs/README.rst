@@ -152,6 +152,17 @@ table.
      - 0 router; 0 judged deck markers
      - 59.17% utilization, 3,384 SLVT cells
 
+   * - 15
+     - second level of split buffers in the touch-up; touch-up and later stages on a copy of run 14's build
+     - full sign-off run (``--record``) twice on the same build: ``SIGNOFF FAIL`` on ``rtl`` with a release build
+       beside it, ``SIGNOFF PASS`` alone
+     - +3.5 (sign-off, SS)
+     - 0
+     - +4.8 at FF
+     - 0
+     - 0 router; 0 judged deck markers
+     - 59.20% utilization, 3,387 SLVT cells
+
 Records
 -------
 
@@ -189,5 +200,9 @@ Records
 - ``14-weak-driver-buffers.rst``: buffers beside weak drivers in the split and slew swaps, and the full sign-off run
   (``--record``) with one pin over the slew limit at FF and the port skew passing.
 
+- ``15-second-level-split.rst``: the split's second level, the two full sign-off runs on one build (``rtl`` failed
+  beside a release build and passed alone; the second run ended ``SIGNOFF PASS``), and the release build's
+  byte-equal databases through routing.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 14's final DEF (after the ECO, the touch-up and the swap stage).
+from run 15's final DEF (after the ECO, the touch-up and the swap stage).
