@@ -721,8 +721,8 @@ taken, and places the other request a given number of edges before or after it.
    * - START and the fall of BUSY at the end of a step
      - A START performed before or on the edge on which BUSY falls is refused. A START performed on a later edge is
        taken, and the step reads the embeddings of the new beams. Wait for BUSY and DRAINING to be low before you
-       write START. The frozen RTL misses this on one edge: it takes a START performed on the edge on which BUSY
-       falls, and the step that follows runs correctly (``signoff/pending``).
+       write START. The register block judges a START on the edge that performs its write, against the BUSY and
+       DRAINING that a read on that edge returns, because the sequencer sees the command one edge later.
      - ``full_utterance``: "START against the fall of BUSY" (1 edge before, on and 1 edge after it) and "START and
        DONE clear against reads on the same edge"
    * - END_UTT while BUSY or DRAINING

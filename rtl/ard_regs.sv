@@ -84,6 +84,8 @@ module ard_regs
   logic              ctrl_write;
 
   logic              start_q;
+  logic              start_refused_q;
+  logic              engine_busy;
   logic              first_q;
   logic              end_utt_q;
   logic              abort_q;
@@ -128,16 +130,22 @@ module ard_regs
   assign ack = ack_q;
 
   // Command pulses from CTRL
+  // A START is judged on the edge that performs its write, against the BUSY and DRAINING that a STATUS read on that
+  // edge returns: the sequencer sees the command one edge later, when BUSY may already have fallen (interface
+  // document, Concurrent requests, START and the fall of BUSY). A START refused here raises ERR.START_REFUSED.
   assign ctrl_write = write && (req_addr == ADDR_CTRL);
+  assign engine_busy = sts_busy || sts_draining;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_q <= 1'b0;
+      start_refused_q <= 1'b0;
       first_q <= 1'b0;
       end_utt_q <= 1'b0;
       abort_q <= 1'b0;
     end else begin
-      start_q <= ctrl_write && req_wdata[0];
+      start_q <= ctrl_write && req_wdata[0] && !engine_busy;
+      start_refused_q <= ctrl_write && req_wdata[0] && engine_busy;
       first_q <= ctrl_write && req_wdata[0] && req_wdata[1];
       end_utt_q <= ctrl_write && req_wdata[2];
       abort_q <= ctrl_write && req_wdata[3];
@@ -156,7 +164,7 @@ module ard_regs
   assign err_set[2] = err_watchdog;
   assign err_set[3] = err_cache_full;
   assign err_set[4] = err_enc_count;
-  assign err_set[5] = err_busy_start;
+  assign err_set[5] = err_busy_start || start_refused_q;
 
   always_comb begin
     err_next = err_q;
