@@ -85,17 +85,11 @@ in the specification, and the test or run that covers it.
      - Clock gates at unit roots and at register banks made two gating levels under a scripted H-tree that did not
        balance gated branches. A case with 72 gates reached 84 ps of skew against 80 ps.
      - High
-     - One gating level, at the register banks. The tree builder works below the taps with the gated nets in scope, or
-       each gated branch is balanced by script. Run 07 found the scripted balancing unable to balance the gates
-       (169.9 ps of skew on the estimate) where the tree builder's own H-tree from the pin, with its balancing of the
-       gated branches, read 91.6 ps; the flow uses the latter, and keeps the scripted trunk as ``CLOCK_PLAN=htree``.
-       Gates whose registers spread over more than one 50 um tile are copied per tile, and buffers that placement
-       repair put on a clock net are taken off before the tree. After the tree a buffer beside the pin drives the
-       pin's net, and delay buffers of the tree builder's balance are taken out where all registers below them arrive
-       late (run 09's trials: 390.1 ps and 77.1 ps on the estimate, against 418.8 ps and 91.6 ps). With the fitted
-       wire RC of run 10 the same trim left 105.0 ps on the estimate and 126.3 ps after routing; its fixed thresholds
-       scaled to the new arrivals read 90.4 ps in a trial, so the skew limit is still missed. Run 11's touch-up gives
-       the four registers left on branch nets a leaf buffer: 112.9 ps after routing at SS (run 12: 110.5 ps).
+     - One gating level, at the register banks, and each gate a leaf driver. Runs 07 to 16 used the tree builder's
+       own H-tree, whose gated subtrees and delay buffers missed the limits (run 15: 403.4 ps and 110.5 ps at SS
+       after routing). From run 18 ``flow/cts.tcl`` builds the tree by script: every gate is copied per leaf
+       cluster and drives its registers directly, at the depth of the ungated leaf buffers, so no gated branch
+       needs balancing and the tree has no delay buffer (``doc/specification.rst``, Clock tree).
      - Clock script report of insertion and skew at every corner, after the tree and after routing
    * - B2
      - About 1,900 macro inputs need 50 ps of hold at the fast corner. A centre pair driven from one register but

@@ -949,51 +949,41 @@ The clock enters at the southwest corner, where the SoC clock spine ends. The sp
 delay from the pin to any register to 350 ps and the skew between registers to 80 ps, at SS, TT and FF. The farthest
 register sits about 494 um (Manhattan, 232.7 + 261.4 um) from the pin.
 
-Present tree
-~~~~~~~~~~~~
+Tree
+~~~~
 
-``flow/cts.tcl`` builds the tree with the tree builder's own H-tree from the pin, on SLVT buffers (BUFx4f to BUFx12f)
-and with SLVT clock gates. The tree builder balances gated and ungated branches together. Before the tree, buffers
-that placement repair left on clock nets are taken off, and each clock gate whose registers spread over more than
-one 50 um tile gets a copy per tile, a tile of fewer than eight registers going with the nearest larger one. After
-the tree, a BUFx24 beside the pin drives the pin's net, and the tree builder's delay buffers are taken out where every
-register below one arrives late (after 345 ps at its latest, and no earlier than 300 ps once the buffer's delay is
-gone). The touch-up after the timing ECO gives a leaf buffer to each register that the tree builder left on a branch
-net. The scripted H-tree plan stays in ``flow/cts.tcl`` as ``CLOCK_PLAN=htree``. The project's clock report
-(``scripts/clock_report.tcl``) gives insertion and skew over every register at every corner, after the tree and
-again after routing.
+``flow/cts.tcl`` builds the tree of ``clk`` by script, to the budget below; the tree builder builds only the APB
+clock's small tree. Every clock cell is SLVT and every object is found by query from the placed database. The script
+first takes off the buffers that placement repair left on clock nets, moves the clock gates to SLVT and disconnects
+the macros' clock pins.
 
-This tree misses both limits at SS. In run 15 the latest register arrives at 403.4 ps and the skew is 110.5 ps after
-routing (412.5 ps and 105.0 ps on the tree's estimate), with 89.4 ps of skew at TT. ``signoff/pending`` holds these
-figures. The latest register's path spends its time as follows.
+* Trunk. A BUFx16f at the pin and one repeater carry the clock in two 104 um stages to the core centre.
+* Taps. At the centre four BUFx16f side by side drive one wire each to the quadrant taps. Each quadrant is cut into
+  four regions at its quarter lines, and at each quadrant tap one BUFx16f drives each branch, a branch serving the
+  group buffers of one region. The trunk and tap nets carry the non-default rule ``clock_trunk``, double spacing on
+  M6 and M7 (the kit has no double width there).
+* Groups. Each region's leaf drivers form groups of at most 8 within 60 um, each driven by a BUFx12f at its centre.
+* Leaves. A leaf holds at most 32 registers within 40 um of half perimeter; a set of fewer than 16 may span up to
+  80 um and is cut beyond that. Every clock gate is a leaf driver: a gate whose registers form several leaves gets
+  a copy for each, sharing its enable, test enable and clock, so there is one gating level, no cell between a gate
+  and its registers, no gated subtree to balance and no delay buffer. Leaf cells are sized by register count
+  (BUFx3 to BUFx6f, ICGx2 to ICGx5).
+* Balance. In up to four rounds each leaf moves one size up within its family (BUFx2 to BUFx12f, ICGx1 to
+  ICGx8DC) if its latest register comes more than 12 ps after the mean of all registers at SS, and one size down if
+  its earliest comes more than 24 ps before it; each round is legalized and timed again.
+* Early gate copies. A gate copy still at ICGx1 with at most four registers that comes more than 24 ps early takes
+  its clock from the nearest leaf buffer of ungated registers within 40 um, one copy to a buffer. These are the
+  lanes' copies of one register under one gate, which lie a lane apart.
+* Macros. Each macro's clock comes from the quadrant taps through two buffers of its own (Macro clock pins, below).
+* Held in place. The clock cells are then legalized and set FIRM, so the repair after the tree, the repair after
+  global routing and every later legalization move only other cells. The script fails if the repair changed the
+  cell or place of a clock cell.
 
-.. list-table:: Where the latest register's 403.4 ps go (run 15, routed, SS)
-   :header-rows: 1
-   :widths: 60 15 15
-
-   * - Part of the path
-     - Delay (ps)
-     - Share
-   * - Port, pin buffer and a repair buffer, 199 um of wire to the tree root
-     - 85.8
-     - 21%
-   * - Tree root and H-tree levels 1 and 2
-     - 92.2
-     - 23%
-   * - H-tree level 3 (261 um of wire, nine loads) and the leaf buffer behind it
-     - 112.4
-     - 28%
-   * - Clock gate (ICGx1) and the three levels of its own tree
-     - 113.0
-     - 28%
-
-Three faults follow from the traced paths (``runs/17-designed-tree.rst``). The gated branches are deeper than the
-ungated ones: the tree builder takes the 234 clock gates as sinks of ``clk`` and gives the 2,239 ungated registers a
-tree of their own, and behind a gate the latest register still passes three tree levels (73.3 ps) that the ungated
-registers do not have. One level-3 net carries 261 um of wire to nine loads and takes 61.3 ps with its driver, and
-its 113 ps slew makes the leaf buffer behind it take 47.2 ps instead of 24.9 ps. And ICGx1 is too weak to be a leaf
-driver: with 16 registers it takes 62.4 ps and leaves a 122 ps slew. The trunk is not the cause. After the port it
-covers 199 um in 79.6 ps, 0.40 ps/um, near the best repeater chain's 0.35 ps/um.
+The project's clock report (``scripts/clock_report.tcl``) gives insertion and skew over every register of ``clk``
+at SS, TT and FF after the tree (``make check-clock-tree``) and after routing (``make check-clock-route``). The
+figures of each run are in ``runs/``; run 18 is the first flow run with this tree. The tree builder's tree of runs 07
+to 16 (403.4 ps and 110.5 ps at SS after routing in run 15) and the trace of its latest path are in
+``runs/17-designed-tree.rst``.
 
 Budget
 ~~~~~~
@@ -1168,37 +1158,19 @@ The budget holds only with these conditions:
 
 The budget rests on the fitted RC and on the stage chains above.
 
-Designed tree
-~~~~~~~~~~~~~
-
-``flow/cts_designed.tcl`` (``make cts-designed``) builds a tree to this budget beside the flow's own. A BUFx16f at the
-pin and one repeater carry the trunk in two 104 um stages to the core centre. There four BUFx16f side by side drive
-one wire each to the quadrant taps, and at each quadrant tap one BUFx16f drives each branch (19 in all). The 25 trunk
-and tap nets carry the non-default rule ``clock_trunk``, double spacing on M6 and M7. Below the branches, 96 BUFx12f
-group buffers each drive at most 8 leaf drivers within 60 um, and each leaf driver clocks at most 32 registers within
-40 um of half perimeter. Every clock gate is a leaf driver: a gate whose registers form several clusters gets a copy
-per cluster, sharing its enable, test and clock nets, so no gated branch needs balancing and the tree has no delay
-buffers. Skew is held by sizing the leaf drivers, in up to four rounds against the register mean. Each macro, or
-centre pair, gets a BUFx12f at its clock pins fed from the branch of the leaf that clocks most of its driving
-registers, one level early. Every clock cell is SLVT and every object is found by query.
-
-On run 15's scan database the tree reads 341.5 ps of insertion and 65.8 ps of skew at SS at the tree stage (59.5 ps
-at TT, 59.3 ps at FF), and 347.7 ps and 64.9 ps after a global route of the whole design (58.5 ps at TT, 57.9 ps at
-FF), so the project's clock report passes at every corner on the estimate. Only 2.3 ps of insertion is left for the
-detailed route. The gate copies give each enable net up to 64 loads, which the repair after the tree must buffer.
-With the flow's repair after the tree it closes setup (+30.0 ps at SS) and hold
-(+0.4 ps at FF) on the estimate with 6,266 hold buffers, and after a global route it reads 351.1 ps and 70.6 ps at
-SS, 1.1 ps over the insertion limit, because the placement clean-up after the hold repair moved clock cells. The tree
-is not yet the flow's: it has not been detailed-routed or signed off (``runs/17-designed-tree.rst``).
-
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
-The macros' clock pins hang on the register tree and never on a tree of their own: each macro, or centre pair, gets
-a buffer beside the leaf buffer that clocks most of its driving registers, fed from that leaf's input. Each centre macro pair (encoder,
-weight buffer) and the registers that drive it share one leaf branch, because the eight macros need 50 ps of hold at
-the fast corner on 1,872 inputs (266 on each 256x256 macro, 138 on each 256x128 macro). A macro clock may be taken one
-buffer level early, which also helps its read paths.
+The macros' clock pins hang on the register tree and never on a tree of their own. Each macro, or centre pair
+(encoder, weight buffer), gets a BUFx12f at its clock pins. Its partner leaf is the leaf that clocks most of its
+driving registers, or without one the group buffer nearest its pins. The macro buffer is fed by a BUFx4f of its own
+placed beside the branch buffers of the partner's quadrant tap, on that tap's net, so the macro clock skips the
+branch and group levels. The eight macros need 50 ps of hold at the fast corner on 1,872 inputs (266 on each 256x256
+macro, 138 on each 256x128 macro), which an early macro clock eases; the hold repair provides the rest. Fed from the
+branch net of the partner's group instead, the repair after the tree took 7,199 hold buffers; with a BUFx12f as the
+feed 6,628, but its input loaded the taps and the tree came 5 ps later; fed from the tap's net directly, the macros'
+wires loaded the taps and the tree came 25 ps later (run 18's trials). With the BUFx4f the macros are clocked between
+1.2 ps after and 55.3 ps before the register mean at SS after the tree (run 18).
 
 AXI output budget
 ~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ CORNERS := SS TT FF
 .PHONY: scan cts route eco touchup swap final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
 	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad \
-	check-spef-filter check-spef-filter-bad check-clock-wires check-clock-wires-bad clock-stages check-clock-stages-bad cts-designed
+	check-spef-filter check-spef-filter-bad check-clock-wires check-clock-wires-bad clock-stages check-clock-stages-bad cts-tree
 
 # Scan: swap to scan flops and stitch 16 chains by placement
 scan: $(FLOW)/scan.odb
@@ -186,18 +186,18 @@ check-clock-wires-bad:
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,tclsh scripts/clock_wire_compare.tcl $(CASES)/clock_wires_changed/before.txt $(CASES)/clock_wires_changed/after.txt --kept,$(LOGS)/clock_wires_bad.log,clock_wire_compare)
 
-# Trial of the designed clock tree on the scan database, beside the flow's own tree, with the project's clock report
-# at every corner; no later stage reads it yet
-cts-designed: $(FLOW)/scan.odb
+# Trial of the clock tree alone on the scan database, without the repair, with the project's clock report at every
+# corner; no later stage reads it
+cts-tree: $(FLOW)/scan.odb
 	@mkdir -p $(LOGS) $(FLOW)/reports
-	CTS_INPUT=$(FLOW)/scan.odb CTS_OUTPUT=$(FLOW)/cts_designed.odb $(OPENROAD) flow/cts_designed.tcl > $(LOGS)/cts_designed.log 2>&1 || { tail -20 $(LOGS)/cts_designed.log; exit 1; }
-	@grep -E "^Tree|^Clock cells" $(LOGS)/cts_designed.log
+	CTS_TREE_ONLY=1 CTS_INPUT=$(FLOW)/scan.odb CTS_OUTPUT=$(FLOW)/cts_tree.odb $(OPENROAD) flow/cts.tcl > $(LOGS)/cts_tree.log 2>&1 || { tail -20 $(LOGS)/cts_tree.log; exit 1; }
+	@grep -E "^Tree|^Clock cells" $(LOGS)/cts_tree.log
 	@failed=0; for corner in $(CORNERS); do \
-		CLOCK_DB=$(FLOW)/cts_designed.odb CLOCK_CORNER=$$corner CLOCK_STAGE=designed CLOCK_REPORT=$(FLOW)/reports/clock_designed_$$corner.txt \
-			$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_designed_$$corner.log 2>&1 || failed=1; \
-		tail -1 $(LOGS)/clock_designed_$$corner.log; done; exit $$failed
+		CLOCK_DB=$(FLOW)/cts_tree.odb CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_REPORT=$(FLOW)/reports/clock_tree_only_$$corner.txt \
+			$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_tree_only_$$corner.log 2>&1 || failed=1; \
+		tail -1 $(LOGS)/clock_tree_only_$$corner.log; done; exit $$failed
 
-# Stage delays of the designed clock tree at SS, TT and FF, the basis of the clock budget
+# Stage delays of the clock tree at SS, TT and FF, the basis of the clock budget
 clock-stages:
 	@mkdir -p $(LOGS)
 	CLOCK_STAGE_DIR=$(FLOW)/reports/clock_stages $(OPENROAD) scripts/clock_stage_delays.tcl > $(LOGS)/clock_stages.log 2>&1 || { tail -5 $(LOGS)/clock_stages.log; exit 1; }

@@ -1,4 +1,5 @@
-# Clock tree of sousse_ard
+# Clock tree of sousse_ard, designed to the budget of the specification (Clock tree, Budget), then repair at the slow
+# and fast corners
 source flow/settings.tcl
 set_thread_count $thread_count
 
@@ -15,7 +16,6 @@ suppress_message STA 1212
 read_slow_and_fast
 read_mode_sdc func
 set_parasitic_estimates
-# Estimate clock wires on M5, not the platform's 51 ohm/um average: the tree runs on M4 to M7.
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,8 +27,9 @@ proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+proc is_register {cell} { return [regexp {^(SDFH|DFF)} $cell] }
 
-# Keep a clock buffer out of the macros and their halo
+# Keep every clock cell out of the macros and their halo
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -54,18 +55,67 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
-# Add a clock buffer at a point, between an input net and a new output net
-proc add_clock_buffer {name cell input_net x y} {
-    global block db
+# Add a clock cell at a point, driving a new net, and note its level
+set clock_levels {}
+proc add_clock_cell {name cell level input_net x y} {
+    global block db clock_levels
     lassign [clear_of_macros $x $y] x y
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { fail "no cell $cell" }
+    set inst [odb::dbInst_create $block $master $name]
     set output_net [odb::dbNet_create $block "${name}_out"]
     $output_net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $output_net
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
+    dict set clock_levels $name $level
     return $output_net
+}
+
+# Driver of a net
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
+# Centre of a list of points {item x y}
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Split points into groups of at most max_size and at most max_span um of half perimeter, by median cuts
+# A set of fewer than 2 min_size points may span up to twice max_span, so that small leaves stay rare; beyond that it
+# is cut too: the lanes' copies of one register under one gate lie a lane apart, and one leaf of 8 of them spanned
+# 181 um and came 376.1 ps late at SS (the first tree on the build with every lane copy kept).
+# Each cut goes across the longer side and divides the points in proportion to the groups each side will hold, so
+# the groups of one set come out within one point of each other in size.
+proc split_points {points max_size max_span {min_size 1}} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {$width + $height}]
+    if {$count <= $max_size && ($span <= $max_span || ($count < 2 * $min_size && $span <= 2 * $max_span))} {
+        return [list $points]
+    }
+    set groups [expr {max(2, ($count + $max_size - 1) / $max_size)}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set left_count [expr {int(round($count * double($groups / 2) / $groups))}]
+    set left_count [expr {max(1, min($count - 1, $left_count))}]
+    return [concat \
+        [split_points [lrange $sorted 0 [expr {$left_count - 1}]] $max_size $max_span $min_size] \
+        [split_points [lrange $sorted $left_count end] $max_size $max_span $min_size]]
 }
 
 # Core outline and the clock pin
@@ -82,23 +132,8 @@ set pin_box [$clock_port getBBox]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 puts [format "Clock pin at %.2f, centre tap at %.2f %.2f" $pin_x $centre_x $centre_y]
 
-# Clock plan: stock is the tree builder's own H-tree from the pin, which balances the gated branches against the
-# free ones; htree is the scripted trunk and H-tree with the tree builder below the quadrant taps and a scripted
-# balance of the gated branches. On the same scan database the stock plan read 91.6 ps of skew on the estimate,
-# where the scripted plan could not balance the gates (runs 06 and 07).
-set clock_plan stock
-if {[info exists ::env(CLOCK_PLAN)]} { set clock_plan $::env(CLOCK_PLAN) }
-if {$clock_plan ni {htree stock}} { fail "CLOCK_PLAN must be htree or stock, not $clock_plan" }
-puts "Clock plan: $clock_plan"
-# SLVT for every clock buffer and gate: at the slow corner it takes about a sixth off each stage, for a few
-# hundred cells of the SLVT share
-set trunk_cell BUFx24_ASAP7_75t_SL
-
 # Take out the buffers that placement repair put on clock nets
-# Before the tree, repair sees the gated clock of the copy crossbar (2,048 registers) as a high-fanout signal and
-# buffers it; the tree builder then skips that net (CTS-0105) and its registers spread over 250 ps (run 06). Each such
-# buffer goes, its loads join its input net, and the tree builder builds the net below its gate.
-set clock_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm apb_pclk] getNet]]
+set clock_nets [list $root_net [[$block findBTerm apb_pclk] getNet]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
@@ -129,7 +164,7 @@ while {[llength $clock_nets] > 0} {
 }
 puts "Buffers taken off clock nets: $clock_buffers_removed"
 
-# Move the clock gates to SLVT
+# Move every clock gate to SLVT, the APB clock's too (the clk gates are sized again as leaf drivers)
 set gates_swapped 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
@@ -138,159 +173,123 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates moved to SLVT: $gates_swapped"
 
-# Split each clock gate whose registers spread far: one copy of the gate for each 50 um tile of its registers
-# A gate whose registers span the die (the copy crossbar's, say) gets a tree as wide as the die below it, with the
-# skew of that width. The copies share the gate's enable and clock, so the function is unchanged.
-set tile 50.0
-set smallest_group 8
-set gates_split 0
-set copies_added 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+# Sort the clk loads: free registers, clock gates and macro clock pins
+set free_points {}
+set gates {}
+set macro_clock_pins {}
+foreach term [$root_net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macro_clock_pins $term
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+    } elseif {[is_register [$master getName]]} {
+        lappend free_points [list $term {*}[centre_of $inst]]
+    } else {
+        fail "unexpected load [$inst getName] ([$master getName]) on clk"
+    }
+}
+foreach term $macro_clock_pins { $term disconnect }
+puts "clk loads: [llength $free_points] free registers, [llength $gates] clock gates, [llength $macro_clock_pins] macro pins"
+
+# Leaf clusters: the free registers, and the registers of each gate apart
+# A leaf holds at most max_leaf registers within max_span um of half perimeter. Its driver is sized by its count,
+# a buffer for free registers and a copy of the gate for gated ones, so every register is one cell below the group
+# buffers and no gated branch needs padding.
+set max_leaf 32
+set max_span 40.0
+set min_leaf 8
+set leaf_buffers {8 BUFx3_ASAP7_75t_SL 16 BUFx4f_ASAP7_75t_SL 1000 BUFx6f_ASAP7_75t_SL}
+set leaf_gates {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL}
+proc leaf_cell {table count} {
+    foreach {limit cell} $table {
+        if {$count <= $limit} { return $cell }
+    }
+}
+set leaves {}
+foreach group [split_points $free_points $max_leaf $max_span $min_leaf] {
+    lappend leaves [list free "" $group]
+}
+set gated_registers 0
+foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     if {$gated_net eq "NULL"} continue
-    set groups {}
+    set points {}
     foreach term [$gated_net getITerms] {
-        if {[$term isOutputSignal]} continue
-        lassign [centre_of [$term getInst]] x y
-        dict lappend groups "[expr {int($x / $tile)}] [expr {int($y / $tile)}]" $term
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![is_register [[$inst getMaster] getName]]} { fail "unexpected load [$inst getName] below [$gate getName]" }
+        lappend points [list $term {*}[centre_of $inst]]
     }
-    if {[dict size $groups] < 2} continue
-
-    # Fold each small group into the nearest large one, by tile
-    # Folded into the largest group, a few registers tiles away hung on a wire across the die: the copy crossbar's
-    # gate reached a register 134 um from its tree, 30 ps after the rest of it.
-    set ordered [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-    set largest [lindex $ordered 0]
-    set large {}
-    dict for {key terms} $groups {
-        if {[llength $terms] >= $smallest_group || $key eq $largest} { lappend large $key }
+    if {[llength $points] == 0} continue
+    incr gated_registers [llength $points]
+    foreach group [split_points $points $max_leaf $max_span $min_leaf] {
+        lappend leaves [list gated $gate $group]
     }
-    set kept {}
-    dict for {key terms} $groups {
-        if {$key in $large} {
-            dict lappend kept $key {*}$terms
-            continue
-        }
-        lassign $key tx ty
-        set nearest $largest
-        set nearest_distance 1e9
-        foreach other $large {
-            lassign $other ox oy
-            set distance [expr {abs($ox - $tx) + abs($oy - $ty)}]
-            if {$distance < $nearest_distance} {
-                set nearest $other
-                set nearest_distance $distance
-            }
-        }
-        dict lappend kept $nearest {*}$terms
-    }
-    if {[dict size $kept] < 2} continue
-
-    # The gate keeps the largest group; each other group gets a copy at its centre
-    set index 0
-    dict for {key terms} $kept {
-        if {$key eq $largest} continue
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
-        foreach pin {ENA SE CLK} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set copy_net [odb::dbNet_create $block "[$gated_net getName]_split_$index"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach term $terms {
-            lassign [centre_of [$term getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            $term disconnect
-            $term connect $copy_net
-        }
-        lassign [clear_of_macros [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]] x y
-        $copy setLocation [dbu $x] [dbu $y]
-        $copy setPlacementStatus PLACED
-        incr index
-        incr copies_added
-    }
-    incr gates_split
 }
-puts "Clock gates split by tile: $gates_split, copies added: $copies_added"
+puts "Leaf clusters: [llength $leaves] for [llength $free_points] free and $gated_registers gated registers"
 
-# Take the macros' clock pins off the net: they join the register tree after it is built
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set term [$inst findITerm clk]
-    if {[$term getNet] ne $root_net} { fail "[$inst getName]/clk is not on the clk net" }
-    $term disconnect
-    lappend macro_clock_pins $term
-}
-
-if {$clock_plan eq "htree"} {
-    # Trunk from the pin north beside the southwest cache, then east to the centre tap
-    # The first buffer sits at the pin to take the clock off the outside driver. Long stages on M6 and M7 keep the
-    # trunk to three buffers, since every stage adds about 25 ps of insertion at the slow corner.
-    set trunk_step 105.0
-    set trunk_x [expr {$pin_x + 3.0}]
-    set trunk_points [list [list $trunk_x [expr {$core_bottom + 1.0}]]]
-    set leg_north [expr {$centre_y - $core_bottom}]
-    set leg_east [expr {$centre_x - $trunk_x}]
-    for {set distance $trunk_step} {$distance < $leg_north + $leg_east - 30.0} {set distance [expr {$distance + $trunk_step}]} {
-        if {$distance <= $leg_north} {
-            lappend trunk_points [list $trunk_x [expr {$core_bottom + $distance}]]
+# Create the leaf drivers, not yet connected on their input side
+# The first cluster of a gate keeps the gate itself; each other cluster gets a copy that shares its enable, scan
+# enable and clock.
+set leaf_drivers {}
+set leaf_index 0
+set copies_added 0
+set gate_clusters {}
+foreach leaf $leaves {
+    lassign $leaf kind gate group
+    lassign [centroid $group] x y
+    lassign [clear_of_macros $x $y] x y
+    if {$kind eq "free"} {
+        set name "clk_leaf_$leaf_index"
+        set net [add_clock_cell $name [leaf_cell $leaf_buffers [llength $group]] 5 $root_net $x $y]
+        set driver [$block findInst $name]
+        [$driver findITerm A] disconnect
+        set input_term [$driver findITerm A]
+    } else {
+        set cell [leaf_cell $leaf_gates [llength $group]]
+        dict incr gate_clusters $gate
+        if {[dict get $gate_clusters $gate] == 1} {
+            set driver $gate
+            if {![$driver swapMaster [$db findMaster $cell]]} { fail "cannot size [$gate getName] to $cell" }
+            set net [[$gate findITerm GCLK] getNet]
         } else {
-            lappend trunk_points [list [expr {$trunk_x + $distance - $leg_north}] $centre_y]
+            set driver [odb::dbInst_create $block [$db findMaster $cell] "[$gate getName]_leaf_$leaf_index"]
+            foreach pin {ENA SE} { [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf_$leaf_index"]
+            $net setSigType CLOCK
+            [$driver findITerm GCLK] connect $net
+            incr copies_added
+        }
+        $driver setLocation [dbu $x] [dbu $y]
+        $driver setPlacementStatus PLACED
+        dict set clock_levels [$driver getName] 5
+        [$driver findITerm CLK] disconnect
+        set input_term [$driver findITerm CLK]
+        foreach point $group {
+            set term [lindex $point 0]
+            if {[$term getNet] eq $net} continue
+            $term disconnect
+            $term connect $net
         }
     }
-    set trunk_nets [list $root_net]
-    set net $root_net
-    set index 0
-    foreach point $trunk_points {
-        set net [add_clock_buffer "clk_trunk_$index" $trunk_cell $net {*}$point]
-        lappend trunk_nets $net
-        incr index
+    if {$kind eq "free"} {
+        foreach point $group {
+            set term [lindex $point 0]
+            $term disconnect
+            $term connect $net
+        }
     }
-    set centre_net [add_clock_buffer clk_tap_centre $trunk_cell $net $centre_x $centre_y]
-    lappend trunk_nets $centre_net
-
-    # H-tree: two arms from the centre tap, each feeding a north and a south quadrant tap
-    set quarter_x [expr {($core_right - $core_left) / 4}]
-    set quarter_y [expr {($core_top - $core_bottom) / 4}]
-    set west_arm [add_clock_buffer clk_arm_west $trunk_cell $centre_net [expr {$centre_x - $quarter_x}] $centre_y]
-    set east_arm [add_clock_buffer clk_arm_east $trunk_cell $centre_net [expr {$centre_x + $quarter_x}] $centre_y]
-    lappend trunk_nets $west_arm $east_arm
-    set tap_net(sw) [add_clock_buffer clk_tap_sw $trunk_cell $west_arm [expr {$centre_x - $quarter_x}] [expr {$centre_y - $quarter_y}]]
-    set tap_net(nw) [add_clock_buffer clk_tap_nw $trunk_cell $west_arm [expr {$centre_x - $quarter_x}] [expr {$centre_y + $quarter_y}]]
-    set tap_net(se) [add_clock_buffer clk_tap_se $trunk_cell $east_arm [expr {$centre_x + $quarter_x}] [expr {$centre_y - $quarter_y}]]
-    set tap_net(ne) [add_clock_buffer clk_tap_ne $trunk_cell $east_arm [expr {$centre_x + $quarter_x}] [expr {$centre_y + $quarter_y}]]
+    lappend leaf_drivers [list $input_term $x $y [llength $group]]
+    incr leaf_index
 }
+puts "Leaf drivers: [llength $leaf_drivers], gate copies added: $copies_added"
 
-# Find the registers behind the AXI outputs: they stay on the ordinary tree, within the register mean like every
-# port register (doc/specification.rst, clocking)
-proc driver_inst {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $inst }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-set axi_registers {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^axi_(arvalid|araddr|arlen|rready)} [$bterm getName]]} continue
-    set inst [driver_inst [$bterm getNet]]
-    # Constant address and length bits come from tie cells
-    if {$inst ne "" && [string match TIE* [[$inst getMaster] getName]]} continue
-    if {$inst eq "" || ![string match SDFH* [[$inst getMaster] getName]]} {
-        fail "[$bterm getName] is not driven straight from a register"
-    }
-    lappend axi_registers $inst
-}
-puts "AXI output registers: [llength $axi_registers]"
-
-# Find the registers that drive each macro's inputs, through logic but not through other registers
+# Macro clock buffers, one per macro or centre pair, at their clock pins
+# The partner leaf of a macro is the one that clocks most of its driving registers. The buffer is hung on the
+# partner's branch once the branches exist, because the eight macros need 50 ps of hold at the fast corner.
 proc fanin_registers {inst} {
     set registers {}
     set seen {}
@@ -307,7 +306,7 @@ proc fanin_registers {inst} {
                 if {![$term isOutputSignal]} continue
                 set driver [$term getInst]
                 set cell [[$driver getMaster] getName]
-                if {[string match SDFH* $cell]} {
+                if {[is_register $cell]} {
                     dict set registers $driver 1
                 } elseif {![[$driver getMaster] isBlock] && ![string match ICG* $cell] && ![string match TIE* $cell]} {
                     foreach input [$driver getITerms] {
@@ -320,436 +319,234 @@ proc fanin_registers {inst} {
     }
     return [dict keys $registers]
 }
-
-# The ungated clock pin that stands for a register: its own, or its clock gate's
-proc clock_load_of {inst} {
-    global root_net
-    set term [$inst findITerm CLK]
-    set net [$term getNet]
-    if {$net eq $root_net} { return $term }
-    set gate [driver_inst $net]
-    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} { return [$gate findITerm CLK] }
-    return ""
+set leaf_of_driver {}
+set index 0
+foreach entry $leaf_drivers {
+    dict set leaf_of_driver [[lindex $entry 0] getInst] $index
+    incr index
 }
-
-if {$clock_plan eq "htree"} {
-    # Give each centre macro pair's driving registers one quadrant, the one that holds most of them
-    set pair_quadrant {}
-    foreach pair {{u_enc_k u_enc_v} {u_wbuf0 u_wbuf1}} {
-        set loads {}
-        foreach term $macro_clock_pins {
-            set name [[$term getInst] getName]
-            if {[lsearch -exact $pair [lindex [split $name .] 0]] < 0} continue
-            foreach register [fanin_registers [$term getInst]] {
-                set load [clock_load_of $register]
-                if {$load ne "" && [$load getNet] eq $root_net} { dict set loads $load 1 }
-            }
-        }
-        set votes {}
-        foreach load [dict keys $loads] {
-            lassign [centre_of [$load getInst]] x y
-            dict incr votes [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
-        }
-        set quadrant [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        foreach load [dict keys $loads] { dict set pair_quadrant $load $quadrant }
-        puts "Macro pair $pair: [dict size $loads] driving clock loads, all on the $quadrant tap"
-    }
-
-    # Move every other clk load to the tap of its quadrant
-    set moved 0
-    foreach term [$root_net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set inst [$term getInst]
-        if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]]} continue
-        if {[dict exists $pair_quadrant $term]} {
-            set quadrant [dict get $pair_quadrant $term]
-        } else {
-            lassign [centre_of $inst] x y
-            set quadrant [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
-        }
-        $term disconnect
-        $term connect $tap_net($quadrant)
-        incr moved
-    }
-    puts "Clock loads moved to the quadrant taps: $moved"
-
-    # Trunk and H-tree on M6 and M7 at double width and spacing
-    create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-    foreach net $trunk_nets {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        $net setSigType CLOCK
-    }
-}
-
-# Build the tree below each tap and under every clock gate, and the APB clock's tree
-if {$clock_plan eq "htree"} {
-    set tree_nets [list [$tap_net(sw) getName] [$tap_net(nw) getName] [$tap_net(se) getName] [$tap_net(ne) getName]]
-    lappend tree_nets [[[$block findBTerm apb_pclk] getNet] getName]
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} { lappend tree_nets [$net getName] }
-    }
-    puts "Nets handed to the tree builder: [llength $tree_nets]"
-    # Pass the names as one string: a Tcl list would escape the brackets in them again.
-    set tree_args [list -clk_nets [join $tree_nets " "]]
-} else {
-    set tree_args {}
-}
-clock_tree_synthesis {*}$tree_args \
-    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx12f_ASAP7_75t_SL \
-    -sink_clustering_enable \
-    -apply_ndr none \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-
-# Drive the tree from a strong buffer beside the clk pin
-# The tree builder leaves the pin's net to the port's driving cell, which drove about 110 um of wire to the first
-# tree buffer: 97 ps of the 418.8 ps insertion at SS (run 08). Every register gains the same, so skew is unchanged.
-# The scripted plan has a trunk of its own from the pin.
-if {$clock_plan eq "stock"} {
-    set port_loads {}
-    foreach term [$root_net getITerms] {
-        if {[$term isInputSignal]} { lappend port_loads $term }
-    }
-    set port_drive_net [add_clock_buffer clk_port_buffer $trunk_cell $root_net $pin_x [expr {$core_bottom + 0.5}]]
-    foreach term $port_loads {
-        $term disconnect
-        $term connect $port_drive_net
-    }
-    puts "Clock pin buffer: $trunk_cell driving [llength $port_loads] loads"
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Arrival of a rising clock edge at a pin, at the slow corner
-proc arrival {term} {
-    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
-}
-
-proc net_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return [$term getInst] }
-    }
-    return ""
-}
-
-# Walk up a clock net to its root: free nets of clk reach the clk pin through buffers only
-proc is_free_clock_net {net} {
-    global root_net
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq $root_net} { return 1 }
-        set driver [net_driver $net]
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-# Nodes of the free tree: each buffer output with its arrival and place
-proc free_nodes {} {
-    global block
-    set nodes {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || ![is_free_clock_net $net]} continue
-        dict set nodes $net [list [arrival [$inst findITerm Y]] {*}[centre_of $inst]]
-    }
-    return $nodes
-}
-
-# Move a clock load to the free node whose arrival, with the added wire, comes nearest to the wanted one
-proc move_load {term wanted max_distance nodes} {
-    lassign [centre_of [$term getInst]] x y
-    set best ""
-    set best_error 1e9
-    dict for {net node} $nodes {
-        lassign $node node_arrival node_x node_y
-        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-        # Count about 0.25 ps a micron for the added wire
-        set error [expr {abs($node_arrival + 0.25 * $distance - $wanted)}]
-        if {$distance < $max_distance && $error < $best_error} {
-            set best $net
-            set best_error $error
-        }
-    }
-    if {$best ne "" && $best ne [$term getNet]} {
-        $term disconnect
-        $term connect $best
-    }
-}
-
-# Mean arrival at the registers of a clock net and every buffer net under it
-proc register_arrivals {net} {
-    set arrivals {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set cell [[[$term getInst] getMaster] getName]
-        if {[string match SDFH* $cell] || [string match DFF* $cell]} {
-            lappend arrivals [arrival $term]
-        } elseif {[regexp {^(BUF|CKINV)} $cell]} {
-            lappend arrivals {*}[register_arrivals [[[$term getInst] findITerm Y] getNet]]
-        }
-    }
-    return $arrivals
-}
-proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
-
-# Trim the tree builder's delay buffers where its balancing overshot
-# The builder pads each gated branch towards the latest branch's mean, which it estimates before the tree is legalized;
-# on run 08's placement the padded branches came out up to 72 ps after the earliest gated ones (insertion 397.1 ps,
-# earliest 325.1 ps with the pin buffer). A delay buffer goes when every register below it is late: the latest later
-# than trim_high, and the earliest, less the buffer's own delay, no earlier than trim_low. Only the topmost of such
-# buffers goes in a round, and each round is timed again.
-set trim_high 345.0
-set trim_low 300.0
-proc arrivals_below {net} {
-    set values {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set inst [$term getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match SDFH* $cell] || [string match DFF* $cell]} {
-            lappend values [arrival $term]
-        } elseif {[regexp {^(BUF|CKINV)} $cell]} {
-            lappend values {*}[arrivals_below [[$inst findITerm Y] getNet]]
-        } elseif {[string match ICG* $cell] && [[$term getMTerm] getName] eq "CLK"} {
-            set gated [[$inst findITerm GCLK] getNet]
-            if {$gated ne "NULL"} { lappend values {*}[arrivals_below $gated] }
-        }
-    }
-    return $values
-}
-# The clock cell that drives a net, through a gate's clock pin too
-proc clock_parent {inst} {
-    set input_term [$inst findITerm A]
-    if {$input_term eq "NULL"} { set input_term [$inst findITerm CLK] }
-    if {$input_term eq "NULL"} { return "" }
-    set net [$input_term getNet]
-    if {$net eq "NULL"} { return "" }
-    return [net_driver $net]
-}
-set delay_buffers_trimmed 0
-for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
-    set candidates {}
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
-        set values [arrivals_below [[$inst findITerm Y] getNet]]
-        if {[llength $values] == 0} continue
-        set own_delay [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
-        if {[tcl::mathfunc::max {*}$values] > $trim_high && [tcl::mathfunc::min {*}$values] - $own_delay >= $trim_low} {
-            dict set candidates [$inst getName] $inst
-        }
-    }
-    set chosen {}
-    dict for {name inst} $candidates {
-        set topmost 1
-        set parent [clock_parent $inst]
-        for {set depth 0} {$depth < 40 && $parent ne ""} {incr depth} {
-            if {[dict exists $candidates [$parent getName]]} {
-                set topmost 0
-                break
-            }
-            set parent [clock_parent $parent]
-        }
-        if {$topmost} { lappend chosen $inst }
-    }
-    if {[llength $chosen] == 0} break
-    foreach inst $chosen {
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm Y] getNet]
-        set loads {}
-        foreach term [$output_net getITerms] {
-            if {[$term getInst] ne $inst} { lappend loads $term }
-        }
-        foreach term $loads {
-            $term disconnect
-            $term connect $input_net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        incr delay_buffers_trimmed
-    }
-    puts "Delay buffer trim, round $round: [llength $chosen] taken out"
-}
-estimate_parasitics -placement
-puts "Delay buffers taken out: $delay_buffers_trimmed"
-
-# Registers' mean arrival over the whole clk tree
-set all_arrivals [register_arrivals $root_net]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {![is_free_clock_net [[$inst findITerm CLK] getNet]]} continue
-    lappend all_arrivals {*}[register_arrivals [[$inst findITerm GCLK] getNet]]
-}
-set target [mean $all_arrivals]
-puts [format "Register mean arrival after the tree: %.1f ps over %d registers" $target [llength $all_arrivals]]
-
-# Clock pins of the registers on the free tree below a net
-proc free_register_terms {net} {
-    set terms {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set cell [[[$term getInst] getMaster] getName]
-        if {[string match SDFH* $cell]} {
-            lappend terms $term
-        } elseif {[regexp {^(BUF|CKINV)} $cell]} {
-            lappend terms {*}[free_register_terms [[[$term getInst] findITerm Y] getNet]]
-        }
-    }
-    return $terms
-}
-
-# Balance the gated branches and the free registers against the mean of all registers
-# The tree builder below the taps sees a clock gate as one more sink, so its registers come late by the gate and
-# its own tree. Each gate moves to the free node whose arrival brings its registers' mean to the target, and each
-# free register to the node nearest the target.
-if {$clock_plan eq "htree"} {
-    set nodes [free_nodes]
-    set gate_report [open $output_dir/reports/clock_gates.txt w]
-    puts $gate_report "load target_ps before_ps after_ps"
-    # Measure every load first and move them after, so that the timer is not updated between the readings
-    set moves {}
-    set wanted {}
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set clock_term [$inst findITerm CLK]
-        if {![is_free_clock_net [$clock_term getNet]]} continue
-        set gated [register_arrivals [[$inst findITerm GCLK] getNet]]
-        if {[llength $gated] == 0} continue
-        set before [mean $gated]
-        lappend moves [list $clock_term $before [$clock_term getNet]]
-        lappend wanted [list $clock_term [expr {[arrival $clock_term] - ($before - $target)}] 100.0]
-    }
-    foreach clock_term [free_register_terms $root_net] {
-        set before [arrival $clock_term]
-        lappend moves [list $clock_term $before [$clock_term getNet]]
-        lappend wanted [list $clock_term $target 60.0]
-    }
-    foreach entry $wanted {
-        lassign $entry clock_term arrival_wanted reach
-        move_load $clock_term $arrival_wanted $reach $nodes
-    }
-    estimate_parasitics -placement
-
-    # Put back each load that the move took further from the target
-    proc load_arrival {term} {
-        set inst [$term getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [mean [register_arrivals [[$inst findITerm GCLK] getNet]]] }
-        return [arrival $term]
-    }
-    set reverted 0
-    set worse {}
-    foreach move $moves {
-        lassign $move clock_term before original
-        if {[$clock_term getNet] eq $original} continue
-        if {abs([load_arrival $clock_term] - $target) > abs($before - $target)} { lappend worse $move }
-    }
-    foreach move $worse {
-        lassign $move clock_term before original
-        $clock_term disconnect
-        $clock_term connect $original
-        incr reverted
-    }
-    estimate_parasitics -placement
-    foreach move $moves {
-        lassign $move clock_term before original
-        puts $gate_report [format "%s %.1f %.1f %.1f" [[$clock_term getInst] getName] $target $before [load_arrival $clock_term]]
-    }
-    close $gate_report
-    puts "Clock loads balanced: [llength $moves], put back: $reverted"
-}
-
-# The free net that stands for a register: its own clock net, or its gate's
-proc free_load_net {register} {
+proc leaf_index_of {register} {
+    global leaf_of_driver
     set net [[$register findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[is_free_clock_net $net]} { return $net }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "" }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            return ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [dict exists $leaf_of_driver [$term getInst]]} {
+            return [dict get $leaf_of_driver [$term getInst]]
         }
     }
     return ""
 }
-
-# Hang each macro on a buffer of its own beside the leaf buffer that clocks most of its driving registers
-# The new buffer shares the leaf's input and cell, so the macro and those registers see one branch, and a centre
-# pair shares one buffer.
-set macro_report [open $output_dir/reports/macro_clocks.txt w]
-puts $macro_report "macro branch_net driving_loads_on_branch driving_loads"
-set nodes [free_nodes]
-foreach group {{u_enc_k u_enc_v} {u_wbuf0 u_wbuf1} u_lane0 u_lane1 u_lane2 u_lane3} {
-    set members {}
-    foreach term $macro_clock_pins {
-        if {[lsearch -exact $group [lindex [split [[$term getInst] getName] .] 0]] >= 0} { lappend members $term }
+# Pair the two macros of each row nearest the centre line (the encoder and weight buffer pairs)
+set macro_rows {}
+foreach term $macro_clock_pins {
+    dict lappend macro_rows [[[$term getInst] getBBox] yMin] $term
+}
+set macro_groups {}
+dict for {row terms} $macro_rows {
+    set by_distance [lsort -real -index 1 [lmap term $terms {list $term [expr {abs([lindex [centre_of [$term getInst]] 0] - $centre_x)}]}]]
+    if {[llength $by_distance] >= 2} {
+        lappend macro_groups [list [lindex $by_distance 0 0] [lindex $by_distance 1 0]]
+        set by_distance [lrange $by_distance 2 end]
     }
+    foreach entry $by_distance { lappend macro_groups [list [lindex $entry 0]] }
+}
+set macro_leaves {}
+set macro_index 0
+foreach members $macro_groups {
+    set group [lmap term $members {[$term getInst] getName}]
     set votes {}
-    set total 0
     foreach term $members {
         foreach register [fanin_registers [$term getInst]] {
-            set net [free_load_net $register]
-            if {$net eq "" || $net eq $root_net} continue
-            dict incr votes $net
-            incr total
+            set index [leaf_index_of $register]
+            if {$index ne ""} { dict incr votes $index }
         }
     }
-    set pin_x 0.0
-    set pin_y 0.0
+    set points {}
     foreach term $members {
         set box [$term getBBox]
-        set pin_x [expr {$pin_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $members]}]
-        set pin_y [expr {$pin_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $members]}]
+        lappend points [list $term [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
+    lassign [centroid $points] x y
+    set name "clk_macro_$macro_index"
+    incr macro_index
+    set net [add_clock_cell $name BUFx12f_ASAP7_75t_SL 4 $root_net $x $y]
+    set buffer [$block findInst $name]
+    [$buffer findITerm A] disconnect
+    foreach term $members { $term connect $net }
+    set partner ""
     if {[dict size $votes] > 0} {
-        set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        set count [dict get $votes $leaf]
-    } else {
-        # No driving register on a free leaf: take the node nearest the pins at the register mean
-        set leaf ""
-        set best_error 1e9
-        dict for {net node} $nodes {
-            lassign $node node_arrival node_x node_y
-            set error [expr {abs($node_arrival - $target) + 0.25 * (abs($node_x - $pin_x) + abs($node_y - $pin_y))}]
-            if {$error < $best_error} {
-                set leaf $net
-                set best_error $error
-            }
-        }
-        set count 0
+        set partner [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        puts "Macro $group: [dict get $votes $partner] of [tcl::mathop::+ {*}[dict values $votes]] driving registers on one leaf"
     }
-    if {$leaf eq ""} { fail "no free clock leaf for $group" }
-    set leaf_driver [net_driver $leaf]
-    set branch_name "clk_macro_[lindex $group 0]"
-    set branch_net [add_clock_buffer $branch_name [[$leaf_driver getMaster] getName] [[$leaf_driver findITerm A] getNet] $pin_x $pin_y]
-    foreach term $members {
-        $term connect $branch_net
-        puts $macro_report "[[$term getInst] getName] [$branch_net getName] $count $total"
+    lappend macro_leaves [list [$buffer findITerm A] $x $y $partner]
+}
+
+# Regions: each quadrant in four at the quarter lines
+# Group buffers: each region's leaf drivers in groups of at most max_group, a buffer at the centre of each group.
+# Branches: each region's groups, at most max_branch_groups to a branch.
+set quarter_x [expr {($core_right - $core_left) / 4}]
+set quarter_y [expr {($core_top - $core_bottom) / 4}]
+set max_group 8
+set max_group_span 60.0
+set max_branch_groups 8
+set regions {}
+foreach entry $leaf_drivers {
+    lassign $entry term x y
+    set quadrant [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
+    set quadrant_x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -$quarter_x : $quarter_x)}]
+    set quadrant_y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -$quarter_y : $quarter_y)}]
+    set region $quadrant[expr {$y < $quadrant_y ? "s" : "n"}][expr {$x < $quadrant_x ? "w" : "e"}]
+    dict lappend regions $region [list $term $x $y]
+}
+set branches {}
+dict for {region points} $regions {
+    set group_points {}
+    foreach group [split_points $points $max_group $max_group_span] {
+        lappend group_points [list $group {*}[centroid $group]]
+    }
+    foreach share [split_points $group_points $max_branch_groups 1e9] {
+        dict lappend branches [string range $region 0 1] [list $share {*}[centroid $share]]
     }
 }
-close $macro_report
+
+# Clock cells of each level above the leaves
+set stage_cells {trunk BUFx16f_ASAP7_75t_SL centre BUFx16f_ASAP7_75t_SL quadrant BUFx16f_ASAP7_75t_SL group BUFx12f_ASAP7_75t_SL}
+
+# Trunk from the pin north beside the southwest cache, then east to the centre tap
+set trunk_cell [dict get $stage_cells trunk]
+set trunk_step 105.0
+set trunk_x [expr {$pin_x + 3.0}]
+set leg_north [expr {$centre_y - $core_bottom}]
+set leg_east [expr {$centre_x - $trunk_x}]
+set trunk_nets {}
+set net [add_clock_cell clk_trunk_0 $trunk_cell 0 $root_net $trunk_x [expr {$core_bottom + 1.0}]]
+lappend trunk_nets $net
+set stages [expr {int(ceil(($leg_north + $leg_east) / $trunk_step))}]
+set step [expr {($leg_north + $leg_east) / $stages}]
+for {set index 1} {$index < $stages} {incr index} {
+    set distance [expr {$index * $step}]
+    if {$distance <= $leg_north} {
+        set point [list $trunk_x [expr {$core_bottom + $distance}]]
+    } else {
+        set point [list [expr {$trunk_x + $distance - $leg_north}] $centre_y]
+    }
+    set net [add_clock_cell clk_trunk_$index $trunk_cell 1 $net {*}$point]
+    lappend trunk_nets $net
+}
+puts "Trunk: $stages stages of [format %.1f $step] um"
+
+# Centre and quadrant taps: one buffer for each branch
+# A BUFx16f has about 2.3 fF of input, so four or five of them side by side load their input net less than one
+# driver with four or five wires on its output would. The centre tap is one buffer per quadrant, and each quadrant
+# tap, at the centre of its branches, one buffer per branch, which drives the branch's group buffers.
+set group_cell [dict get $stage_cells group]
+set branch_count 0
+set group_count 0
+foreach quadrant {sw nw se ne} {
+    if {![dict exists $branches $quadrant]} continue
+    set quadrant_branches [dict get $branches $quadrant]
+    lassign [centroid $quadrant_branches] quadrant_x quadrant_y
+    set quadrant_net [add_clock_cell clk_tap_centre_$quadrant [dict get $stage_cells centre] 2 $net $centre_x $centre_y]
+    lappend trunk_nets $quadrant_net
+    foreach branch $quadrant_branches {
+        set branch_net [add_clock_cell clk_tap_${quadrant}_$branch_count [dict get $stage_cells quadrant] 3 $quadrant_net $quadrant_x $quadrant_y]
+        lappend trunk_nets $branch_net
+        incr branch_count
+        foreach entry [lindex $branch 0] {
+            lassign $entry group x y
+            set group_net [add_clock_cell clk_group_$group_count $group_cell 4 $branch_net $x $y]
+            foreach point $group { [lindex $point 0] connect $group_net }
+            incr group_count
+        }
+    }
+    puts [format "Quadrant %s: tap at %.1f %.1f, %d branches" $quadrant $quadrant_x $quadrant_y [llength $quadrant_branches]]
+}
+puts "Branches: $branch_count, group buffers: $group_count"
+
+# Feed each macro buffer, at its pins, from a buffer of its own beside the branch buffers of its partner leaf's
+# quadrant tap, on that tap's net, so the macro clock runs about one branch and one group level early
+# The partner leaf is the one that clocks most of the macro's driving registers, or without one the group buffer
+# nearest its pins. The macros need 50 ps of hold at FF on every input. Hung on the branch net of the partner's
+# group (one level early), 746 SRAM input pins fell under the 5 ps hold margin before the repair and the repair
+# took 7,199 hold buffers, against 5,947 on run 16's tree, which clocked the macros up to 163 ps before its latest
+# register. Hung on the quadrant tap's net itself, the macros' long wires loaded the taps and the whole tree came
+# 25 ps later (377.1 ps and 94.3 ps at SS); the feed buffer keeps that wire off the tap. A BUFx12f as the feed took
+# the hold buffers to 6,628 but loaded the taps enough to put the tree 5 ps later (345.5 ps at SS); a BUFx4f loads
+# them less (340.6 ps) (run 18's trials).
+set macro_feeds 0
+foreach entry $macro_leaves {
+    lassign $entry term x y partner
+    if {$partner ne ""} {
+        set group [net_driver [[lindex $leaf_drivers $partner 0] getNet]]
+    } else {
+        set group ""
+        set best_distance 1e9
+        for {set index 0} {$index < $group_count} {incr index} {
+            lassign [centre_of [$block findInst clk_group_$index]] group_x group_y
+            set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+            if {$distance < $best_distance} {
+                set group [$block findInst clk_group_$index]
+                set best_distance $distance
+            }
+        }
+    }
+    set branch_buffer [net_driver [[$group findITerm A] getNet]]
+    if {$branch_buffer eq ""} { fail "no branch buffer above [$group getName]" }
+    lassign [centre_of $branch_buffer] feed_x feed_y
+    set feed_net [add_clock_cell clk_macro_feed_$macro_feeds BUFx4f_ASAP7_75t_SL 3 \
+        [[$branch_buffer findITerm A] getNet] $feed_x $feed_y]
+    incr macro_feeds
+    $term connect $feed_net
+    puts "Macro buffer [[$term getInst] getName] fed beside [$branch_buffer getName]"
+}
+
+# Trunk, centre and quadrant taps at double spacing on M6 and M7
+# The technology LEF has no double width on these layers.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Build the APB clock's tree with the tree builder, as the flow does
+set apb_nets [list [[[$block findBTerm apb_pclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne [[$block findBTerm apb_pclk] getNet]} continue
+    lappend apb_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $apb_nets " "] \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+    -root_buf BUFx6f_ASAP7_75t_SL \
+    -apply_ndr none \
+    -dont_use_dummy_load
 
 # Legalize the tree
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[llength [get_clocks -quiet clk]] != 1} { fail "clk was lost while the tree was built" }
-report_clock_latency -clocks clk -digits 1 > $output_dir/reports/cts_latency_prerepair.txt
 
-# Register arrivals at the slow corner on the estimate, for the log: insertion, earliest, mean and skew of clk
+# Arrival at each level's outputs at the slow corner
+proc output_arrival {inst} {
+    set pin_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    return [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
+}
+set level_values {}
+dict for {name level} $clock_levels {
+    set inst [$block findInst $name]
+    dict lappend level_values $level [output_arrival $inst]
+}
+foreach level [lsort -integer [dict keys $level_values]] {
+    set values [dict get $level_values $level]
+    puts [format "Level %d: %d cells, output arrival %.1f to %.1f ps (SS)" $level [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Register arrivals at the slow corner on the estimate
 proc tree_statistics {label} {
     set values {}
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
         lappend values [get_property $pin arrival_max_rise]
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -759,6 +556,173 @@ proc tree_statistics {label} {
         $label [llength $values] $latest $earliest $mean [expr {$latest - $earliest}]]
 }
 tree_statistics built
+
+# Balance the leaves by size
+# A leaf whose latest register comes more than balance_margin after the mean of every register moves one size up
+# within its own family, buffer or gate, and one whose earliest comes more than twice that before it moves one size
+# down. Each round is timed again.
+# The families run from slowest to fastest as measured in place on the tree at the slow corner. BUFx8, BUFx10 and
+# BUFx12 are left out, since each was slower there than BUFx6f.
+set buffer_family {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set gate_family {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set balance_margin 12.0
+set balance_rounds 4
+# Arrivals at every register below a clock cell
+proc sink_arrivals {inst} {
+    set output_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set values {}
+    foreach term [[[$inst findITerm $output_pin] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        set load [$term getInst]
+        set cell [[$load getMaster] getName]
+        if {[is_register $cell]} {
+            lappend values [get_property [get_pins "[$load getName]/[[$term getMTerm] getName]"] arrival_max_rise]
+        } elseif {[regexp {^(BUF|ICG)} $cell]} {
+            lappend values {*}[sink_arrivals $load]
+        }
+    }
+    return $values
+}
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+set leaf_insts {}
+set group_insts {}
+dict for {name level} $clock_levels {
+    if {[string match clk_macro_* $name]} continue
+    if {$level == 5} { lappend leaf_insts [$block findInst $name] }
+    if {$level == 4} { lappend group_insts [$block findInst $name] }
+}
+
+proc balance_leaves {first last} {
+    global leaf_insts gate_family buffer_family balance_margin db
+    for {set round $first} {$round < $last} {incr round} {
+        set all_values {}
+        set leaf_ranges {}
+        foreach inst $leaf_insts {
+            set values [sink_arrivals $inst]
+            lappend all_values {*}$values
+            lappend leaf_ranges [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+        set target [mean $all_values]
+        set up 0
+        set down 0
+        foreach inst $leaf_insts leaf_range $leaf_ranges {
+            lassign $leaf_range leaf_earliest leaf_latest
+            set cell [[$inst getMaster] getName]
+            set family [expr {[string match ICG* $cell] ? $gate_family : $buffer_family}]
+            set position [lsearch -exact $family $cell]
+            if {$position < 0} { fail "leaf [$inst getName] is a $cell, outside its family" }
+            if {$leaf_latest > $target + $balance_margin && $position < [llength $family] - 1} {
+                set new_cell [lindex $family [expr {$position + 1}]]
+                incr up
+            } elseif {$leaf_earliest < $target - 2 * $balance_margin && $position > 0} {
+                set new_cell [lindex $family [expr {$position - 1}]]
+                incr down
+            } else {
+                continue
+            }
+            if {![$inst swapMaster [$db findMaster $new_cell]]} { fail "cannot size [$inst getName] to $new_cell" }
+        }
+        puts [format "Balance round %d: target %.1f ps, %d leaves up, %d down" $round $target $up $down]
+        if {$up + $down == 0} break
+        # Legalize each round's sizes before timing them: legalized only after the last round, the tree read 3.0 ps
+        # more insertion than the rounds had balanced (341.5 ps against 344.5 ps at SS, the trial on run 16's scan
+        # database)
+        detailed_placement
+        estimate_parasitics -placement
+        tree_statistics "balanced $round"
+    }
+}
+
+balance_leaves 0 $balance_rounds
+
+# Clock the early small leaves from a leaf buffer nearby
+# A gate copy of a few lane registers at the smallest gate size still comes early: the lanes' copies of one register
+# lie a lane apart, each a leaf of one to three registers, some behind a group buffer that drives only them (260.8 ps
+# at SS against a mean of 311.7 ps on the first tree with every lane copy kept). Such a copy takes its clock from the
+# output of the nearest leaf buffer of ungated registers instead, one stage later, each leaf buffer hosting at most
+# one copy. The copy stays the only cell between its enable and its registers.
+# Hung on other group buffers instead, 146 leaves moved, the groups that took them slowed, and the skew rose to 141.4
+# ps (run 18's trials).
+set host_reach 40.0
+set host_max_registers 4
+proc leaf_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+set all_values {}
+set leaf_ranges {}
+foreach inst $leaf_insts {
+    set values [sink_arrivals $inst]
+    lappend all_values {*}$values
+    lappend leaf_ranges [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+set target [mean $all_values]
+set hosts {}
+foreach inst $leaf_insts {
+    if {![string match clk_leaf_* [$inst getName]]} continue
+    lappend hosts [list $inst {*}[centre_of $inst] [output_arrival $inst]]
+}
+set hosted {}
+foreach inst $leaf_insts leaf_range $leaf_ranges {
+    lassign $leaf_range leaf_earliest leaf_latest leaf_count
+    set cell [[$inst getMaster] getName]
+    if {$cell ne [lindex $gate_family 0] || $leaf_count > $host_max_registers} continue
+    if {$leaf_earliest >= $target - 2 * $balance_margin} continue
+    set term [leaf_input $inst]
+    set current_arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set leaf_mean [expr {($leaf_earliest + $leaf_latest) / 2}]
+    lassign [centre_of $inst] x y
+    set best ""
+    set best_error [expr {abs($leaf_mean - $target)}]
+    foreach entry $hosts {
+        lassign $entry host host_x host_y host_arrival
+        if {[dict exists $hosted [$host getName]]} continue
+        set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+        if {$distance > $host_reach} continue
+        # The copy's clock pin comes later by the host's output arrival, and the wire to it
+        set shift [expr {$host_arrival - $current_arrival + 0.2 * $distance}]
+        if {$leaf_latest + $shift > $target + $balance_margin} continue
+        set error [expr {abs($leaf_mean + $shift - $target)}]
+        if {$error < $best_error} {
+            set best $host
+            set best_error $error
+        }
+    }
+    if {$best eq ""} continue
+    dict set hosted [$best getName] [$inst getName]
+    $term disconnect
+    $term connect [[$best findITerm Y] getNet]
+}
+puts "Early gate copies clocked from a leaf buffer: [dict size $hosted]"
+dict for {host guest} $hosted { puts "  $guest on $host" }
+estimate_parasitics -placement
+tree_statistics hosted
+puts "Clock cells added: [dict size $clock_levels] on clk, of them $copies_added gate copies"
+
+# Hold every clock cell in place
+# The balance rounds resize leaves in place, which overlaps their neighbours. Left PLACED, the clock cells were moved
+# by the legalization after the hold repair (one gate copy by 8.6 um, its latest register 6.7 ps later); set FIRM
+# before their legalization, the resized cells could not be legalized (DPL-0033, run 17). Legalized in the rounds,
+# they are set FIRM for the repair, whose legalization then moves only other cells.
+detailed_placement
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(BUF|ICG|CKINV|INV)} $master]} continue
+    # The tree's own cells, every clock gate, and the APB clock's buffers, which drive nets of type CLOCK
+    set clock_cell [expr {[dict exists $clock_levels [$inst getName]] || [string match ICG* $master]}]
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+    }
+    if {!$clock_cell} continue
+    $inst setPlacementStatus FIRM
+    lappend clock_cells [list $inst $master [$inst getLocation]]
+}
+puts "Clock cells held in place: [llength $clock_cells]"
+estimate_parasitics -placement
+tree_statistics legalized
 if {[info exists ::env(CTS_TREE_ONLY)]} {
     # Trial of the tree alone, without the repair
     write_db $cts_output
@@ -798,6 +762,18 @@ check_placement
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
+# The repair must leave every clock cell as the tree built it
+set clock_cells_changed 0
+foreach entry $clock_cells {
+    lassign $entry inst master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+        puts "Clock cell [$inst getName] changed in the repair: $master at $location, now [[$inst getMaster] getName] at [$inst getLocation]"
+        incr clock_cells_changed
+    }
+}
+if {$clock_cells_changed > 0} { fail "the repair changed $clock_cells_changed clock cells" }
+tree_statistics repaired
+
 # Report the tree and the slack
 set report [open $output_dir/reports/cts.txt w]
 puts $report "hold_buffers $hold_buffers"
@@ -809,7 +785,8 @@ foreach corner {SS FF} {
 }
 close $report
 puts "Hold buffers inserted: $hold_buffers"
-report_clock_latency -clocks clk -digits 1
+# No report_clock_latency here: after this script's procedures it stopped with 'invalid command name "1f"' (the trial
+# on run 16's scan database); the tree's arrivals are in the lines above and in the project's clock report.
 report_worst_slack -max
 report_worst_slack -min
 write_db $cts_output
