@@ -329,6 +329,60 @@
     note($sformatf("%s: ABORT ignored, step completed", what));
   endtask
 
+  // weight halves of 16 bursts after the four embedding bursts of a step
+  localparam int EMBEDDING_BEATS = 32;
+  localparam int HALF_BURSTS = 16;
+  localparam int HALF_BEATS = 256;
+  localparam int HOLD_CYCLES = 3000;
+
+  // Hold back the last beat of weight halves 1 and 2 in turn. While a half waits for its last beat, the lanes must
+  // take the whole half before it and release it, so the first burst of the next half is sent. A half read before
+  // its last beat arrived would give the lanes stale weights, which the results of the step show.
+  task automatic weight_halves_held(input int s);
+    longint limit;
+    longint hold_cycle;
+    longint next_cycle;
+    longint held_beats;
+    int next_burst;
+    string what;
+    note($sformatf("step: step %0d with the last beat of weight halves 1 and 2 held for %0d cycles each", s,
+                   HOLD_CYCLES));
+    apply_step_regs(s);
+    u_axi.beat_budget = EMBEDDING_BEATS + 2 * HALF_BEATS - 1;
+    start_step(s);
+    for (int half = 1; half <= 2; half++) begin
+      what = $sformatf("step %0d weight half %0d held at its last beat", s, half);
+      held_beats = longint'(EMBEDDING_BEATS + (half + 1) * HALF_BEATS - 1);
+      next_burst = 4 + (half + 1) * HALF_BURSTS;
+
+      // wait for every beat up to the held one
+      limit = clk_cycle + 20000;
+      while (u_axi.step_beats < held_beats && clk_cycle < limit)
+        wait_cycles(1);
+      if (u_axi.step_beats != held_beats)
+        fail($sformatf("%s: %0d beats taken before the hold, %0d planned", what, u_axi.step_beats, held_beats));
+
+      // hold, and note when the first burst of the next half is sent
+      hold_cycle = clk_cycle;
+      next_cycle = u_axi.step_bursts > next_burst ? hold_cycle : -1;
+      while (clk_cycle < hold_cycle + HOLD_CYCLES) begin
+        wait_cycles(1);
+        if (next_cycle < 0 && u_axi.step_bursts > next_burst)
+          next_cycle = clk_cycle;
+      end
+      if (u_axi.step_beats != held_beats)
+        fail($sformatf("%s: %0d beats taken in the hold, %0d planned", what, u_axi.step_beats, held_beats));
+      if (next_cycle < 0)
+        fail($sformatf("%s: burst 0x%08h of half %0d not sent in %0d cycles, so the lanes did not take half %0d",
+                       what, u_axi.wbase + 32'((half + 1) * HALF_BEATS * 16), half + 1, HOLD_CYCLES, half - 1));
+      else
+        note($sformatf("%s: burst 0x%08h of half %0d sent %0d cycles into the hold", what,
+                       u_axi.wbase + 32'((half + 1) * HALF_BEATS * 16), half + 1, next_cycle - hold_cycle));
+      u_axi.beat_budget = half == 1 ? HALF_BEATS : -1;
+    end
+    finish_step(s);
+  endtask
+
   task automatic test_axi_faults();
     logic [31:0] status;
     longint limit;
@@ -382,12 +436,12 @@
       fail($sformatf("ABORT while idle: STATUS 0x%08h, %0d bursts", status, u_axi.outstanding));
     check_err(0, "ABORT while idle");
 
-    // steps 3 and 4 with a slow slave
+    // step 3 with a slow slave, step 4 with the weight stream held at the end of a half
     u_axi.first_latency = 150;
     u_axi.gap_percent = 20;
     run_step(3);
     default_options();
-    run_step(4);
+    weight_halves_held(4);
   endtask
 
   // resets
