@@ -35,8 +35,12 @@ $(FLOW)/route.odb: $(call hash,flow/route.tcl $(SETTINGS) $(SDC) $(FLOW)/cts.odb
 	@cat $(FLOW)/reports/global_route.txt $(FLOW)/reports/route.txt
 
 # Timing ECO on the routed database: extraction in one session, repair and routing of the changed nets in another
-# ECO=0 passes the routed database on as the router left it; the setting is an input of the stage.
-ECO ?= 1
+# ECO=0 passes the routed database on as the router left it; the setting is an input of the stage. The default is 0
+# from run 18: with the closure made by the tree and the repairs before routing, the touch-up (hold and the
+# electrical limits, an incremental route that keeps the clock nets) and the swap stage (setup by threshold swaps)
+# do what the ECO did, while the ECO's route takes the wires off every signal net and rewired most clock nets
+# (2,405 of 2,706 in run 16).
+ECO ?= 0
 $(FLOW)/eco_setting: FORCE
 	@mkdir -p $(@D)
 	@echo "$(ECO)" > $@.new

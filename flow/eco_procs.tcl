@@ -182,6 +182,15 @@ proc changed_instances {snapshot} {
     return $changed
 }
 
+# A clock net: of type CLOCK, or driven by a clock gate's GCLK (synthesis leaves the gates' own nets of type SIGNAL)
+proc is_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[$term getMTerm] getName] eq "GCLK"} { return 1 }
+    }
+    return 0
+}
+
 set neighbour_pin_limit 8
 # Signal nets of the changed instances, nets that are new or whose pin count changed (a removed buffer joins its
 # loads to its input net), and the nets of the cells beside a changed one, whose pins' access points may have moved
@@ -239,6 +248,13 @@ proc touched_nets {snapshot changed_insts} {
                     foreach term [$other getITerms] {
                         set net [$term getNet]
                         if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+                        # A clock net keeps its wires unless its own pins changed: the clock wiring is routed once,
+                        # with its rule, and read by the clock checks as routed. The clock gates' own output nets
+                        # are of type SIGNAL, so a net driven by a GCLK pin counts too.
+                        if {[is_clock_net $net]} {
+                            dict set kept [$net getName] 1
+                            continue
+                        }
                         if {[llength [$net getITerms]] > $neighbour_pin_limit} {
                             dict set kept [$net getName] 1
                             continue

@@ -164,7 +164,7 @@ proc split_near_slew_nets {} {
     set left {}
     dict for {name sta_net} $nets {
         set net [sta::sta_to_db_net $sta_net]
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [is_clock_net $net] || [llength [$net getBTerms]] > 0} {
             lappend left "$name (port or not a signal net)"
             continue
         }

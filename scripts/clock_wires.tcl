@@ -20,8 +20,17 @@ set channel [open $::env(CLOCK_WIRES_OUT) w]
 puts $channel "# clock nets of [file tail $::env(CLOCK_WIRES_DB)]: name entries hash"
 set nets 0
 set unrouted 0
+# A clock net is one of type CLOCK or one driven by a clock gate's GCLK: synthesis leaves the gates' own output nets
+# of type SIGNAL, and the tree keeps them as leaf nets (130 of them in run 18)
+proc is_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[$term getMTerm] getName] eq "GCLK"} { return 1 }
+    }
+    return 0
+}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
+    if {![is_clock_net $net]} { continue }
     incr nets
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
