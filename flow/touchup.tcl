@@ -119,7 +119,15 @@ proc near_slew_nets {limit_ps} {
         foreach line [split $output \n] {
             if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
             incr found
-            set net [get_nets -of_objects [get_pins $pin_name]]
+            # The report names a port by its own name (axi_araddr[1] in run 18). A port's net is not split; the
+            # electrical repair after the split buffers it.
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                if {[get_ports -quiet $pin_name] eq ""} { fail "slew split: $pin_name is neither a pin nor a port" }
+                puts "Slew split: port $pin_name left to the electrical repair"
+                continue
+            }
+            set net [get_nets -of_objects $pin]
             if {$net eq ""} { fail "slew split: pin $pin_name has no net" }
             dict set names [get_full_name $net] $net
         }
