@@ -40,7 +40,10 @@ proc slew_swaps {} {
         sta::with_output_to_variable output [list report_check_types -max_slew -violators -corner $corner]
         foreach line [split $output \n] {
             if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
-            set net [get_nets -of_objects [get_pins $pin_name]]
+            # A port's net has no driver to swap here (the report names a port by its own name)
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            set net [get_nets -of_objects $pin]
             if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
             set driver [get_pins -of_objects $net -filter "direction==output"]
             if {[llength $driver] != 1} continue
