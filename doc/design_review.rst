@@ -150,9 +150,8 @@ Clock plan review
 
 The clock budget and the designed tree (``doc/specification.rst``, Clock tree) were reviewed once by a reader who had
 only the requirements and that section. Each row gives the case, its severity, the answer now in the plan or the
-reason there is none, and the run that covers it. Run 17 holds the tree-stage trials of the designed tree
-(``flow/cts_designed.tcl``); a flow run with that tree has not been made, so every case that needs routing or
-sign-off is still open.
+reason there is none, and the run that covers it. Run 17 holds the tree-stage trials of the designed tree; run 18 is
+the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +166,12 @@ sign-off is still open.
      - Nothing in the flow enforces the budget's conditions (one gating level, no cell between a gate and its
        registers, no repair or delay buffer on the tree), and a nested gate would add about 33 ps.
      - High
-     - The designed tree is placed and connected by script, not by the tree builder, and its log gives every
-       level's count and arrival range. A per-register count of clock stages is not yet written.
-     - Run 17 (tree stage). Not yet after routing or repair.
+     - The tree is placed and connected by script, not by the tree builder, and its log gives every level's count
+       and arrival range. The clock cells are FIRM from the tree on, and the tree script fails if the repair after
+       it changed one; the touch-up and slew split leave clock nets alone. Eight gate copies of one to three lane
+       registers take their clock from a leaf buffer (one gating level still, no cell between gate and registers).
+       A per-register count of clock stages is not yet written.
+     - Run 18 (tree, repair and routing; 922 clock cells held through the repair)
    * - C2
      - The budget is nominal. With the sign-off's 5% OCV the latest register moves from 326.0 ps to about 342 ps,
        and OCV on the uncommon paths adds about 20 ps of effective skew at SS and 13 ps at FF.
@@ -184,21 +186,24 @@ sign-off is still open.
      - Each macro, or centre pair, gets a BUFx12f at its clock pins, fed from the branch of the leaf that clocks most
        of its driving registers, one level early. That leaf holds only part of them (60 of 552 for the encoder
        pair). Hold at FF on the macro inputs is read after routing by the sign-off hold check.
-     - Run 17 (macro arrivals at the tree stage). Hold per macro not yet run.
+     - Run 18: each macro buffer is fed from the quadrant tap by a buffer of its own, 18 to 60 ps before the
+       register mean at SS after routing. Hold per macro is read only by the sign-off hold check.
    * - C4
      - Lightly loaded leaves and fans beside the macros and at the edges come early, outside the skew terms, and
        the port registers are among them.
      - High
      - The tree sizes each leaf driver up or down until its registers' mean is near the register mean (balance
-       rounds in ``flow/cts_designed.tcl``). The port registers' spread is read by the sign-off clock check.
-     - Run 17 (skew and port spread at the tree stage)
+       rounds in ``flow/cts.tcl``), and the early single lane-copy gates are hung on a leaf buffer. The port
+       registers' spread is read by the sign-off clock check.
+     - Run 18 (64.1 ps of skew at SS after the tree, 73.1 ps after routing)
    * - C5
      - 940 gate copies is a floor; the per-fan limit of 12 and the leaf's spread are not bounded, and a leaf across a
        whole sub-region costs about 9 ps in wire alone.
      - High
      - A leaf driver clocks at most 32 registers within 40 um of half perimeter, and a group buffer drives at most 8
-       leaf drivers within 60 um. Run 17's tree has 712 leaf drivers, 480 of them gate copies.
-     - Run 17 (tree stage)
+       leaf drivers within 60 um; a set of fewer than 16 registers may span up to 80 um. Run 18's tree has 761 leaf
+       drivers, 522 of them gate copies, under 109 group buffers.
+     - Run 18 (tree stage)
    * - C6
      - A gate copy's clock comes about 33 ps before its registers', OCV and the enable's spread add more, and each
        copy must keep the gate's test enable.
@@ -211,7 +216,8 @@ sign-off is still open.
        RC or a routing allowance for insertion.
      - Medium
      - None yet. The tree-stage arrivals of run 17 are compared with the budget level by level in its record.
-     - Run 17 (tree stage); not yet after routing
+       Routing added 8.6 ps of insertion to the tree's estimate in run 18, more than the budget's allowance.
+     - Run 17 (tree stage); run 18 (routed insertion only)
    * - C8
      - The trunk ends about 7 um off the centre of the register area, taps may fall on the centre macros, and
        legalization beside the scripted slices may move registers.
@@ -239,10 +245,12 @@ sign-off is still open.
    * - C12
      - The scope of the non-default rule, routing the clock first and keeping its wires are not stated.
      - Medium
-     - The rule covers the trunk and the tap nets (25 nets in run 17); the global route does not yet hold them to M6
-       and M7. ``make check-clock-wires`` compares the clock wiring of each routed stage: the ECO and the touch-up
-       rewire most clock nets, so the check fails and stands in ``signoff/pending``.
-     - Run 16 (``check-clock-wires``, failing)
+     - The rule covers the trunk and the tap nets; the global route does not yet hold them to M6 and M7, and the clock
+       is not routed before the other nets. ``make check-clock-wires`` compares the clock wiring of each routed stage,
+       the clock gates' own nets included. The ECO is off by default, and the touch-up leaves neighbours' clock nets
+       and the slew split alone, but its ``pin_access`` takes every wire off, so its route rewires most clock nets
+       and the check fails (``signoff/pending``).
+     - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing)
    * - C13
      - The APB clock's tree and clocking in scan shift are not covered by the plan.
      - Medium
