@@ -180,6 +180,15 @@ table.
      - 0
      - --
      - 341.5 ps and 65.8 ps at SS on the tree; 351.1 ps and 70.6 ps at global route
+   * - 18
+     - the designed tree as the flow's tree; START judged on its write edge; every lane copy kept; ECO off
+     - full flow stage by stage and the sign-off command (``--record``)
+     - -45.3 (sign-off, SS)
+     - -0.625
+     - +1.5 at FF
+     - 0
+     - 0 router; sign-off DRC passes
+     - 94,036 cells after synthesis; clock 347.1 ps and 70.5 ps at SS after routing; 9,854 hold buffers
 
 Records
 -------
@@ -228,5 +237,9 @@ Records
 - ``17-designed-tree.rst``: where the present tree spends its insertion, the measured clock stages, and the trials of
   a tree designed to the budget through the tree's repair and a global route.
 
+- ``18-designed-tree-flow.rst``: the designed tree in the flow, its trials on the new scan database, the clock after
+  the tree and after routing, the stages after routing with the ECO off, hold buffers by stage, the clock wiring and
+  the sign-off verdict.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 16's final DEF (after the ECO, the touch-up and the swap stage).
+from run 18's final DEF (after the touch-up and the swap stage).

@@ -9,49 +9,48 @@ driven by make.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 16 (`runs/16-release-build.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 18 (`runs/18-designed-tree-flow.rst`).
 
 ## Status
 
-**Release 1.0 is not signed off.** Its build (run 16, from an empty folder) ended `SIGNOFF OPEN`: 23 checks
-passed, among them setup (+3.5 ps at SS), hold (+4.8 ps at FF), slew, the port registers' spread, DRC, LVS,
-equivalence, `rtl`, crossings, routing, IR drop and power. Four are open on one bench case. A START performed on the
-core edge on which BUSY falls is taken while a read on that edge returns BUSY 1, where the interface document refuses
-it, so the `full_utterance` run fails and the coverage, mutant and gate-level checks, which need every run to pass,
-are not judged. The project's own checks miss the clock insertion and skew (403.4 ps and 110.5 ps at SS after
-routing, against 350 ps and 80 ps) and find the clock wiring rewritten after routing. Every open item stands in
-`signoff/pending` with its figure.
+**The block is not signed off.** Run 18 (`runs/18-designed-tree-flow.rst`) is the first build with the clock tree
+designed to the specification's budget as the flow's tree. The project's clock check passes at every corner after the
+tree and after routing: 347.1 ps of insertion and 70.5 ps of skew at SS, 63.9 ps at TT and 63.2 ps at FF, against
+350 ps and 80 ps (run 16: 403.4 ps and 110.5 ps at SS). The START case of the bench passes since the register block
+judges a START on the edge of its write. Setup at SS misses by 45.3 ps on 48 endpoints of the copy crossbar after the
+swap stage, so the sign-off command ends `SIGNOFF FAIL` (24 passed; failed: `slack`; `clocks` on two clock pins at 64.0 ps of slew at TT against 60 ps; `rtl` with the symptom listed under Known tool issues). The clock wiring is still routed again after routing (852
+of 930 clock nets rewired by the touch-up). Every open item stands in `signoff/pending` with its figure.
 
-Run 16 built commit `0b19e5f`; its sign-off read `1dbfa18`, and no input of a flow stage changed between the two or
-up to the release commit. Every database it made is byte for byte equal to run 15's, which had ended `SIGNOFF PASS`
-before the interface cases were added to the bench. A clock budget derived from measured stages allows 326.0 ps, and
-a tree designed to it (run 17) reads 341.5 ps and 65.8 ps on the estimate and 351.1 ps after its repair and a global
-route; it is not yet the flow's tree.
+Run 18 was built stage by stage from an empty folder: synthesis to routing in the working tree, the touch-up, swap
+stage and views in a clone at `d807d90` with a copy of the build, and the sign-off command (`--record`) on that clone
+alone but for the project's checks in its first minutes. It was not yet repeated as one `make signoff` from an empty
+folder. Release 1.0 (run 16, below) is unchanged.
 
 ## Targets and results
 
-Every figure names the run that made it. Run 16 is the release build of `0b19e5f` from an empty build folder
-(`runs/16-release-build.rst`); run 17 is the clock budget and the trials of a tree designed to it
-(`runs/17-designed-tree.rst`).
+Every figure names the run that made it. Run 18 is the first build with the designed clock tree
+(`runs/18-designed-tree-flow.rst`); run 16 is release 1.0's build from an empty folder (`runs/16-release-build.rst`);
+run 17 is the clock budget and the trials of the tree (`runs/17-designed-tree.rst`). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | +3.5 ps (sign-off, extracted); shift mode +105.9 ps | 16 |
-| Hold at FF | WNS >= 0 | +4.8 ps, both modes; 8,753 hold buffers (5,947 after the tree, 743 at global route, 150 in the ECO, 1,913 in the touch-up) | 16 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | missed: 403.4 ps and 110.5 ps at SS after routing, skew 89.4 ps at TT and 79.7 ps at FF; 412.5 ps and 105.0 ps after the tree. Designed tree: 341.5 ps and 65.8 ps on the tree's estimate, 351.1 ps and 70.6 ps at global route | 16, 17 |
-| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 46.5 ps at SS, 41.0 ps at TT, 38.0 ps at FF | 16 |
-| Slew and capacitance | 320 ps (Liberty and SDC) | 0 pins over; worst 317.1 ps at SS, 303.1 ps at FF | 16 |
-| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 16; M = 8 and 12 by `scripts/bench_lane_mults.sh` |
-| Beam merge | at most 9 cycles | 8 cycles | 16 |
-| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,361 synthesized standard cells and 8 macros (+0.0% from the corrected plan, +92.6% from the first estimate) | 16 |
-| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125, 53.11% | 16 |
-| SLVT share | at most 32% of cells | 3.18% (3,387 cells), utilization 59.20% | 16 |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC passes | 16 |
-| Register placement after routing | at most 0.27 um from its site | worst 0.108 um | 16 |
-| IR drop | at most 3% | 1.84% (12.9 mV; macro power an estimate) | 16 |
-| Power | reported | 97.4 mW, 65.9 mW of it the macros (an estimate on their typical-only views) | 16 |
-| LVS, equivalence, crossings, `rtl` | met | pass | 16 |
-| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | open: `full_utterance` fails on the START case, so coverage and mutants are not judged; 10 of 11 bench items, 12 of 14 gate-level items | 16 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | missed: -45.3 ps (sign-off, extracted, 49 of 37,589 endpoints, -0.625 ns in all) (sign-off, extracted), 48 endpoints of the copy crossbar at -45.3 ps after the swap stage; run 16: +3.5 ps | 18, 16 |
+| Hold at FF | WNS >= 0 | +1.5 ps, both modes (sign-off); 9,854 hold buffers (6,804 after the tree, 438 at global route, 2,612 in the touch-up; run 16: 8,753) | 18 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 347.1 ps and 70.5 ps at SS after routing, 299.7 ps and 63.9 ps at TT, 278.7 ps and 63.2 ps at FF; 340.6 ps and 64.1 ps at SS after the tree (run 16: 403.4 ps and 110.5 ps at SS) | 18 |
+| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 33.7 ps (sign-off, worst corner) | 18 |
+| Slew and capacitance | 320 ps (Liberty and SDC) | 0 pins over (sign-off electrical check passes); clock-pin slew 64.0 ps at TT on 2 of 17,560 pins, over the sign-off's 60 ps | 18 |
+| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 18; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
+| Beam merge | at most 9 cycles | 8 cycles | 18 |
+| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,036 synthesized standard cells and 8 macros (-0.3% from the corrected plan, +91.9% from the first estimate), with every lane copy kept | 18 |
+| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125 | 18 |
+| SLVT share | at most 32% of cells | not read for run 18 (277 cells moved to SLVT by the swap stage); run 16: 3.18%; utilization 58.83% | 18 |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC passes | 18 |
+| Register placement after routing | at most 0.27 um from its site | project check and sign-off placement pass | 18 |
+| IR drop | at most 3% | 2.28% (15.9 mV; macro power an estimate) | 18 |
+| Power | reported | 95.1 mW (an estimate: the macros' power rests on their typical-only views) | 18 |
+| LVS, equivalence, crossings, `rtl` | met | LVS, equivalence and crossings pass; `rtl` failed (outputs `axi_arlen[0]` to `[2]` and 65 registers reported different, with unpartnered registers), the symptom listed under Known tool issues | 18 |
+| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3, mutants 2 of 2, gate-level simulation 14 of 14 | 18 |
 
 ## Using it
 
@@ -63,8 +62,8 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 | `.ci/run` | the test command, run by CI: the lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset, scan, clock-wire and clock-stage checks and of the touch-up's SPEF filter |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 90 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, timing ECO, touch-up, swap stage, views), then the sign-off command and after it the project's checks (5 hours 24 minutes on 6 threads in run 16, the sign-off command 51 minutes of it) |
-| `make signoff ECO=0` | the same without the timing ECO's repair and routing on the routed database (the swap stage still runs; what run 09 signed off had neither) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, touch-up, swap stage, views), then the sign-off command and after it the project's checks (5 hours 24 minutes on 6 threads in run 16 with the timing ECO, the sign-off command 51 minutes of it) |
+| `make signoff ECO=1` | the same with the timing ECO on the routed database, which routes every signal net again (the default in runs 10 to 17) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views for chip integration in `build/handoff`: routed GDS, LEF abstract, netlist, SDC of each mode, SPEF, Liberty at SS and FF, register placement report, and their read-back under an SoC-side top with every port timed (`doc/integration.rst`) |
 | `make clock-stages` | the clock stage delays at SS, TT and FF behind the clock budget (`doc/specification.rst`, Clock tree) |
@@ -112,47 +111,41 @@ simulation open on the START case); `make handoff` then built every view and its
 
 ## Known weaknesses
 
-- A START performed on the core edge on which BUSY falls is taken, while a `STATUS` read performed on that edge
-  returns BUSY 1; the interface document refuses a START while BUSY is set (`doc/interface.rst`, Concurrent
-  requests). The step that follows runs correctly. The bench's `full_utterance` run reports the miss, so that run
-  fails and the coverage, mutant and gate-level checks, which need every run to pass, are not judged. All four stand
-  in `signoff/pending`. The START command register acts one edge after the write; the fix (in `ard_regs`, or a
-  reasoned change of the document) needs a rebuild and is not made.
-- The synthesis keeps only `u_walign.weight_data`'s lane copies apart. Its selection in `flow/synth.tcl` leaves three
-  selections on the stack, and `%ci1` and `%i` act on the last one alone, so the copies of `g_lane_cmd`,
-  `g_lane_chunk` and `wb_lane_*` are merged into lane 0's and lanes 1 to 3 take them through buffers. Joining the
-  selections with `%u` keeps them, as a four-copy Yosys case showed; the change needs a rebuild and is not made.
-- The clock tree misses the specification's insertion and skew at SS: 403.4 ps and 110.5 ps after routing, with 89.4 ps of skew at TT (run 16). The budget derived from
-  measured stages allows 326.0 ps (`doc/specification.rst`, Clock tree). A tree designed to it
-  (`flow/cts_designed.tcl`, run 17) reads 341.5 ps and 65.8 ps at the tree stage and, after the flow's repair and a
-  global route, 351.1 ps and 70.6 ps, 1.1 ps over, because the clean-up after the hold repair moved clock cells. It
-  is not yet the flow's tree, and it needs 319 more hold buffers than the present tree on the macro inputs.
-- The clock wiring is not kept after routing: the ECO's route takes the wires off every signal net, clock nets
-  included, to avoid DRT-1231 on old vias, and rewired 2,405 of the 2,706 clock nets in run 16; the
-  touch-up rewired 1,858 more (`make check-clock-wires`, failing, in `signoff/pending`). The routed clock
-  figures therefore differ from the tree's.
-- Margins are thin: setup +3.5 ps at SS, hold +4.8 ps at FF, the worst slew 317.1 ps at SS against 320 ps, the port
-  registers' spread 46.5 ps at SS against 47.15 ps (run 16). The design takes 8,753 hold buffers (5,947 after the
-  tree, 743 at global route, 150 in the ECO and 1,913 in the touch-up), most of them from the present tree's
-  105 ps of skew.
+- Setup at SS misses by 45.3 ps after the swap stage on 48 endpoints (run 18), 47 of them registers of the copy
+  crossbar. The copy select (`u_seq.copy_parent`) reaches 2,048 registers through BUFx24 and BUFx16f repeaters
+  (about 420 ps to the last mux), and the worst capture register sits behind an ICGx1 gate copy clocked 40.5 ps
+  before the launch register. Run 16's timing ECO met these paths with swaps from -46.3 ps; run 18 starts 38 ps
+  worse and its swap stage runs out of cells to swap. A register copy of the select per quadrant, or a later clock
+  for those leaves, was not tried.
+- The clock insertion at SS has 2.9 ps of margin after routing (347.1 ps, run 18); routing added 6.5 ps to the tree's
+  estimate, more than the budget's routing allowance (`doc/specification.rst`, Clock tree, Budget).
+- The clock wiring is not kept after routing: run 18's touch-up rewired 852 of the 930 clock nets
+  (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
+  touch-up has routed the whole design again in every run so far. Without it, an incremental route stopped with
+  DRT-1231 on a scan flop's SI pin; holding the clock nets as special nets during an incremental route kept all 2,706
+  clock wires of run 16's database in a trial but left one short under a new hold buffer. Neither is in the flow.
+- The hold buffers did not fall with the skew: 9,854 in run 18 against 8,753 in run 16. On the tree before its
+  repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF; the macros are clocked
+  18 to 60 ps before the register mean at SS after routing, where run 16's tree clocked them up to 85 ps before it.
+- `report_clock_latency` stops with `invalid command name "1f"` once the tree script's procedures are defined; the
+  tree's script reports its own arrivals instead, and the cause was not found.
 - The repair's own log counts fewer hold buffers than the stage adds (run 12: 329 against 1,918 `BUFx2` cells named
   `hold*`). In a stored copy of OpenROAD's `src/rsz/src/RepairHold.cc` (`repairEndHold`), a hold buffer that is
   taken back sets the count to zero, so `RSZ-0032` counts only the buffers after the last one taken back; that
   copy's version was not matched against the installed 26Q2 build. The stages' own counts are differences in cells.
-- The touch-up's router changes wires that the stage keeps, clock wires among them (`net921` in run 12, a leaf
-  buffer's input in run 13). Making the kept nets special in a scratch session from the DEF and splicing only the
-  changed nets' wiring back would hold them; this was not tried.
-- The ECO's cell counts include the filler cells, which it takes out after its snapshot and puts back at the end
+- With `ECO=1`, the ECO's cell counts include the filler cells, which it takes out after its snapshot and puts back at the end
   (`eco.txt`: 785,898 cells removed and -239 added, for 163 cells new, resized or moved).
 - The fitted wire RC rests on one routed database (run 09's), with little wire mainly on M2 (60 nets).
-- Six mutant survivors have no port-level test (the mutant check passed its bars at 26 of 30 and 17 of 20 in run
-  15). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
+- Six mutant survivors have no port-level test (`signoff run signoff/sousse_ard.toml --only mutants` on the bench
+  of commit `80a9371` passed its bars at 27 of 30 and 17 of 20; the seventh, a weight-buffer half flagged full only
+  after the next half, is caught since that commit by the held weight beats of `axi_faults` step 4). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
   The core's request arming after reset differs only if a request is still high when the core leaves reset, which the
   minimum reset length prevents. The weight buffer's flush on abort is repeated by START in the cycle the step begins.
   The reset values of two lane valid bits are overwritten by the first element of every row. A rotation register in
   top-k holds a stale value that the next rotation overwrites; this last one was not analysed in full.
+- END_UTT is judged by the sequencer one edge after its write, as START was before the register block judged it
+  on its own edge. An END_UTT performed on the edge on which BUSY falls may therefore be taken although a read on
+  that edge returns BUSY 1, where the interface document ignores END_UTT while BUSY. This follows from reading the
+  RTL; no bench step places END_UTT on that edge.
 - The hand-off abstract's pin access was not tried in a parent design's detailed route, and the Liberty models leave
   out power and the shift mode (`doc/integration.rst`).
-- `flow/cts_designed.tcl` repeats parts of `flow/cts.tcl` (the removal of repair buffers from clock nets, the
-  reading of the design and the clock-cell placement rules); sharing them would change an input of the flow's clock
-  stage, so they go into one file when the designed tree becomes the flow's.
