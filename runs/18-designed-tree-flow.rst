@@ -286,8 +286,9 @@ them; nothing else ran beside the rest.
 - ``clocks``: two clock pins at 64.0 ps of slew at TT against 60 ps (``u_requant.rx_value[1][24]_reg/CLK``), in both
   modes; the port registers' spread 33.7 ps against 47.15 ps passes.
 - ``rtl``: outputs ``axi_arlen[0]`` to ``[2]`` and 65 registers reported different, with 17 RTL and 16 netlist
-  registers without a partner, the symptom that run 15a showed (README, Known tool issues). A run of ``--only rtl``
-  alone was started after the sign-off; its result is not in this record.
+  registers without a partner, the symptom that run 15a showed. ``signoff run ... --only rtl`` alone after the
+  sign-off (08:06 to 08:13) failed the same way, so load is not the cause here; whether the check or this build,
+  the first with every lane copy kept, is at fault was not found.
 - Passed among others: bench (11 of 11), coverage, mutants, gate-level simulation (14 of 14), equivalence, LVS, DRC,
   crossings, electrical, routing, IR drop (2.28%, 15.9 mV), power (95.1 mW, an estimate on the macros' typical-only
   views), utilization 58.83%.

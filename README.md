@@ -18,7 +18,7 @@ designed to the specification's budget as the flow's tree. The project's clock c
 tree and after routing: 347.1 ps of insertion and 70.5 ps of skew at SS, 63.9 ps at TT and 63.2 ps at FF, against
 350 ps and 80 ps (run 16: 403.4 ps and 110.5 ps at SS). The START case of the bench passes since the register block
 judges a START on the edge of its write. Setup at SS misses by 45.3 ps on 48 endpoints of the copy crossbar after the
-swap stage, so the sign-off command ends `SIGNOFF FAIL` (24 passed; failed: `slack`; `clocks` on two clock pins at 64.0 ps of slew at TT against 60 ps; `rtl` with the symptom listed under Known tool issues). The clock wiring is still routed again after routing (852
+swap stage, so the sign-off command ends `SIGNOFF FAIL` (24 passed; failed: `slack`; `clocks` on two clock pins at 64.0 ps of slew at TT against 60 ps; `rtl`, which also failed when run alone, cause not found). The clock wiring is still routed again after routing (852
 of 930 clock nets rewired by the touch-up). Every open item stands in `signoff/pending` with its figure.
 
 Run 18 was built stage by stage from an empty folder: synthesis to routing in the working tree, the touch-up, swap
@@ -49,7 +49,7 @@ typical-only views are estimates.
 | Register placement after routing | at most 0.27 um from its site | project check and sign-off placement pass | 18 |
 | IR drop | at most 3% | 2.28% (15.9 mV; macro power an estimate) | 18 |
 | Power | reported | 95.1 mW (an estimate: the macros' power rests on their typical-only views) | 18 |
-| LVS, equivalence, crossings, `rtl` | met | LVS, equivalence and crossings pass; `rtl` failed (outputs `axi_arlen[0]` to `[2]` and 65 registers reported different, with unpartnered registers), the symptom listed under Known tool issues | 18 |
+| LVS, equivalence, crossings, `rtl` | met | LVS, equivalence and crossings pass; `rtl` failed (outputs `axi_arlen[0]` to `[2]` and 65 registers reported different, with unpartnered registers), and failed again run alone; cause not found | 18 |
 | Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3, mutants 2 of 2, gate-level simulation 14 of 14 | 18 |
 
 ## Using it
