@@ -108,7 +108,8 @@ Units
        tree, accumulator, result register, write packer
    * - Cache copy
      - ``ard_copy``
-     - 4 x 4 crossbar of 256-bit words between the lanes
+     - 4 x 4 crossbar of 256-bit words between the lanes; each quarter of the words takes its select from one of
+       four equal copies of the sequencer's copy-select register
    * - Encoder port
      - ``ard_enc``
      - Write register, key and value capture registers, 256-bit broadcast register
@@ -1182,8 +1183,9 @@ port register within 5% of the period (47.15 ps) of the mean arrival at every co
 from an early tap.
 
 The AXI outputs (``axi_arvalid``, ``axi_araddr``, ``axi_arlen`` and ``axi_rready``) come straight from registers
-placed under their pins on the south edge, with no logic after them, and clocked like every other register. Synthesis
-removes the constant address and length bits, which leaves 28 registers. The run records give their slack.
+placed under their pins on the south edge, with no logic after them, and clocked like every other register. Only bit
+3 of the length has a register (the other bits are constant), and synthesis removes the constant address bits, which
+leaves 28 registers. The run records give their slack.
 
 Placed timing
 ~~~~~~~~~~~~~

@@ -698,6 +698,53 @@ estimate_parasitics -placement
 tree_statistics hosted
 puts "Clock cells added: [dict size $clock_levels] on clk, of them $copies_added gate copies"
 
+# Keep each leaf's clock slew within the limit
+# Sign-off holds clock pins to 60 ps at TT. On the placement estimate a leaf's worst sink reads 1.3 to 1.45 times at
+# SS what it reads at TT, and routing read lower than the estimate: run 18's clk_leaf_80, a BUFx3 sized for its 8
+# registers that then took a gate copy's clock pin 30 um away, read 91.8 ps at SS and 69.1 ps at TT here, and 64.0 ps
+# at TT at sign-off, the only clock pins over the limit. A leaf over 78 ps at SS here moves one size up, in at most
+# two rounds. On run 18's tree that is that buffer and four gate copies of 8 registers (79.5 to 83.5 ps at SS, 55.6
+# to 57.7 ps at TT); on run 19's, six gate copies, one of them twice (77.9 ps at worst after).
+set leaf_slew_limit 78.0
+proc leaf_output_slew {inst} {
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    set worst 0.0
+    foreach term [[$output getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set slew [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+for {set round 0} {$round < 2} {incr round} {
+    set up 0
+    foreach inst $leaf_insts {
+        set slew [leaf_output_slew $inst]
+        if {$slew <= $leaf_slew_limit} continue
+        set cell [[$inst getMaster] getName]
+        set family [expr {[string match ICG* $cell] ? $gate_family : $buffer_family}]
+        set position [lsearch -exact $family $cell]
+        if {$position < 0 || $position == [llength $family] - 1} {
+            fail "leaf [$inst getName] reads [format %.1f $slew] ps of slew at SS and has no larger size"
+        }
+        set new_cell [lindex $family [expr {$position + 1}]]
+        if {![$inst swapMaster [$db findMaster $new_cell]]} { fail "cannot size [$inst getName] to $new_cell" }
+        puts [format "Slew round %d: %s %.1f ps at SS, %s to %s" $round [$inst getName] $slew $cell $new_cell]
+        incr up
+    }
+    if {$up == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+set worst_leaf_slew 0.0
+foreach inst $leaf_insts {
+    set slew [leaf_output_slew $inst]
+    if {$slew > $worst_leaf_slew} { set worst_leaf_slew $slew }
+}
+puts [format "Worst leaf slew at SS: %.1f ps (limit here %.1f ps)" $worst_leaf_slew $leaf_slew_limit]
+if {$worst_leaf_slew > $leaf_slew_limit} { fail "a leaf is still over $leaf_slew_limit ps of slew at SS" }
+tree_statistics "slew"
+
 # Hold every clock cell in place
 # The balance rounds resize leaves in place, which overlaps their neighbours. Left PLACED, the clock cells were moved
 # by the legalization after the hold repair (one gate copy by 8.6 um, its latest register 6.7 ps later); set FIRM

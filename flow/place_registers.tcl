@@ -204,6 +204,8 @@ foreach {port stems} {axi_arvalid {u_axi.axi_arvalid u_axi.arvalid_q axi_arvalid
     set insts [register $stems]
     foreach inst $insts {
         set bit [lindex [regexp -inline {\[\d+\]} [string map {\\ {}} [$inst getName]]] 0]
+        # ARLEN is 7 or 15: its one register is bit 3 (u_axi.arlen_q_reg, a one-bit vector named without its index)
+        if {$bit eq "" && $port eq "axi_arlen"} { set bit {[3]} }
         set bterm [$block findBTerm $port$bit]
         if {$bterm eq "NULL"} { fail "no port $port$bit for [$inst getName]" }
         set box [$bterm getBBox]

@@ -39,7 +39,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 50
+# The margin is 30 ps: the extracted routing read 56.3 ps (run 16) and 92.7 ps (run 18) worse than these parasitics
+# at the worst endpoint, which a margin of 10 ps left to the stages after routing (run 18: -45.3 ps after them).
+repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 50
 # Hold at FF, the chains included: the routed clock moved run 09's hold from 1.8 ps after the tree to -26.8 ps here.
 # On run 09's tree this repair took 9 minutes for 1,241 buffers and left +4.8 ps at FF on global-route parasitics.
 set before_hold [llength [$block getInsts]]

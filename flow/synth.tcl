@@ -30,10 +30,11 @@ setattr -mod -set keep_hierarchy 1 {*}$unit_modules
 
 # Keep the per-lane copies of broadcast registers apart
 # Equal flops are merged by opt, which would put one flop in front of all four lanes again.
-# The three wire sets are joined (%u) before the step to their drivers: without the joins only the last set's flops
-# were kept, and the g_lane and wb_lane copies were merged into lane 0's (builds up to run 16).
+# The wire sets are joined (%u) before the step to their drivers: without the joins only the last set's flops were
+# kept, and the g_lane and wb_lane copies were merged into lane 0's (builds up to run 16). The copy select's four
+# copies, one for each quarter of the crossbar, are kept the same way.
 yosys proc
-select -set lane_copies w:*g_lane_* w:*wb_lane_* %u w:*weight_data* %u %ci1 t:*dff* %i
+select -set lane_copies w:*g_lane_* w:*wb_lane_* %u w:*weight_data* %u w:*copy_parent* %u %ci1 t:*dff* %i
 select -count @lane_copies
 setattr -set keep 1 @lane_copies
 

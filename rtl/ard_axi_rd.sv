@@ -66,7 +66,7 @@ module ard_axi_rd (
   logic [31:7]  emb_addr;
   logic         arvalid_q;
   logic [31:0]  araddr_q;
-  logic [7:0]   arlen_q;
+  logic [3:3]   arlen_q;
   logic         ar_clk;
   logic         count_clk;
   logic         count_load;
@@ -240,16 +240,19 @@ module ard_axi_rd (
   always_ff @(posedge ar_clk) begin
     if (issue_emb) begin
       araddr_q <= {emb_addr, 7'd0};
-      arlen_q <= 8'd7;
+      arlen_q[3] <= 1'b0;
     end else begin
       araddr_q <= {weight_addr_q, 8'd0};
-      arlen_q <= 8'd15;
+      arlen_q[3] <= 1'b1;
     end
   end
 
   assign axi_arvalid = arvalid_q;
   assign axi_araddr = araddr_q;
-  assign axi_arlen = arlen_q;
+  // A burst is 8 beats (an embedding row) or 16 (a weight block): ARLEN is 7 or 15, and only bit 3 needs a register
+  // (kept as bit 3, so that it goes by its port's bit). Bits 2..0 registered as well were constant flops that
+  // synthesis removed, leaving the final netlist without the RTL's registers for them (run 18's rtl check).
+  assign axi_arlen = {4'd0, arlen_q[3], 3'd7};
 
   // Bursts issued and not yet ended by their last beat
   assign issued_next = issued_q + {3'd0, issue} - {3'd0, burst_done};

@@ -5,7 +5,7 @@ module ard_copy (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         copy_en,
-  input  logic [7:0]   copy_parent,
+  input  logic [3:0][7:0] copy_parent,
   input  logic [255:0] cap_word0,
   input  logic [255:0] cap_word1,
   input  logic [255:0] cap_word2,
@@ -36,9 +36,12 @@ module ard_copy (
   end
 
   // Pick each lane's parent word
+  // Each quarter of the words takes its select from a copy of its own.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      selected[lane] = source[copy_parent[2*lane +: 2]];
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        selected[lane][64*quarter +: 64] = source[copy_parent[quarter][2*lane +: 2]][64*quarter +: 64];
+      end
     end
   end
 

@@ -383,14 +383,15 @@ module ard_requant
     s5_round_up <= s4_shifted[0] & (s4_sticky | s4_shifted[1]);
   end
 
-  // Register the table index of a norm setup
+  // Read the table for a norm setup
   // The store lands a cycle after stage 2, long before the first apply of that lane reads it.
   logic [20:0] s2_mean_scaled;
   logic [6:0]  s2_table_index;
   logic        s2_setup;
   logic        setup_valid;
   logic [1:0]  setup_lane;
-  logic [6:0]  setup_index;
+  logic [15:0] s2_table_value;
+  logic [15:0] setup_table_value;
   logic        setup_zero;
   logic [2:0]  setup_exponent;
 
@@ -405,21 +406,23 @@ module ard_requant
     end
   end
 
+  // The table is read in stage 2 and its value registered, the structure that synthesis gives a table behind a
+  // registered index; with the index registered instead, the final netlist had no register for the RTL's index
+  // (run 18's rtl check).
+  ard_rsqrt_rom u_rsqrt_rom (
+    .idx   (s2_table_index),
+    .value (s2_table_value)
+  );
+
   always_ff @(posedge s3_gclk) begin
     setup_lane <= s2_tag[TAG_BITS-1 -: 2];
-    setup_index <= s2_table_index;
+    setup_table_value <= s2_table_value;
     setup_zero <= (s2_mean == 15'd0);
     setup_exponent <= s2_exponent[3:1];
   end
 
   // Store the norm scale and shift of one lane
-  logic [15:0] setup_table_value;
   logic        norm_gclk;
-
-  ard_rsqrt_rom u_rsqrt_rom (
-    .idx   (setup_index),
-    .value (setup_table_value)
-  );
 
   ard_clock_gate u_norm_gate (
     .clk     (clk),
@@ -534,12 +537,13 @@ module ard_requant
   assign score_dest = s7_tag[25];
 
   // Commit after the last lane
+  // The last lane's write-back valid is the commit's cue. A register of its own had the same input and reset, and
+  // synthesis merged the two (run 18).
   logic       commit_gclk;
-  logic       s7_commit_next;
 
   ard_clock_gate u_commit_gate (
     .clk     (clk),
-    .en      (s7_commit_next | rst),
+    .en      (wb_lane_valid[3] | rst),
     .test_en (scan_en),
     .gclk    (commit_gclk)
   );
@@ -569,7 +573,6 @@ module ard_requant
       s6_valid <= 1'b0;
       s7_valid <= 1'b0;
       wb_lane_valid <= 4'd0;
-      s7_commit_next <= 1'b0;
       score_valid <= 1'b0;
       wb_lane_commit <= 4'd0;
       wb_commit <= 1'b0;
@@ -589,10 +592,9 @@ module ard_requant
       for (int lane = 0; lane < 4; lane++) begin
         wb_lane_valid[lane] <= s6_valid && s6_tag[27] && (s6_lane == 2'(lane));
       end
-      s7_commit_next <= s6_valid && s6_tag[27] && (s6_lane == 2'd3);
       score_valid <= s6_valid && s6_tag[26];
-      wb_lane_commit <= {4{s7_commit_next}};
-      wb_commit <= s7_commit_next;
+      wb_lane_commit <= {4{wb_lane_valid[3]}};
+      wb_commit <= wb_lane_valid[3];
     end
   end
 

@@ -89,7 +89,7 @@ module ard_seq
   output logic [3:0][8*ARD_LANE_MULTS-1:0] weight_data,
 
   output logic                        copy_en,
-  output logic [7:0]                  copy_parent,
+  output logic [3:0][7:0]             copy_parent,
 
   output logic                        rq_flush,
   output logic                        op_valid,
@@ -1093,13 +1093,16 @@ module ard_seq
     .gclk    (merge_gclk)
   );
 
+  // The copy select is held in four equal copies, one for each quarter of the crossbar's words. One register drove
+  // 2,048 crossbar registers' selects through a repeater tree of about 420 ps at SS, and setup at SS missed by 45.3 ps
+  // on it (run 18). Synthesis keeps the copies apart (flow/synth.tcl).
   always_ff @(posedge merge_gclk) begin
     if (rst) begin
       merge_cycles <= 8'd0;
-      copy_parent <= 8'd0;
+      copy_parent <= '0;
     end else begin
       merge_cycles <= merge_cycles_in;
-      copy_parent <= surv_parent;
+      copy_parent <= {4{surv_parent}};
     end
   end
 

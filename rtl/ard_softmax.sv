@@ -187,8 +187,12 @@ module ard_softmax (
   logic        d_valid;
   logic [1:0]  d_lane;
   logic [1:0]  d_kind;
-  logic [40:0] d_partial;
-  logic [40:0] d_carry;
+  // Bits 6..0 of the carry row are zero. A carry row is the majority of three rows shifted by one, so it starts one
+  // bit above the second-lowest start among them: at bit 2 in level 1 (rows from bits 0, 1 and 2), then at the
+  // latest 3, 4, 5, 6 and 7 in levels 2 to 6. Bits 6..0 of the sum row therefore pass through the add without a
+  // carry and never reach bits 40..15, so neither row registers them.
+  logic [40:7] d_partial;
+  logic [40:7] d_carry;
   logic [25:0] d_added;
 
   always_ff @(posedge clk) begin
@@ -202,13 +206,13 @@ module ard_softmax (
   always_ff @(posedge clk) begin
     d_lane <= c_lane;
     d_kind <= c_kind;
-    d_partial <= c_level6[0];
-    d_carry <= c_level6[1];
+    d_partial <= c_level6[0][40:7];
+    d_carry <= c_level6[1][40:7];
     d_added <= c_added;
   end
 
   // Update stage D: rescaled sum, (S * e >> 15) + 32768
-  logic [40:0] d_product;
+  logic [40:7] d_product;
   logic [25:0] d_next_sum;
 
   assign d_product = d_partial + d_carry;

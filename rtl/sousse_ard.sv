@@ -185,7 +185,7 @@ module sousse_ard
   logic [255:0]                copy_word2;
   logic [255:0]                copy_word3;
   logic                        copy_en;
-  logic [7:0]                  copy_parent;
+  logic [3:0][7:0]             copy_parent;
 
   // Requantize, write-back and scores
   logic                        rq_flush;
