@@ -208,16 +208,18 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
      - A gate copy's clock comes about 33 ps before its registers', OCV and the enable's spread add more, and each
        copy must keep the gate's test enable.
      - Medium
-     - The copies share the gate's enable and test pins. Setup on the enable pins at SS and the scan shift
-       simulation on the netlist after the tree are not yet run.
-     - Not yet run
+     - The copies share the gate's enable and test pins. In run 19 the sign-off's setup at SS passes on every
+       endpoint, the copies' enable pins among them (the reset's paths to three gate copies of lane 0 at +7.0 to
+       +8.6 ps in the swap stage's report), and the project's scan shift simulation passes on the final netlist.
+     - Run 19
    * - C7
      - The budget's stages are costed alone, at their own input slews, without the pin's input transition, an M4
        RC or a routing allowance for insertion.
      - Medium
      - None yet. The tree-stage arrivals of run 17 are compared with the budget level by level in its record.
-       Routing added 8.6 ps of insertion to the tree's estimate in run 18, more than the budget's allowance.
-     - Run 17 (tree stage); run 18 (routed insertion only)
+       Routing added 8.6 ps of insertion to the tree's estimate in run 18 and 6.9 ps in run 19, more than the
+       budget's allowance.
+     - Run 17 (tree stage); runs 18 and 19 (routed insertion only)
    * - C8
      - The trunk ends about 7 um off the centre of the register area, taps may fall on the centre macros, and
        legalization beside the scripted slices may move registers.

@@ -975,6 +975,12 @@ the macros' clock pins.
 * Early gate copies. A gate copy still at ICGx1 with at most four registers that comes more than 24 ps early takes
   its clock from the nearest leaf buffer of ungated registers within 40 um, one copy to a buffer. These are the
   lanes' copies of one register under one gate, which lie a lane apart.
+* Slew. A leaf whose worst clock pin reads over 78 ps at SS on the placement estimate moves one size up, in at most
+  two rounds, and the script fails if one is still over. The specification's limit is 60 ps at TT; on the estimate
+  a leaf reads 1.3 to 1.45 times at SS what it reads at TT, and routing read lower than the estimate for run 18's
+  worst leaf (a leaf buffer at 91.8 ps at SS and 69.1 ps at TT on the estimate read 64.0 ps at TT at sign-off). The
+  rule does not yet meet the limit: in run 19, 18 clock pins read up to 64.02 ps at TT at sign-off behind an ICGx5
+  gate copy of 32 registers that read under 78 ps here, so routing read that leaf higher than the estimate.
 * Macros. Each macro's clock comes from the quadrant taps through two buffers of its own (Macro clock pins, below).
 * Held in place. The clock cells are then legalized and set FIRM, so the repair after the tree, the repair after
   global routing and every later legalization move only other cells. The script fails if the repair changed the
@@ -982,9 +988,9 @@ the macros' clock pins.
 
 The project's clock report (``scripts/clock_report.tcl``) gives insertion and skew over every register of ``clk``
 at SS, TT and FF after the tree (``make check-clock-tree``) and after routing (``make check-clock-route``). The
-figures of each run are in ``runs/``; run 18 is the first flow run with this tree. The tree builder's tree of runs 07
-to 16 (403.4 ps and 110.5 ps at SS after routing in run 15) and the trace of its latest path are in
-``runs/17-designed-tree.rst``.
+figures of each run are in ``runs/``; run 18 is the first flow run with this tree, run 19 its first build in one
+command from an empty folder. The tree builder's tree of runs 07 to 16 (403.4 ps and 110.5 ps at SS after routing in
+run 15) and the trace of its latest path are in ``runs/17-designed-tree.rst``.
 
 Budget
 ~~~~~~

@@ -176,14 +176,16 @@ check-scan-sim-bad:
 
 # Clock wires kept from the routing stage to the final database
 # Each database's clock nets are fingerprinted in a session of its own; the comparison of neighbouring stages shows
-# which stage rewired them, and the check fails if the final wiring differs from the router's.
+# which stage rewired them, and the check fails if the final wiring differs from the router's. Each comparison's
+# first line is shown through sed, which reads to the end: through head -1, a comparison that printed a second line
+# after head had closed failed with a broken pipe under pipefail and stopped the target (run 19).
 CLOCK_WIRE_STAGES := route eco touchup swap final
 $(FLOW)/reports/clock_wires_%.txt: $(FLOW)/%.odb
 	@mkdir -p $(@D)
 	CLOCK_WIRES_DB=$< CLOCK_WIRES_OUT=$@ $(OPENROAD) scripts/clock_wires.tcl > $(LOGS)/clock_wires_$*.log 2>&1 || { tail -5 $(LOGS)/clock_wires_$*.log; exit 1; }
 check-clock-wires: $(foreach stage,$(CLOCK_WIRE_STAGES),$(FLOW)/reports/clock_wires_$(stage).txt)
 	@set -- $(CLOCK_WIRE_STAGES); while [ $$# -gt 1 ]; do \
-		echo "$$1 to $$2:"; tclsh scripts/clock_wire_compare.tcl $(FLOW)/reports/clock_wires_$$1.txt $(FLOW)/reports/clock_wires_$$2.txt | head -1; shift; done
+		echo "$$1 to $$2:"; tclsh scripts/clock_wire_compare.tcl $(FLOW)/reports/clock_wires_$$1.txt $(FLOW)/reports/clock_wires_$$2.txt | sed -n 1p; shift; done
 	tclsh scripts/clock_wire_compare.tcl $(FLOW)/reports/clock_wires_route.txt $(FLOW)/reports/clock_wires_final.txt --kept
 
 check-clock-wires-bad:

@@ -189,6 +189,16 @@ table.
      - 0
      - 0 router; sign-off DRC passes
      - 94,036 cells after synthesis; clock 347.1 ps and 70.5 ps at SS after routing; 9,854 hold buffers
+   * - 19
+     - RTL registers as synthesis builds them; four copies of the copy select; leaf slew rule; global-route margin
+       30 ps
+     - one ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+     - +1.8 (sign-off, SS)
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0 router; sign-off DRC passes
+     - 94,463 cells after synthesis; clock 342.0 ps and 68.5 ps at SS after routing; 9,906 hold buffers
 
 Records
 -------
@@ -240,6 +250,9 @@ Records
 - ``18-designed-tree-flow.rst``: the designed tree in the flow, its trials on the new scan database, the clock after
   the tree and after routing, the stages after routing with the ECO off, hold buffers by stage, the clock wiring and
   the sign-off verdict.
+- ``19-clean-run.rst``: one ``make signoff`` from an empty build with nothing else on the machine; the RTL registers
+  that the ``rtl`` check had found without a partner, the copy select's copies, the leaf slew rule; stage tables,
+  the sign-off verdict and the project's checks, and a before-and-after table against runs 15 and 16.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 18's final DEF (after the touch-up and the swap stage).
+from run 19's final DEF (after the touch-up and the swap stage).

@@ -9,48 +9,49 @@ driven by make.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 18 (`runs/18-designed-tree-flow.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 19 (`runs/19-clean-run.rst`).
 
 ## Status
 
-**The block is not signed off.** Run 18 (`runs/18-designed-tree-flow.rst`) is the first build with the clock tree
-designed to the specification's budget as the flow's tree. The project's clock check passes at every corner after the
-tree and after routing: 347.1 ps of insertion and 70.5 ps of skew at SS, 63.9 ps at TT and 63.2 ps at FF, against
-350 ps and 80 ps (run 16: 403.4 ps and 110.5 ps at SS). The START case of the bench passes since the register block
-judges a START on the edge of its write. Setup at SS misses by 45.3 ps on 48 endpoints of the copy crossbar after the
-swap stage, so the sign-off command ends `SIGNOFF FAIL` (24 passed; failed: `slack`; `clocks` on two clock pins at 64.0 ps of slew at TT against 60 ps; `rtl`, which also failed when run alone, cause not found). The clock wiring is still routed again after routing (852
-of 930 clock nets rewired by the touch-up). Every open item stands in `signoff/pending` with its figure.
+**The block is not signed off.** Run 19 (`runs/19-clean-run.rst`) is one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder, in a fresh clone at `84d986c` with nothing else on the machine (4 hours 22 minutes: 3 hours
+11 minutes of flow, 57 minutes of sign-off command, 14 minutes of project checks). Setup at SS (+1.8 ps), hold at FF
+(+2.3 ps), the port registers' spread (27.7 ps against 47.15 ps), the `rtl` check and the project's clock check
+(342.0 ps and 68.5 ps at SS after routing, 64.8 ps of skew at TT and 66.5 ps at FF) pass. The sign-off command ended
+`SIGNOFF FAIL` (24 passed) only because three rows of `signoff/pending` (run 18's setup miss and the `rtl` check's
+two rows) had nothing left to fail; they are out. What stays open, each in `signoff/pending` with its figure:
 
-Run 18 was built stage by stage from an empty folder: synthesis to routing in the working tree, the touch-up, swap
-stage and views in a clone at `d807d90` with a copy of the build, and the sign-off command (`--record`) on that clone
-alone but for the project's checks in its first minutes. It was not yet repeated as one `make signoff` from an empty
-folder. Release 1.0 (run 16, below) is unchanged.
+- clock-pin slew at TT: 18 of 17,584 clock pins at up to 64.02 ps against 60 ps, behind gate copies that the tree's
+  slew rule, read on the placement estimate, passed;
+- the clock wiring, still routed again by the touch-up (829 of 921 clock nets), the one project check that fails.
+
+Release 1.0 (run 16, below) is unchanged.
 
 ## Targets and results
 
-Every figure names the run that made it. Run 18 is the first build with the designed clock tree
-(`runs/18-designed-tree-flow.rst`); run 16 is release 1.0's build from an empty folder (`runs/16-release-build.rst`);
-run 17 is the clock budget and the trials of the tree (`runs/17-designed-tree.rst`). Figures that rest on the SRAMs'
-typical-only views are estimates.
+Every figure names the run that made it. Run 19 is one `make signoff SIGNOFF_ARGS=--record` from an empty build
+(`runs/19-clean-run.rst`); run 18 is the first build with the designed clock tree (`runs/18-designed-tree-flow.rst`);
+run 16 is release 1.0's build from an empty folder (`runs/16-release-build.rst`); run 17 is the clock budget and the
+trials of the tree (`runs/17-designed-tree.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | missed: -45.3 ps (sign-off, extracted, 49 of 37,589 endpoints, -0.625 ns in all) (sign-off, extracted), 48 endpoints of the copy crossbar at -45.3 ps after the swap stage; run 16: +3.5 ps | 18, 16 |
-| Hold at FF | WNS >= 0 | +1.5 ps, both modes (sign-off); 9,854 hold buffers (6,804 after the tree, 438 at global route, 2,612 in the touch-up; run 16: 8,753) | 18 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 347.1 ps and 70.5 ps at SS after routing, 299.7 ps and 63.9 ps at TT, 278.7 ps and 63.2 ps at FF; 340.6 ps and 64.1 ps at SS after the tree (run 16: 403.4 ps and 110.5 ps at SS) | 18 |
-| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 33.7 ps (sign-off, worst corner) | 18 |
-| Slew and capacitance | 320 ps (Liberty and SDC) | 0 pins over (sign-off electrical check passes); clock-pin slew 64.0 ps at TT on 2 of 17,560 pins, over the sign-off's 60 ps | 18 |
-| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 18; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
-| Beam merge | at most 9 cycles | 8 cycles | 18 |
-| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,036 synthesized standard cells and 8 macros (-0.3% from the corrected plan, +91.9% from the first estimate), with every lane copy kept | 18 |
-| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125 | 18 |
-| SLVT share | at most 32% of cells | not read for run 18 (277 cells moved to SLVT by the swap stage); run 16: 3.18%; utilization 58.83% | 18 |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC passes | 18 |
-| Register placement after routing | at most 0.27 um from its site | project check and sign-off placement pass | 18 |
-| IR drop | at most 3% | 2.28% (15.9 mV; macro power an estimate) | 18 |
-| Power | reported | 95.1 mW (an estimate: the macros' power rests on their typical-only views) | 18 |
-| LVS, equivalence, crossings, `rtl` | met | LVS, equivalence and crossings pass; `rtl` failed (outputs `axi_arlen[0]` to `[2]` and 65 registers reported different, with unpartnered registers), and failed again run alone; cause not found | 18 |
-| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3, mutants 2 of 2, gate-level simulation 14 of 14 | 18 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +1.8 ps (sign-off, extracted; worst path in lane 1's write packer); run 18: -45.3 ps on the copy crossbar | 19 |
+| Hold at FF | WNS >= 0 | +2.3 ps, both modes (sign-off; an input port's path); 9,906 hold buffers (6,927 after the tree, 264 at global route, 2,715 in the touch-up; run 18: 9,854) | 19 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 342.0 ps and 68.5 ps at SS after routing, 296.6 ps and 64.8 ps at TT, FF in `runs/19-clean-run.rst`; 335.1 ps and 64.3 ps at SS after the tree (run 16: 403.4 ps and 110.5 ps at SS) | 19 |
+| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 27.7 ps (sign-off, functional mode, worst corner) | 19 |
+| Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | 0 pins over (worst 314.3 ps at SS); clock-pin slew 64.02 ps at TT on 18 of 17,584 pins, over the sign-off's 60 ps | 19 |
+| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 19; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
+| Beam merge | at most 9 cycles | 8 cycles | 19 |
+| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,463 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,455) | 19 |
+| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.17% at the floorplan, 58.88% at sign-off | 19 |
+| SLVT share | at most 32% of cells | not read for run 19 (45 cells moved to SLVT by the swap stage); run 16: 3.18% | 19, 16 |
+| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC passes | 19 |
+| Register placement after routing | at most 0.27 um from its site | sign-off placement passes; project check in `runs/19-clean-run.rst` | 19 |
+| IR drop | at most 3% | 2.47% (17.3 mV; macro power an estimate) | 19 |
+| Power | reported | 95.0 mW (an estimate: the macros' power rests on their typical-only views) | 19 |
+| LVS, equivalence, crossings, `rtl` | met | pass; `rtl` rests 1 of 55,257 compare points (`u_seq.offset[0]`) on random cycles | 19 |
+| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3 (99.7% of lines, 99.2% of branches), mutants 27 of 30 and 17 of 20, gate-level simulation 14 of 14 | 19 |
 
 ## Using it
 
@@ -62,7 +63,7 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 | `.ci/run` | the test command, run by CI: the lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset, scan, clock-wire and clock-stage checks and of the touch-up's SPEF filter |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 90 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, touch-up, swap stage, views), then the sign-off command and after it the project's checks (5 hours 24 minutes on 6 threads in run 16 with the timing ECO, the sign-off command 51 minutes of it) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, touch-up, swap stage, views), then the sign-off command and after it the project's checks (run 19: 3 hours 11 minutes of flow, 57 minutes of sign-off command, then the checks, on 6 threads) |
 | `make signoff ECO=1` | the same with the timing ECO on the routed database, which routes every signal net again (the default in runs 10 to 17) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views for chip integration in `build/handoff`: routed GDS, LEF abstract, netlist, SDC of each mode, SPEF, Liberty at SS and FF, register placement report, and their read-back under an SoC-side top with every port timed (`doc/integration.rst`) |
@@ -97,9 +98,13 @@ simulation open on the START case); `make handoff` then built every view and its
   equal in the two runs. In the failing run, the folder of its second read of the RTL (`rtl/read_slang-optimised`),
   the step that pairs merged, recoded and constant registers, was last changed 130 s after that read began instead
   of about 15 s, and its log was written again and left empty; the final comparison then treated those registers as
-  unpartnered. Two `--only rtl` runs on the same build under a release route passed (7 of 7, 482 s and 425 s). A
-  sign-off run is therefore made with nothing else on the machine, and a failing `rtl` with notes of unpartnered
-  registers is run again alone with `--only rtl --out` a folder of its own, both results recorded.
+  unpartnered. Run 18's build failed it in the sign-off and again alone. Every register left without a partner there
+  was one that synthesis had removed, moved or merged: constant ARLEN bits, product bits that are never read, a
+  table index that synthesis moved to the table's output, and a duplicate of a lane's valid flop. With the RTL
+  holding those registers as synthesis builds them (`runs/19-clean-run.rst`), run 19's sign-off passed `rtl` with
+  all but one compare point proved. A sign-off run is still made with nothing else on the machine, and a failing
+  `rtl` with notes of unpartnered registers is run again alone with `--only rtl --out` a folder of its own, both
+  results recorded.
 - Verilator returns 0 for a whole part-select whose start is negative (verilator/verilator issue 1027). Yosys writes a
   variable part-select that way, so the RTL as Yosys reads it failed the mutant flow. The lane's write packer uses
   shifts instead, which was proved equal by a SAT miter.
@@ -111,20 +116,21 @@ simulation open on the START case); `make handoff` then built every view and its
 
 ## Known weaknesses
 
-- Setup at SS misses by 45.3 ps after the swap stage on 48 endpoints (run 18), 47 of them registers of the copy
-  crossbar. The copy select (`u_seq.copy_parent`) reaches 2,048 registers through BUFx24 and BUFx16f repeaters
-  (about 420 ps to the last mux), and the worst capture register sits behind an ICGx1 gate copy clocked 40.5 ps
-  before the launch register. Run 16's timing ECO met these paths with swaps from -46.3 ps; run 18 starts 38 ps
-  worse and its swap stage runs out of cells to swap. A register copy of the select per quadrant, or a later clock
-  for those leaves, was not tried.
-- The clock insertion at SS has 2.9 ps of margin after routing (347.1 ps, run 18); routing added 6.5 ps to the tree's
-  estimate, more than the budget's routing allowance (`doc/specification.rst`, Clock tree, Budget).
-- The clock wiring is not kept after routing: run 18's touch-up rewired 852 of the 930 clock nets
+- The timing margins are thin: setup +1.8 ps at SS and hold +2.3 ps at FF at sign-off (run 19). The extracted
+  routing reads about 95 ps worse than the global-route parasitics at the worst endpoint (run 19: +29.1 ps with a
+  margin of 30 ps at global route, -67.0 ps routed; run 18: 92.7 ps), and the stages after routing close the rest
+  (the touch-up's reroute to -48.6 ps, then 45 cells to SLVT). Why the two parasitic views differ so much on those
+  paths was not traced.
+- Clock pins over the sign-off's slew limit: 18 of 17,584 at up to 64.02 ps at TT against 60 ps (run 19), the worst
+  behind an ICGx5 gate copy of 32 registers. The tree's slew rule reads the placement estimate (78 ps at SS), which
+  read that leaf lower than routing did; the rule was set from one probe of run 18's tree.
+- The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
+- The clock wiring is not kept after routing: run 19's touch-up rewired 829 of the 921 clock nets
   (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
   touch-up has routed the whole design again in every run so far. Without it, an incremental route stopped with
   DRT-1231 on a scan flop's SI pin; holding the clock nets as special nets during an incremental route kept all 2,706
   clock wires of run 16's database in a trial but left one short under a new hold buffer. Neither is in the flow.
-- The hold buffers did not fall with the skew: 9,854 in run 18 against 8,753 in run 16. On the tree before its
+- The hold buffers did not fall with the skew: 9,906 in run 19 (9,854 in run 18) against 8,753 in run 16. On the tree before its
   repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF; the macros are clocked
   18 to 60 ps before the register mean at SS after routing, where run 16's tree clocked them up to 85 ps before it.
 - `report_clock_latency` stops with `invalid command name "1f"` once the tree script's procedures are defined; the
@@ -136,9 +142,9 @@ simulation open on the START case); `make handoff` then built every view and its
 - With `ECO=1`, the ECO's cell counts include the filler cells, which it takes out after its snapshot and puts back at the end
   (`eco.txt`: 785,898 cells removed and -239 added, for 163 cells new, resized or moved).
 - The fitted wire RC rests on one routed database (run 09's), with little wire mainly on M2 (60 nets).
-- Six mutant survivors have no port-level test (`signoff run signoff/sousse_ard.toml --only mutants` on the bench
-  of commit `80a9371` passed its bars at 27 of 30 and 17 of 20; the seventh, a weight-buffer half flagged full only
-  after the next half, is caught since that commit by the held weight beats of `axi_faults` step 4). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
+- Six mutant survivors have no port-level test (run 19's sign-off passed the bars at 27 of 30 and 17 of 20, the
+  survivors numbered 8, 18, 27, 101, 103 and 105; the seventh, a weight-buffer half flagged full only
+  after the next half, is caught since commit `80a9371` by the held weight beats of `axi_faults` step 4). A held valid bit of a top-4 list is set before it is ever read, because every beam inserts all 1,024 scores.
   The core's request arming after reset differs only if a request is still high when the core leaves reset, which the
   minimum reset length prevents. The weight buffer's flush on abort is repeated by START in the cycle the step begins.
   The reset values of two lane valid bits are overwritten by the first element of every row. A rotation register in
