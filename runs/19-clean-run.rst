@@ -155,12 +155,22 @@ left to fail; open ``clocks``.
   failure failed as having nothing under them, and are out.
 - ``clocks``: open on its pending rows: clock-pin slew 64.02 ps at TT on ``u_lane0.rx_copy_word[35]_reg/CLK``, 18
   of 17,584 pins over 60 ps, in both modes. That register hangs on ``u_lane0.u_rx_copy_gate.u_icg_leaf_567``, an
-  ICGx5 gate copy of 32 registers, which the slew rule passed on the estimate. Port registers' spread 25.3 ps at SS,
+  ICGx5 gate copy of 32 registers, which the slew rule passed on the estimate: the same probe as run 18's, on this
+  run's tree database after the run, reads that leaf at 64.9 ps at SS on the estimate, 22nd among the leaves, where
+  sign-off reads 64.02 ps at TT on the routing. Routing made that leaf about a third slower than the estimate, so no
+  limit on the estimate that the other leaves meet would have caught it; a slew repair of the clock leaves on the
+  routed extraction would. Port registers' spread 25.3 ps at SS,
   25.7 ps at TT and 27.7 ps at FF in the functional mode against 47.15 ps.
 - Passed among others: bench (11 of 11), coverage (99.7% of lines, 99.2% of branches), mutants (27 of 30, 17 of 20;
   survivors 8, 18, 27, 101, 103 and 105), gate-level simulation (14 of 14), equivalence, LVS, DRC, crossings,
   electrical (worst signal slew 314.3 ps at SS against 320 ps), routing, IR drop (2.47%, 17.3 mV), power (95.0 mW,
   an estimate on the macros' typical-only views), utilization 58.88%.
+
+After the run, with the three spent rows out of ``signoff/pending`` (copied into the clone), ``signoff run
+signoff/sousse_ard.toml --only rtl,slack,clocks --out`` a folder of its own on the same build (13:17 to 13:44, beside
+a CI run of the repository): ``rtl`` PASS (7 of 7, 1 of 55,257 points on random cycles, 471 s), ``slack`` PASS (45 of
+45), ``clocks`` OPEN on its two pending rows; ``SIGNOFF PARTIAL``. A whole run on this build with the present
+pending rows would therefore end ``SIGNOFF OPEN``, not ``SIGNOFF PASS``; that whole run was not made.
 
 Project checks
 --------------

@@ -123,7 +123,8 @@ simulation open on the START case); `make handoff` then built every view and its
   paths was not traced.
 - Clock pins over the sign-off's slew limit: 18 of 17,584 at up to 64.02 ps at TT against 60 ps (run 19), the worst
   behind an ICGx5 gate copy of 32 registers. The tree's slew rule reads the placement estimate (78 ps at SS), which
-  read that leaf lower than routing did; the rule was set from one probe of run 18's tree.
+  read that leaf at only 64.9 ps at SS; routing made it about a third slower, so the leaves need a slew repair on the
+  routed extraction, which the flow does not have.
 - The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
 - The clock wiring is not kept after routing: run 19's touch-up rewired 829 of the 921 clock nets
   (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
