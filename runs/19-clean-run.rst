@@ -205,6 +205,14 @@ Project checks
   swap to final views 921 kept; route to final, the check itself, ``CLOCK WIRES FAIL`` (829 rewired). The target now
   shows the first line through ``sed``, which reads to the end (``flow/backend.mk``, after this run).
 
+Hand-off
+--------
+
+``make handoff`` in the same clone after the checks (13:45 to 13:48): GDS, LEF abstract (628 pins, 91 obstruction
+rectangles on 13 layers), netlist, SDC of each mode, SPEF, Liberty at SS and FF, and the register placement report
+(``PLACEMENT PASS``); the read-back under the SoC-side top ended ``HANDOFF PASS: every view read, every port timed at
+SS and FF``.
+
 Before and after
 ----------------
 
