@@ -975,12 +975,15 @@ the macros' clock pins.
 * Early gate copies. A gate copy still at ICGx1 with at most four registers that comes more than 24 ps early takes
   its clock from the nearest leaf buffer of ungated registers within 40 um, one copy to a buffer. These are the
   lanes' copies of one register under one gate, which lie a lane apart.
-* Slew. A leaf whose worst clock pin reads over 78 ps at SS on the placement estimate moves one size up, in at most
-  two rounds, and the script fails if one is still over. The specification's limit is 60 ps at TT; on the estimate
-  a leaf reads 1.3 to 1.45 times at SS what it reads at TT, and routing read lower than the estimate for run 18's
-  worst leaf (a leaf buffer at 91.8 ps at SS and 69.1 ps at TT on the estimate read 64.0 ps at TT at sign-off). The
-  rule does not yet meet the limit: in run 19, 18 clock pins read up to 64.02 ps at TT at sign-off behind an ICGx5
-  gate copy of 32 registers that read under 78 ps here, so routing read that leaf higher than the estimate.
+* Slew. A leaf whose worst clock pin reads over 54 ps at SS on the placement estimate moves one size up its slew
+  family, in at most three rounds; the slew family is the balance family without ICGx4DC, which is faster than ICGx5
+  but drives a slower edge, so that an ICGx5 or ICGx4DC goes to ICGx6p67DC. The specification's limit is 60 ps at
+  TT. Routing lays the leaf nets mostly on M2 and M3, and run 19's routed extraction read its dense leaves up to
+  1.22 times the estimate at SS, with TT at 0.82 times SS for gate copies; 54 x 1.22 x 0.82 is 54 ps at TT. With the
+  rule's sizes put in place on run 19's routed database, its worst clock pin read 55.7 ps at TT, against 64.02 ps
+  at sign-off with run 19's sizes (``runs/20-leaf-slew.rst``); no routed build has these sizes yet. A leaf at the
+  largest size that is still over the limit is listed and left (one in run 20's trial: 8 lane copies over 80 um,
+  whose wire the router lays partly on M6, 48.0 ps at TT routed in run 19); any other leaf over it stops the stage.
 * Macros. Each macro's clock comes from the quadrant taps through two buffers of its own (Macro clock pins, below).
 * Held in place. The clock cells are then legalized and set FIRM, so the repair after the tree, the repair after
   global routing and every later legalization move only other cells. The script fails if the repair changed the

@@ -699,13 +699,23 @@ tree_statistics hosted
 puts "Clock cells added: [dict size $clock_levels] on clk, of them $copies_added gate copies"
 
 # Keep each leaf's clock slew within the limit
-# Sign-off holds clock pins to 60 ps at TT. On the placement estimate a leaf's worst sink reads 1.3 to 1.45 times at
-# SS what it reads at TT, and routing read lower than the estimate: run 18's clk_leaf_80, a BUFx3 sized for its 8
-# registers that then took a gate copy's clock pin 30 um away, read 91.8 ps at SS and 69.1 ps at TT here, and 64.0 ps
-# at TT at sign-off, the only clock pins over the limit. A leaf over 78 ps at SS here moves one size up, in at most
-# two rounds. On run 18's tree that is that buffer and four gate copies of 8 registers (79.5 to 83.5 ps at SS, 55.6
-# to 57.7 ps at TT); on run 19's, six gate copies, one of them twice (77.9 ps at worst after).
-set leaf_slew_limit 78.0
+# Sign-off holds clock pins to 60 ps at TT. In run 19's routing the leaf nets lie mostly on M2 and M3, below the clock
+# layers (u_icg_leaf_567: 23 um on M2, 29 um on M3, 15 um on M4), and this estimate reads the dense ones low. Run 19's
+# routed extraction against its tree's estimate, leaf by leaf at SS (runs/20-leaf-slew.rst):
+#   u_lane0.u_rx_copy_gate.u_icg_leaf_567, ICGx5, 32 registers: 64.9 ps here, 78.9 ps routed, 64.0 ps routed at TT
+#   u_copy.u_copy_gate.u_icg_leaf_717, ICGx5, 32 registers:      63.2 ps here, 77.0 ps routed, 63.0 ps routed at TT
+#   u_copy.u_copy_gate.u_icg_leaf_701, ICGx5, 32 registers:      59.9 ps here, 72.8 ps routed, 59.7 ps routed at TT
+# Routed over estimated is at most 1.22 at SS there, and routed TT over routed SS at most 0.82 for gate copies (the
+# wire's share, which the corner does not move, is large); buffers read 0.70. A leaf over 54 ps at SS here thus reads
+# at most 54 x 1.22 x 0.82 = 54.0 ps at TT routed, 6 ps under the limit. With this rule's sizes put on run 19's routed
+# database in place, its worst clock pin read 55.7 ps at TT (the ratio is no bound: leaves outside the three above
+# read a little higher), against 64.0 ps with run 19's sizes; a limit of 57 ps here left 57.7 ps.
+# A leaf over the limit moves up its slew family, in at most three rounds. The family differs from the balance
+# rounds' by leaving out ICGx4DC: it is faster than ICGx5 but drives a slower edge (the routed leaf 567 read 64.0 ps
+# at TT as ICGx5, 70.2 ps as ICGx4DC, 55.1 ps as ICGx6p67DC and 51.7 ps as ICGx8DC), so an ICGx5 or ICGx4DC goes to
+# ICGx6p67DC. Run 19's rule, one step of the balance family at 78 ps, had taken some ICGx5 copies to ICGx4DC.
+set leaf_slew_limit 54.0
+set slew_gate_family {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 proc leaf_output_slew {inst} {
     set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
     set worst 0.0
@@ -716,33 +726,58 @@ proc leaf_output_slew {inst} {
     }
     return $worst
 }
-for {set round 0} {$round < 2} {incr round} {
+# The next size up for the slew: ICGx4DC sits between ICGx5 and ICGx6p67DC
+proc slew_next_size {cell} {
+    global slew_gate_family buffer_family
+    if {$cell eq "ICGx4DC_ASAP7_75t_SL"} { return ICGx6p67DC_ASAP7_75t_SL }
+    set family [expr {[string match ICG* $cell] ? $slew_gate_family : $buffer_family}]
+    set position [lsearch -exact $family $cell]
+    if {$position < 0 || $position == [llength $family] - 1} { return "" }
+    return [lindex $family [expr {$position + 1}]]
+}
+set slew_resized {}
+set slew_at_largest {}
+for {set round 0} {$round < 3} {incr round} {
     set up 0
     foreach inst $leaf_insts {
         set slew [leaf_output_slew $inst]
         if {$slew <= $leaf_slew_limit} continue
         set cell [[$inst getMaster] getName]
-        set family [expr {[string match ICG* $cell] ? $gate_family : $buffer_family}]
-        set position [lsearch -exact $family $cell]
-        if {$position < 0 || $position == [llength $family] - 1} {
-            fail "leaf [$inst getName] reads [format %.1f $slew] ps of slew at SS and has no larger size"
+        set new_cell [slew_next_size $cell]
+        if {$new_cell eq ""} {
+            dict set slew_at_largest [$inst getName] $slew
+            continue
         }
-        set new_cell [lindex $family [expr {$position + 1}]]
         if {![$inst swapMaster [$db findMaster $new_cell]]} { fail "cannot size [$inst getName] to $new_cell" }
         puts [format "Slew round %d: %s %.1f ps at SS, %s to %s" $round [$inst getName] $slew $cell $new_cell]
+        dict set slew_resized [$inst getName] $new_cell
         incr up
     }
+    puts "Slew round $round: $up leaves up"
     if {$up == 0} break
     detailed_placement
     estimate_parasitics -placement
 }
+# A leaf at the largest size that still reads over the limit here is one of a few registers spread wide, whose wire
+# the router lays partly on M6 and M7 where this estimate takes the clock's fitted wire: run 19's
+# u_lane0.u_rx_copy_gate.u_icg_leaf_574, an ICGx6p67DC for 8 lane copies over 80 um, read 70.7 ps at SS here and
+# 48.0 ps at TT routed. Such a leaf is listed and left; any other leaf over the limit stops the stage.
 set worst_leaf_slew 0.0
+set left_over {}
 foreach inst $leaf_insts {
     set slew [leaf_output_slew $inst]
+    if {$slew > $leaf_slew_limit} {
+        if {[slew_next_size [[$inst getMaster] getName]] ne ""} {
+            fail "leaf [$inst getName] is still over $leaf_slew_limit ps of slew at SS ([format %.1f $slew] ps)"
+        }
+        lappend left_over [$inst getName]
+        puts [format "Slew: %s at the largest size, %.1f ps at SS here, left" [$inst getName] $slew]
+        continue
+    }
     if {$slew > $worst_leaf_slew} { set worst_leaf_slew $slew }
 }
-puts [format "Worst leaf slew at SS: %.1f ps (limit here %.1f ps)" $worst_leaf_slew $leaf_slew_limit]
-if {$worst_leaf_slew > $leaf_slew_limit} { fail "a leaf is still over $leaf_slew_limit ps of slew at SS" }
+puts [format "Worst leaf slew at SS: %.1f ps (limit here %.1f ps), %d leaves resized for it, %d at the largest size\
+ left over it" $worst_leaf_slew $leaf_slew_limit [dict size $slew_resized] [llength $left_over]]
 tree_statistics "slew"
 
 # Hold every clock cell in place

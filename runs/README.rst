@@ -199,6 +199,16 @@ table.
      - 0
      - 0 router; sign-off DRC passes
      - 94,463 cells after synthesis; clock 342.0 ps and 68.5 ps at SS after routing; 9,906 hold buffers
+   * - 20
+     - leaf slew rule at 54 ps on a slew-ordered family; probes of run 19's routed leaves and parasitics
+     - tree stage and the repair after it (trials on run 19's scan database)
+     - +14.9 after the tree's repair (estimate, SS)
+     - --
+     - +4.9 at FF after the tree's repair
+     - --
+     - --
+     - 335.1 ps and 64.0 ps at SS on the tree; 158 leaves resized; 7,004 hold buffers; worst clock pin 55.7 ps at
+       TT with these sizes put on run 19's routing
 
 Records
 -------
@@ -253,6 +263,9 @@ Records
 - ``19-clean-run.rst``: one ``make signoff`` from an empty build with nothing else on the machine; the RTL registers
   that the ``rtl`` check had found without a partner, the copy select's copies, the leaf slew rule; stage tables,
   the sign-off verdict and the project's checks, and a before-and-after table against runs 15 and 16.
+- ``20-leaf-slew.rst``: run 19's clock leaves read on its routing (M2 and M3 wires, an estimate that reads the
+  dense ones low), cell sizes against the routed slew, the leaf slew rule that replaced run 19's, and the
+  global-route parasitics against the extraction on run 19's worst path and net by net.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
 from run 19's final DEF (after the touch-up and the swap stage).

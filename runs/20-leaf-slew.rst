@@ -1,0 +1,212 @@
+Run 20: the clock leaves' slew read on run 19's routing, and a slew rule sized from it
+======================================================================================
+
+Run 19 ended with 18 clock pins over the sign-off's 60 ps at TT (64.02 ps at worst), behind gate copies that the
+tree's slew rule had passed on the placement estimate. This run reads those leaves on run 19's own databases, finds
+why the estimate missed them, and replaces the rule. It is a set of probes and tree-stage trials, not a flow run
+through routing: no routed database has the new sizes yet, and no sign-off command was run.
+
+Inputs: run 19's build (fresh clone at ``84d986c``): ``cts.odb``, ``eco.odb`` with its extraction
+``touchup_input.spef``, and ``touchup.odb`` with its extraction ``swap_input.spef``. Each probe ran in an
+OpenROAD session of its own with one corner's libraries loaded, the func mode's constraints with the tree built, and
+the extraction read with ``read_spef``. The probe scripts stayed outside the repository.
+
+What routing did to the leaves
+------------------------------
+
+Worst clock pin of a leaf on run 19's routing (extraction of the database named), against the tree stage's
+placement estimate of the same leaf at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Leaf (cell, registers)
+     - Estimate, SS
+     - Routed (eco.odb), TT
+     - Routed (touchup.odb), SS
+     - Routed (touchup.odb), TT
+     - Sign-off, TT
+   * - ``u_lane0.u_rx_copy_gate.u_icg_leaf_567`` (ICGx5, 32)
+     - 64.9 ps
+     - 66.8 ps
+     - 78.9 ps
+     - 64.0 ps
+     - 64.02 ps
+   * - ``u_copy.u_copy_gate.u_icg_leaf_717`` (ICGx5, 32)
+     - 63.2 ps
+     - 62.0 ps
+     - 77.0 ps
+     - 63.0 ps
+     - --
+   * - ``u_copy.u_copy_gate.u_icg_leaf_701`` (ICGx5, 32)
+     - 59.9 ps
+     - 59.6 ps
+     - 72.8 ps
+     - 59.7 ps
+     - --
+   * - ``u_copy.u_copy_gate.u_icg_leaf_727`` (ICGx4DC, 32)
+     - 75.4 ps
+     - 55.3 ps
+     - 76.3 ps
+     - 55.1 ps
+     - --
+   * - ``u_lane0.u_rx_copy_gate.u_icg_leaf_574`` (ICGx6p67DC, 8)
+     - 70.7 ps
+     - 48.0 ps
+     - --
+     - --
+     - --
+
+- The leaf nets are routed mostly on M2 and M3, below the clock layers M4 to M7: leaf 567 has 23.4 um of wire on
+  M2, 29.1 um on M3 and 14.8 um on M4 (67.5 um in all, for a box of 38.2 um half-perimeter); leaf 717 25.5 um on
+  M2 and 36.9 um on M3; ``clk_leaf_19`` (BUFx6f, 31 registers) 28.2 um on M2 and 32.9 um on M3. Leaf 574, whose 8
+  registers span 80 um, has 39.8 um on M6. The leaf nets carry no non-default rule.
+- The estimate did not move with the clock wire's layer: the same tree estimated with ``set_wire_rc -clock -layer``
+  M2, M3 and M5 read leaf 567 at 64.93, 64.93 and 64.93 ps at SS.
+- So the estimate reads the dense leaves low (567, 717, 701: routed over estimated 1.21 to 1.22 at SS) and the wide
+  ones high (727: 1.01; 574: 0.68 from SS estimate to TT routed). Routed TT over routed SS is 0.81 to 0.82 for the
+  dense gate copies, whose slew is mostly the wire's, and 0.70 for the buffer ``clk_leaf_108``.
+- The touch-up's reroute moved leaf 567 from 66.8 to 64.0 ps at TT; the miss was there before it.
+
+Cell size against the routed slew
+---------------------------------
+
+Leaf 567 and leaf 717 sized again in place on ``touchup.odb``'s extraction at TT (the wire kept as routed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Leaf
+     - ICGx5
+     - ICGx4DC
+     - ICGx6p67DC
+     - ICGx8DC
+   * - 567: worst pin / latest arrival
+     - 64.0 / 279.4 ps
+     - 70.2 / 278.4 ps
+     - 55.1 / 271.1 ps
+     - 51.7 / 269.7 ps
+   * - 717: worst pin / latest arrival
+     - 63.0 / 280.5 ps
+     - 68.8 / 279.4 ps
+     - 54.5 / 272.6 ps
+     - 51.4 / 271.3 ps
+
+ICGx4DC comes next after ICGx5 in the balance family, which is ordered by arrival, but it drives a slower edge. Run
+19's rule moved a leaf one step up that family at 78 ps, so it could make a leaf's slew worse.
+
+The rule
+--------
+
+``flow/cts.tcl``: a leaf whose worst clock pin reads over 54 ps at SS on the estimate moves one size up its slew
+family, which is the balance family without ICGx4DC (an ICGx4DC or ICGx5 goes to ICGx6p67DC), in at most three
+rounds, each legalized and estimated again. 54 x 1.22 x 0.82 = 54 ps at TT routed for the dense leaves above. A leaf
+at the largest size that is still over is listed and left; any other stops the stage.
+
+Trials of the tree on run 19's scan database (``make cts-tree`` and the same script with the limit at 57 ps; the
+trial clone rebuilt synthesis to scan from an empty folder, and its ``scan.odb`` is byte-equal to run 19's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Limit at SS (estimate)
+     - Leaves resized (rounds)
+     - Tree at SS, estimate
+     - Worst clock pin at TT with these sizes on run 19's routing
+   * - run 19's rule (78 ps, balance family)
+     - 6
+     - 335.1 / 64.3 ps
+     - 64.02 ps, 18 pins over 60 ps
+   * - 57 ps, slew family
+     - 101, 7, 0
+     - 335.1 / 64.2 ps
+     - 57.7 ps, 0 pins over 60 ps, 8 over 57 ps
+   * - 54 ps, slew family
+     - 156, 16, 1 (158 leaves)
+     - 335.1 / 64.0 ps
+     - 55.7 ps, 0 pins over 60 ps
+
+The last column puts the trial tree's leaf sizes (156 cells differ from run 19's tree) on run 19's routed
+``touchup.odb`` with ``replace_cell`` and reads every register's clock pin at TT on its extraction; the wires stay as
+run 19 routed them, so it is an estimate of the routed result, not a routed result. Run 19's own sizes read 64.02 ps
+there, equal to its sign-off. At 54 ps the one leaf left over the limit is leaf 574 (ICGx8DC, 67.1 ps at SS on the
+estimate). The project's clock report passed at SS, TT and FF on the 54 ps tree.
+
+The tree stage with its repair (``make cts`` in the trial clone, 54 ps): setup +14.9 ps at SS, hold +4.9 ps at FF,
+7,004 hold buffers (run 19: +19.7 ps, +4.3 ps, 6,927).
+
+Global-route parasitics against the extraction
+----------------------------------------------
+
+Run 19's worst endpoint read +29.1 ps on the global-route parasitics at the end of its routing stage and -67.0 ps
+on the extraction of the routed database. To find where, run 19's ``route.odb`` was read in a session with its signal
+wires taken off, routed globally again with the routing stage's layers and adjustment, and timed on
+``estimate_parasitics -global_routing`` (also written out with ``-spef_file``); then the extraction
+``touchup_input.spef`` was read into the same session. The netlist is the same in both views.
+
+The worst path on the extraction, ``u_lane1.dest5_pack_copy_reg`` to ``u_lane1.pack_word[158]_reg`` (the copy
+select's buffer tree, 11 buffers with 22 to 48 loads each, then four gates), read 837.5 ps of data path on the
+global-route parasitics and 927.3 ps on the extraction. The cells' own delays differ by under 2 ps a stage, and the
+nets' capacitances by under 2 fF; the difference lies in the wires from each driver to the next stage's input: 11.2
+against 17.8 ps, 14.1 against 20.8 ps, 9.9 against 16.8 ps on three of the buffer nets, 40.4 against 53.9 ps into the
+NAND2 after the last buffer, about 65 ps over the path, and the slower edges that this leaves at the last gates.
+
+Elmore delay from the driver to the farthest load, computed from the two parasitic files net by net (each load with
+0.6 fF of pin), for the nets whose estimate is 2 ps or more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Loads
+     - Nets
+     - Extraction over estimate, median
+     - 75th percentile
+     - 90th percentile
+     - Mean
+   * - 1
+     - 4,803
+     - 0.82
+     - 1.13
+     - 1.42
+     - 0.88
+   * - 2 to 4
+     - 5,847
+     - 0.96
+     - 1.22
+     - 1.48
+     - 0.99
+   * - 5 to 16
+     - 2,350
+     - 1.21
+     - 1.40
+     - 1.58
+     - 1.20
+   * - 17 to 32
+     - 1,183
+     - 1.37
+     - 1.56
+     - 1.75
+     - 1.39
+   * - 33 and more
+     - 714
+     - 1.40
+     - 1.62
+     - 1.87
+     - 1.45
+
+Over all 19,845 such nets the sums agree (0.98), which is why the per-layer fit of the wire RC (to each net's
+extracted total) holds on average. The error grows with the load count. A likely reading, not measured here: the global router's tree joins the loads
+at the grid of its cells, and the routed tree reaches each pin on its own. A path through a buffer tree of 20 to 50
+loads a net, as the copy select's, therefore reads 1.4 times its wire delay after routing, and the global route's
+uniform setup margin of 30 ps does not cover it. Not changed in the flow yet; the choices are a fanout limit for the
+repair's buffer trees, or a margin on those paths alone.
+
+Not run
+-------
+
+- Routing of the new tree, the stages after it and the sign-off command: the clock-pin slew rows stay in
+  ``signoff/pending`` until a routed build passes sign-off's clock check.

@@ -22,7 +22,10 @@ an empty build folder, in a fresh clone at `84d986c` with nothing else on the ma
 two rows) had nothing left to fail; they are out. What stays open, each in `signoff/pending` with its figure:
 
 - clock-pin slew at TT: 18 of 17,584 clock pins at up to 64.02 ps against 60 ps, behind gate copies that the tree's
-  slew rule, read on the placement estimate, passed;
+  slew rule, read on the placement estimate, passed. Run 20 (`runs/20-leaf-slew.rst`) read those leaves on run 19's
+  routing: their nets lie on M2 and M3, and the estimate reads the dense ones low. The rule now sizes leaves over
+  54 ps at SS on the estimate up a slew family; its sizes, put in place on run 19's routed database, read 55.7 ps at
+  worst at TT. No routed build has them yet, so the rows stay;
 - the clock wiring, still routed again by the touch-up (829 of 921 clock nets), the one project check that fails.
 
 Release 1.0 (run 16, below) is unchanged.
@@ -119,12 +122,18 @@ simulation open on the START case); `make handoff` then built every view and its
 - The timing margins are thin: setup +1.8 ps at SS and hold +2.3 ps at FF at sign-off (run 19). The extracted
   routing reads about 95 ps worse than the global-route parasitics at the worst endpoint (run 19: +29.1 ps with a
   margin of 30 ps at global route, -67.0 ps routed; run 18: 92.7 ps), and the stages after routing close the rest
-  (the touch-up's reroute to -48.6 ps, then 45 cells to SLVT). Why the two parasitic views differ so much on those
-  paths was not traced.
+  (the touch-up's reroute to -48.6 ps, then 45 cells to SLVT). Run 20 traced the difference on run 19's databases
+  (`runs/20-leaf-slew.rst`): the cells and the nets' capacitances agree, and the wire delay from a driver to its
+  farthest load grows after routing with the net's load count (Elmore delay, extraction over global-route estimate,
+  median: 0.82 for one load, 1.21 for 5 to 16, 1.40 for 33 and more). The worst path runs through the copy select's
+  buffer tree of 22 to 48 loads a net. The flow has no fix for it yet: the global route's margin is uniform.
 - Clock pins over the sign-off's slew limit: 18 of 17,584 at up to 64.02 ps at TT against 60 ps (run 19), the worst
-  behind an ICGx5 gate copy of 32 registers. The tree's slew rule reads the placement estimate (78 ps at SS), which
-  read that leaf at only 64.9 ps at SS; routing made it about a third slower, so the leaves need a slew repair on the
-  routed extraction, which the flow does not have.
+  behind an ICGx5 gate copy of 32 registers. The tree's slew rule read the placement estimate (78 ps at SS), which
+  read that leaf at 64.9 ps at SS and 78.9 ps routed; the router lays leaf nets on M2 and M3, and the estimate does
+  not follow the layer. The rule is now 54 ps at SS on a slew-ordered family (run 20): an estimate of the routed
+  result (the sizes put on run 19's routing) reads 55.7 ps at TT, 4.3 ps of margin, and rests on the ratio of routed
+  to estimated slew of run 19's leaves, which a new routing can change. There is still no slew check of the clock
+  leaves on the routed extraction before sign-off.
 - The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
 - The clock wiring is not kept after routing: run 19's touch-up rewired 829 of the 921 clock nets
   (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
