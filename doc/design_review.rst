@@ -241,9 +241,12 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
    * - C11
      - No slew target per stage, and no electromigration check on the minimum-width trunk.
      - Medium
-     - The sign-off clock check holds the clock-pin slew (60 ps at typical). Electromigration is not checked: the
-       flow and the sign-off command have no EM rules for this kit.
-     - Sign-off ``clocks``; EM not checked
+     - The sign-off clock check holds the clock-pin slew (60 ps at typical). The tree sizes each leaf to 48 ps at SS
+       on the placement estimate, a figure derived from run 19's and run 20's routed leaves, whose nets the router
+       lays on M2 and M3 (``runs/20-leaf-slew.rst``). Electromigration is not checked: the flow and the sign-off command have
+       no EM rules for this kit.
+     - Sign-off ``clocks`` (run 19: 18 clock pins at up to 64.02 ps, open); run 20 (routed trial at 54 ps: 57.9 ps;
+       the 48 ps sizes on that routing: 55.6 ps, an estimate); EM not checked
    * - C12
      - The scope of the non-default rule, routing the clock first and keeping its wires are not stated.
      - Medium

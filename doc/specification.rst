@@ -975,15 +975,16 @@ the macros' clock pins.
 * Early gate copies. A gate copy still at ICGx1 with at most four registers that comes more than 24 ps early takes
   its clock from the nearest leaf buffer of ungated registers within 40 um, one copy to a buffer. These are the
   lanes' copies of one register under one gate, which lie a lane apart.
-* Slew. A leaf whose worst clock pin reads over 54 ps at SS on the placement estimate moves one size up its slew
+* Slew. A leaf whose worst clock pin reads over 48 ps at SS on the placement estimate moves one size up its slew
   family, in at most three rounds; the slew family is the balance family without ICGx4DC, which is faster than ICGx5
   but drives a slower edge, so that an ICGx5 or ICGx4DC goes to ICGx6p67DC. The specification's limit is 60 ps at
-  TT. Routing lays the leaf nets mostly on M2 and M3, and run 19's routed extraction read its dense leaves up to
-  1.22 times the estimate at SS, with TT at 0.82 times SS for gate copies; 54 x 1.22 x 0.82 is 54 ps at TT. With the
-  rule's sizes put in place on run 19's routed database, its worst clock pin read 55.7 ps at TT, against 64.02 ps
-  at sign-off with run 19's sizes (``runs/20-leaf-slew.rst``); no routed build has these sizes yet. A leaf at the
-  largest size that is still over the limit is listed and left (one in run 20's trial: 8 lane copies over 80 um,
-  whose wire the router lays partly on M6, 48.0 ps at TT routed in run 19); any other leaf over it stops the stage.
+  TT. Routing lays the leaf nets mostly on M2 and M3, and the estimate reads the dense ones low: run 19's ICGx5
+  copies read at TT routed what they read at SS here, and once upsized to ICGx6p67DC or ICGx8DC 1.16 to 1.30 times
+  it (run 20's routed trial of a 54 ps rule: 57.9 ps at worst). With the 48 ps rule's sizes put in place on that
+  routing, the worst clock pin read 55.6 ps at TT (``runs/20-leaf-slew.rst``); no routed build has these sizes yet.
+  A leaf at the largest size that is still over the limit is listed and left (one in run 20's trials: 8 lane
+  copies over 80 um, whose wire the router lays partly on M6, 47.2 ps at TT routed); any other leaf over it stops
+  the stage.
 * Macros. Each macro's clock comes from the quadrant taps through two buffers of its own (Macro clock pins, below).
 * Held in place. The clock cells are then legalized and set FIRM, so the repair after the tree, the repair after
   global routing and every later legalization move only other cells. The script fails if the repair changed the
@@ -1202,6 +1203,17 @@ Placed timing
 The run records in ``runs/`` give the placed timing at the SS corner in the functional and shift modes. Cells are
 low-Vt except those that the repair and swap stages move to super-low-Vt, which the project's share check counts
 against the specification's 32%.
+
+Timing at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stage repairs slew, capacitance, setup at SS and hold at FF on the global route's parasitics, before
+the detailed route (``flow/route.tcl``). Setup is repaired to a margin of 30 ps. For that repair the late delay of
+each signal net with five loads or more is derated by what routing added to such nets in run 19: the Elmore delay
+from the driver to the farthest load, extraction over global-route estimate, had a mean of 1.20 for 5 to 16 loads,
+1.39 for 17 to 32 and 1.45 for 33 and more, and under 1 for fewer loads (``runs/20-leaf-slew.rst``). The factors are
+those times the constraints' late net derate of 1.05, which a net's own derate replaces. Clock nets and early
+delays keep theirs.
 
 Power plan
 ----------

@@ -706,15 +706,17 @@ puts "Clock cells added: [dict size $clock_levels] on clk, of them $copies_added
 #   u_copy.u_copy_gate.u_icg_leaf_717, ICGx5, 32 registers:      63.2 ps here, 77.0 ps routed, 63.0 ps routed at TT
 #   u_copy.u_copy_gate.u_icg_leaf_701, ICGx5, 32 registers:      59.9 ps here, 72.8 ps routed, 59.7 ps routed at TT
 # Routed over estimated is at most 1.22 at SS there, and routed TT over routed SS at most 0.82 for gate copies (the
-# wire's share, which the corner does not move, is large); buffers read 0.70. A leaf over 54 ps at SS here thus reads
-# at most 54 x 1.22 x 0.82 = 54.0 ps at TT routed, 6 ps under the limit. With this rule's sizes put on run 19's routed
-# database in place, its worst clock pin read 55.7 ps at TT (the ratio is no bound: leaves outside the three above
-# read a little higher), against 64.0 ps with run 19's sizes; a limit of 57 ps here left 57.7 ps.
+# wire's share, which the corner does not move, is large); buffers read 0.70. From SS here to TT routed that is 1.0
+# for run 19's ICGx5 copies, but a larger gate leaves more of the slew to the wire: in run 20's routed trial of a
+# 54 ps rule the resized copies read 1.16 to 1.30 (u_icg_leaf_717, ICGx6p67DC: 48.3 ps here, 57.9 ps at TT routed,
+# the worst pin, 2.1 ps under the limit). The limit is 48 ps: its sizes put on that trial's routing in place read
+# 55.6 ps at worst at TT (run 19's routing with run 19's sizes: 64.0 ps). 48 x 1.20 is 57.6 ps; a copy with
+# u_icg_leaf_726's 1.30 would pass 60 ps between 46 and 48 ps here, which no pin did in that reading.
 # A leaf over the limit moves up its slew family, in at most three rounds. The family differs from the balance
 # rounds' by leaving out ICGx4DC: it is faster than ICGx5 but drives a slower edge (the routed leaf 567 read 64.0 ps
 # at TT as ICGx5, 70.2 ps as ICGx4DC, 55.1 ps as ICGx6p67DC and 51.7 ps as ICGx8DC), so an ICGx5 or ICGx4DC goes to
 # ICGx6p67DC. Run 19's rule, one step of the balance family at 78 ps, had taken some ICGx5 copies to ICGx4DC.
-set leaf_slew_limit 54.0
+set leaf_slew_limit 48.0
 set slew_gate_family {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 proc leaf_output_slew {inst} {
     set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]

@@ -41,6 +41,43 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # The margin is 30 ps: the extracted routing read 56.3 ps (run 16) and 92.7 ps (run 18) worse than these parasitics
 # at the worst endpoint, which a margin of 10 ps left to the stages after routing (run 18: -45.3 ps after them).
+# The late wire delays of nets with many loads are derated for this repair by what routing added to them in run 19:
+# the Elmore delay from driver to farthest load on the extraction over the one on these parasitics, net by net, has
+# a mean of 0.88 for one load, 0.99 for 2 to 4, 1.20 for 5 to 16, 1.39 for 17 to 32 and 1.45 for 33 and more
+# (runs/20-leaf-slew.rst). Run 19's worst routed path ran through the copy select's buffer tree of 22 to 48 loads a
+# net, which read +29.1 ps here and -67.0 ps routed, with the cells' delays and the nets' capacitances equal in both
+# views. A net's own derate replaces the constraints' late net derate of 1.05 (constraints/sousse_ard.sdc), so each
+# factor is that times the ratio. Clock nets keep their delays; early delays (hold) are not derated.
+set sdc_late_net_derate 1.05
+set net_derates [list 5 [expr {$sdc_late_net_derate * 1.20}] 17 [expr {$sdc_late_net_derate * 1.39}] \
+    33 [expr {$sdc_late_net_derate * 1.45}]]
+proc derate_by_loads {} {
+    global net_derates
+    set counts {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        # A clock gate's own output net is of type SIGNAL but carries the clock
+        set loads 0
+        set gated_clock 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { incr loads }
+            if {[$term isOutputSignal] && [[$term getMTerm] getName] eq "GCLK"} { set gated_clock 1 }
+        }
+        if {$gated_clock} continue
+        set factor ""
+        foreach {least value} $net_derates {
+            if {$loads >= $least} { set factor $value }
+        }
+        if {$factor eq ""} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} { fail "net [$net getName] is not in the timer" }
+        set_timing_derate -net_delay -late $factor $sta_net
+        dict incr counts $factor
+    }
+    return $counts
+}
+set derated [derate_by_loads]
+puts "Net delay derates for the setup repair: [join [lmap {factor count} $derated {format "%d nets at %.3f" $count $factor}] {, }]"
 repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 50
 # Hold at FF, the chains included: the routed clock moved run 09's hold from 1.8 ps after the tree to -26.8 ps here.
 # On run 09's tree this repair took 9 minutes for 1,241 buffers and left +4.8 ps at FF on global-route parasitics.
@@ -57,7 +94,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $output_dir/re
 }
 puts "Cells added in repair after global route: [expr {[llength [$block getInsts]] - $before_repair}]"
 
-# Report slack on global-route parasitics
+# Report slack on global-route parasitics, setup with the net derates above
 estimate_parasitics -global_routing
 set report [open $output_dir/reports/global_route.txt w]
 foreach corner {SS FF} {

@@ -3,8 +3,10 @@ Run 20: the clock leaves' slew read on run 19's routing, and a slew rule sized f
 
 Run 19 ended with 18 clock pins over the sign-off's 60 ps at TT (64.02 ps at worst), behind gate copies that the
 tree's slew rule had passed on the placement estimate. This run reads those leaves on run 19's own databases, finds
-why the estimate missed them, and replaces the rule. It is a set of probes and tree-stage trials, not a flow run
-through routing: no routed database has the new sizes yet, and no sign-off command was run.
+why the estimate missed them, and replaces the rule. It also traces run 19's gap between global-route and extracted
+timing, and derates the global-route setup repair for it. Its trials ran stage by stage on run 19's scan database in
+a clone of their own, through the tree, its repair and the routing stage; the machine was shared with other trials
+(thread count 6 each, each detailed route held until memory was free). No sign-off command was run.
 
 Inputs: run 19's build (fresh clone at ``84d986c``): ``cts.odb``, ``eco.odb`` with its extraction
 ``touchup_input.spef``, and ``touchup.odb`` with its extraction ``swap_input.spef``. Each probe ran in an
@@ -100,8 +102,8 @@ ICGx4DC comes next after ICGx5 in the balance family, which is ordered by arriva
 The rule
 --------
 
-``flow/cts.tcl``: a leaf whose worst clock pin reads over 54 ps at SS on the estimate moves one size up its slew
-family, which is the balance family without ICGx4DC (an ICGx4DC or ICGx5 goes to ICGx6p67DC), in at most three
+The first form of the rule, tried here: a leaf whose worst clock pin reads over 54 ps at SS on the estimate moves one
+size up its slew family, which is the balance family without ICGx4DC (an ICGx4DC or ICGx5 goes to ICGx6p67DC), in at most three
 rounds, each legalized and estimated again. 54 x 1.22 x 0.82 = 54 ps at TT routed for the dense leaves above. A leaf
 at the largest size that is still over is listed and left; any other stops the stage.
 
@@ -202,11 +204,107 @@ Over all 19,845 such nets the sums agree (0.98), which is why the per-layer fit 
 extracted total) holds on average. The error grows with the load count. A likely reading, not measured here: the global router's tree joins the loads
 at the grid of its cells, and the routed tree reaches each pin on its own. A path through a buffer tree of 20 to 50
 loads a net, as the copy select's, therefore reads 1.4 times its wire delay after routing, and the global route's
-uniform setup margin of 30 ps does not cover it. Not changed in the flow yet; the choices are a fanout limit for the
-repair's buffer trees, or a margin on those paths alone.
+uniform setup margin of 30 ps does not cover it.
+
+The routing stage now derates the late delay of each signal net with five loads or more by the table's mean for its
+load count, times the constraints' own late net derate of 1.05 (``flow/route.tcl``), for its setup repair; clock
+nets and early delays keep theirs. Trial on the 54 ps tree's database (the tree stage's trial above), the routing
+stage with its detailed route held until the machine had memory for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At global route
+     - Run 19 (no net derates)
+     - Trial (net derates)
+   * - Nets derated
+     - --
+     - 6,026 at 1.260, 1,138 at 1.460, 715 at 1.522
+   * - Setup at SS before the repair
+     - -21.6 ps, 100 endpoints
+     - -105.1 ps, 141 endpoints (``u_lane1.pack_word[156]_reg``)
+   * - Setup repair
+     - 200 buffers, 174 cells resized
+     - 244 buffers, 748 cells resized (694 of them to SLVT)
+   * - Setup at SS after the repair
+     - +29.1 ps
+     - +27.0 ps (with the derates)
+   * - Hold at FF after the repair, hold buffers
+     - +3.2 ps, 264
+     - +1.0 ps, 280
+   * - Slew repair at global route
+     - 1,034 buffers on 518 nets
+     - 1,052 buffers on 527 nets; 1,583 cells added in all
+
+
+Routed trial
+------------
+
+The same routing stage then ran its detailed route (16:03 to 16:57, 22.3 GB at peak): 1,210,613 um of wire, 0 router
+markers. Its database was extracted as the touch-up's input is (``flow/eco.tcl``, ``ECO_STEP=extract``) and read
+with run 19's probes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed extraction, before any later stage
+     - Run 19
+     - Trial (54 ps leaf rule, net derates)
+   * - Setup at SS
+     - -67.0 ps
+     - +32.2 ps (TNS 0)
+   * - Hold at FF
+     - -26.5 ps
+     - -20.6 ps (TNS -779.3 ps)
+   * - Worst clock pin at TT, pins over 60 ps
+     - 66.8 ps, leaf 567 (ICGx5)
+     - 57.9 ps, leaf 717 (ICGx6p67DC), 0 pins
+
+The net derates moved the routed setup by 99 ps at the worst endpoint: the routing no longer needs the stages after
+it for setup. Hold still does.
+
+The leaf rule's premise held only in part. Routed at TT over the estimate at SS, for the leaves the rule resized:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Leaf (cell after the rule)
+     - Estimate, SS
+     - Routed, TT
+     - Ratio
+   * - ``u_copy.u_copy_gate.u_icg_leaf_717`` (ICGx6p67DC)
+     - 48.3 ps
+     - 57.9 ps
+     - 1.20
+   * - ``u_lane0.u_rx_copy_gate.u_icg_leaf_567`` (ICGx6p67DC)
+     - 48.8 ps
+     - 56.6 ps
+     - 1.16
+   * - ``u_copy.u_copy_gate.u_icg_leaf_726`` (ICGx8DC)
+     - 42.1 ps
+     - 54.9 ps
+     - 1.30
+   * - ``u_lane0.u_rx_copy_gate.u_icg_leaf_574`` (ICGx8DC, the one left over the limit)
+     - 67.1 ps
+     - 47.2 ps
+     - 0.70
+
+A larger gate leaves more of the slew to the wire, which the estimate reads low, so the ratio rises as the rule
+upsizes: run 19's ICGx5 leaves read 0.99 to 1.00 from SS estimate to TT routed, the same leaves as ICGx6p67DC 1.16
+to 1.20. The 54 ps rule kept every pin under 60 ps here, with 2.1 ps to spare.
+
+The limit is therefore 48 ps in the flow (``flow/cts.tcl``). Its tree trial on the same scan database resized 278
+leaves in three rounds (276, 47, 6), left leaf 574 over the limit at ICGx8DC, and kept the tree at 335.1 ps and
+64.0 ps at SS on the estimate. Its sizes (156 cells differ from the 54 ps tree: 48 ICGx5 to ICGx6p67DC, 15
+ICGx6p67DC to ICGx8DC, 18 BUFx6f to BUFx12f, and smaller steps) put in place on the routed trial's database read
+55.6 ps at worst at TT, 0 pins over 57 ps: an estimate, since the wires are the 54 ps tree's.
 
 Not run
 -------
 
-- Routing of the new tree, the stages after it and the sign-off command: the clock-pin slew rows stay in
-  ``signoff/pending`` until a routed build passes sign-off's clock check.
+- A routed build with the 48 ps sizes; the stages after routing on the routed trial are below if they ended in
+  time; the sign-off command. The clock-pin slew rows stay in ``signoff/pending`` until a routed build passes
+  sign-off's clock check.

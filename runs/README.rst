@@ -200,15 +200,16 @@ table.
      - 0 router; sign-off DRC passes
      - 94,463 cells after synthesis; clock 342.0 ps and 68.5 ps at SS after routing; 9,906 hold buffers
    * - 20
-     - leaf slew rule at 54 ps on a slew-ordered family; probes of run 19's routed leaves and parasitics
-     - tree stage and the repair after it (trials on run 19's scan database)
-     - +14.9 after the tree's repair (estimate, SS)
-     - --
-     - +4.9 at FF after the tree's repair
-     - --
-     - --
-     - 335.1 ps and 64.0 ps at SS on the tree; 158 leaves resized; 7,004 hold buffers; worst clock pin 55.7 ps at
-       TT with these sizes put on run 19's routing
+     - leaf slew rule on a slew-ordered family (54 ps tried, 48 ps kept); net delay derates by load count for the
+       global-route setup repair; probes of run 19's routed leaves and parasitics
+     - tree, its repair and routing (trials on run 19's scan database, 54 ps rule)
+     - +32.2 on the routed extraction (SS)
+     - 0.0
+     - -20.6 at FF on the routed extraction
+     - 0
+     - 0 router
+     - 335.1 ps and 64.0 ps at SS on the tree; 7,004 hold buffers after the tree; worst clock pin 57.9 ps at TT
+       routed (48 ps sizes in place: 55.6 ps)
 
 Records
 -------

@@ -23,9 +23,9 @@ two rows) had nothing left to fail; they are out. What stays open, each in `sign
 
 - clock-pin slew at TT: 18 of 17,584 clock pins at up to 64.02 ps against 60 ps, behind gate copies that the tree's
   slew rule, read on the placement estimate, passed. Run 20 (`runs/20-leaf-slew.rst`) read those leaves on run 19's
-  routing: their nets lie on M2 and M3, and the estimate reads the dense ones low. The rule now sizes leaves over
-  54 ps at SS on the estimate up a slew family; its sizes, put in place on run 19's routed database, read 55.7 ps at
-  worst at TT. No routed build has them yet, so the rows stay;
+  routing: their nets lie on M2 and M3, and the estimate reads the dense ones low. A routed trial of a 54 ps rule on
+  a slew-ordered family read 57.9 ps at worst at TT before any later stage; the rule is now 48 ps, whose sizes, put
+  in place on that routing, read 55.6 ps. No build has routed them yet, so the rows stay;
 - the clock wiring, still routed again by the touch-up (829 of 921 clock nets), the one project check that fails.
 
 Release 1.0 (run 16, below) is unchanged.
@@ -126,14 +126,16 @@ simulation open on the START case); `make handoff` then built every view and its
   (`runs/20-leaf-slew.rst`): the cells and the nets' capacitances agree, and the wire delay from a driver to its
   farthest load grows after routing with the net's load count (Elmore delay, extraction over global-route estimate,
   median: 0.82 for one load, 1.21 for 5 to 16, 1.40 for 33 and more). The worst path runs through the copy select's
-  buffer tree of 22 to 48 loads a net. The flow has no fix for it yet: the global route's margin is uniform.
+  buffer tree of 22 to 48 loads a net. The routing stage now derates those nets' late delays for its setup repair
+  by the table's means; in run 20's routed trial the extraction then read +32.2 ps at SS before any later stage
+  (run 19: -67.0 ps). No full build has run with it yet.
 - Clock pins over the sign-off's slew limit: 18 of 17,584 at up to 64.02 ps at TT against 60 ps (run 19), the worst
   behind an ICGx5 gate copy of 32 registers. The tree's slew rule read the placement estimate (78 ps at SS), which
   read that leaf at 64.9 ps at SS and 78.9 ps routed; the router lays leaf nets on M2 and M3, and the estimate does
-  not follow the layer. The rule is now 54 ps at SS on a slew-ordered family (run 20): an estimate of the routed
-  result (the sizes put on run 19's routing) reads 55.7 ps at TT, 4.3 ps of margin, and rests on the ratio of routed
-  to estimated slew of run 19's leaves, which a new routing can change. There is still no slew check of the clock
-  leaves on the routed extraction before sign-off.
+  not follow the layer, and reads a larger gate's leaf lower still (1.16 to 1.30 times at TT routed, run 20). The
+  rule is now 48 ps at SS on a slew-ordered family: routed in run 20's trial at 54 ps it read 57.9 ps at TT, and the
+  48 ps sizes put in place on that routing read 55.6 ps. The margin rests on ratios of routed to estimated slew that
+  a new routing can change. There is no slew check of the clock leaves on the routed extraction before sign-off.
 - The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
 - The clock wiring is not kept after routing: run 19's touch-up rewired 829 of the 921 clock nets
   (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
