@@ -252,10 +252,11 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
      - Medium
      - The rule covers the trunk and the tap nets; the global route does not yet hold them to M6 and M7, and the clock
        is not routed before the other nets. ``make check-clock-wires`` compares the clock wiring of each routed stage,
-       the clock gates' own nets included. The ECO is off by default, and the touch-up leaves neighbours' clock nets
-       and the slew split alone, but its ``pin_access`` takes every wire off, so its route rewires most clock nets
-       and the check fails (``signoff/pending``).
-     - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing)
+       the clock gates' own nets included. The ECO is off by default. The touch-up fails if a repair changes a
+       clock net or cell, holds every clock net as a special net through its route, moves changed cells off the
+       clock wires first, and fails if a clock wire differs afterwards (``runs/20-leaf-slew.rst``).
+     - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing); run 20 (the new
+       touch-up on run 19's database: 921 of 921 kept); no full build with it yet (``signoff/pending``)
    * - C13
      - The APB clock's tree and clocking in scan shift are not covered by the plan.
      - Medium

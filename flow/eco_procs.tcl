@@ -283,6 +283,215 @@ proc take_wires_off {nets} {
     return $wires
 }
 
+# The clock nets of the design (is_clock_net)
+proc clock_nets {} {
+    return [lmap net [[ord::get_db_block] getNets] {expr {[is_clock_net $net] ? $net : [continue]}}]
+}
+
+# Each clock net's encoded wire, as opcode and data pairs, by net name
+proc clock_wire_entries {} {
+    set entries {}
+    foreach net [clock_nets] {
+        set pairs {}
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            for {set index 0} {$index < [$wire count]} {incr index} {
+                lappend pairs [$wire getOpcode $index] [$wire getData $index]
+            }
+        }
+        dict set entries [$net getName] $pairs
+    }
+    return $entries
+}
+
+# A wire's shapes as records: "via VIA X Y XMIN YMIN XMAX YMAX" (the via, its point and box) or
+# "layer LAYER XMIN YMIN XMAX YMAX"
+proc wire_shape_records {wire} {
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set iterator [odb::new_dbWirePathItr]
+    set records {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set point [$path_shape cget -point]
+                lappend records [list via $via [$point getX] [$point getY] {*}$box]
+            } else {
+                lappend records [list layer [$shape getTechLayer] {*}$box]
+            }
+        }
+    }
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePathItr $iterator
+    return $records
+}
+
+# A wire's shapes, each as its layer or via name and its box
+proc wire_shapes {wire} {
+    set shapes {}
+    foreach record [wire_shape_records $wire] {
+        lappend shapes "[[lindex $record 1] getName] [lrange $record end-3 end]"
+    }
+    return [lsort $shapes]
+}
+
+# Clock wiring held through a detailed route
+# The router routes no special net and keeps clear of special wires, so each clock net becomes a special net for the
+# route, with its wire's shapes copied as special wires and its wire parked. Its pins are disconnected meanwhile
+# (ports stay), since the router's pin access stopped with a segmentation fault on a special net's pins, and its
+# guides are removed, since the router stops on a special net's guides (DRT-0053). A wire of type FIXED also keeps a
+# net from the router, but the router then runs none of its passes that rip up every net in a work box: in a trial on
+# run 19's ECO database with FIXED clock wires the route stalled at 946 markers, 930 of them between signal nets.
+# Returns the held nets, each with its parked wire and its pins.
+proc hold_clock_wires {skipped} {
+    set held {}
+    foreach net [clock_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $skipped [$net getName]]} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach record [wire_shape_records $wire] {
+            if {[lindex $record 0] eq "via"} {
+                lassign $record kind via x y
+                odb::dbSBox_create $swire $via $x $y COREWIRE
+                continue
+            }
+            # A direction (1 horizontal, 2 vertical) makes the router read the box as it is, without extending its
+            # ends
+            lassign $record kind layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+        }
+        set pins [$net getITerms]
+        foreach term $pins { $term disconnect }
+        $net setSpecial
+        $net clearGuides
+        $wire detach
+        dict set held [$net getName] [list $net $wire $pins]
+    }
+    return $held
+}
+
+# Give the held nets their pins and wires back, and return how many the router gave a wire of their own (there must
+# be none)
+proc release_clock_wires {held} {
+    set changed 0
+    dict for {name entry} $held {
+        lassign $entry net wire pins
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        foreach term $pins { $term connect $net }
+        if {[$net getWire] ne "NULL"} {
+            puts "Clock net $name: the router gave the held net a wire"
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+        $wire attach $net
+    }
+    return $changed
+}
+
+# Each clock net's pins, with each pin's cell and place, by net name
+proc clock_net_pins {} {
+    set pins {}
+    foreach net [clock_nets] {
+        set list {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend list "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        foreach term [$net getBTerms] { lappend list [$term getName] }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Clock nets whose pins, or whose pins' cells or places, differ from an earlier clock_net_pins
+proc clock_net_edits {before} {
+    set after [clock_net_pins]
+    set edited {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend edited $name }
+    }
+    dict for {name pins} $before {
+        if {![dict exists $after $name]} { lappend edited $name }
+    }
+    return $edited
+}
+
+# Clock net shapes that can cover a cell's pins: M1 and M2 wires, patches and vias from M1 or M2, binned by 2 um
+set clock_bin_dbu 2000
+proc clock_shape_bins {} {
+    global clock_bin_dbu
+    set tech [[ord::get_db_block] getTech]
+    set bins {}
+    foreach net [clock_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            lassign $shape name x0 y0 x1 y1
+            set via [$tech findVia $name]
+            if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $name] }
+            if {$via ne "NULL"} {
+                if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+            } elseif {$name ni {M1 M2}} {
+                continue
+            }
+            for {set bx [expr {$x0 / $clock_bin_dbu}]} {$bx <= $x1 / $clock_bin_dbu} {incr bx} {
+                for {set by [expr {$y0 / $clock_bin_dbu}]} {$by <= $y1 / $clock_bin_dbu} {incr by} {
+                    dict lappend bins "$bx $by" [list $x0 $y0 $x1 $y1 [$net getName]]
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+# A cell's signal pin boxes on M1 at a place and orientation (R0 or MX, the rows' orientations)
+proc pin_boxes {master x y orient} {
+    set height [$master getHeight]
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+                if {$orient eq "MX"} {
+                    set y0 [expr {$height - [$box yMax]}]
+                    set y1 [expr {$height - [$box yMin]}]
+                } elseif {$orient ne "R0"} {
+                    fail "pin boxes: [$master getName] in orientation $orient"
+                }
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $y0}] [expr {$x + [$box xMax]}] [expr {$y + $y1}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The clock net over one of a set of pin boxes, or an empty string
+proc clock_net_over {boxes bins} {
+    global clock_bin_dbu
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / $clock_bin_dbu}]} {$bx <= $x1 / $clock_bin_dbu} {incr bx} {
+            for {set by [expr {$y0 / $clock_bin_dbu}]} {$by <= $y1 / $clock_bin_dbu} {incr by} {
+                if {![dict exists $bins "$bx $by"]} continue
+                foreach shape [dict get $bins "$bx $by"] {
+                    lassign $shape cx0 cy0 cx1 cy1 name
+                    if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} { return $name }
+                }
+            }
+        }
+    }
+    return ""
+}
+
 # Count the router's markers in a DRC report; a missing report counts as none only when the caller allows it
 proc router_markers {report} {
     set violations 0

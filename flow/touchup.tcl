@@ -1,10 +1,10 @@
 # Touch-up ECO on the ECO's routed database: registers left on branch nets of the clock tree, nets near the slew
 # limit split by place, the slew and capacitance limits, and hold at FF, on the parasitics extracted from the ECO's
-# own routing, then an incremental route of the changed nets alone
+# own routing, then a route of every signal net with the clock wiring held as routed
 # The ECO (flow/eco.tcl) repairs on the parasitics of the routing stage and then routes every signal net afresh, which
 # moved run 10's hold from +3 ps to -6.9 ps at FF and left 42 pins over the slew limit at SS, against 13 before its
-# repair. This stage repairs on the routing that stands and keeps every wire it does not have to touch. Setup at SS is
-# mended after it by threshold swaps (flow/swap.tcl), which need no routing.
+# repair. This stage repairs on the routing that stands. Setup at SS is mended after it by threshold swaps
+# (flow/swap.tcl), which need no routing.
 source flow/settings.tcl
 source flow/eco_procs.tcl
 set_thread_count $thread_count
@@ -23,6 +23,7 @@ if {![file exists $spef_file]} { fail "no parasitics $spef_file" }
 read_db $touchup_input
 suppress_message STA 1212
 set block [ord::get_db_block]
+set clock_wires_before [clock_wire_entries]
 set db [ord::get_db]
 read_slow_and_fast
 read_built_tree_sdc
@@ -68,6 +69,7 @@ proc branch_registers {} {
     return $found
 }
 set branch_buffers 0
+set branch_nets {}
 foreach entry [branch_registers] {
     lassign $entry net buffers registers
     set leaf_cell [[[lindex $buffers 0] getInst] getMaster]
@@ -90,10 +92,13 @@ foreach entry [branch_registers] {
         $term connect $leaf_net
         $inst setLocation [expr {($driver_x + $register_x) / 2}] [expr {($driver_y + $register_y) / 2}]
         $inst setPlacementStatus PLACED
+        dict set branch_nets [$net getName] 1
+        dict set branch_nets [$leaf_net getName] 1
         puts "Touch-up: [$register getName] from [$net getName] to a leaf buffer $name ([$leaf_cell getName])"
     }
 }
 puts "Touch-up: $branch_buffers registers on branch nets given a leaf buffer"
+set clock_pins [clock_net_pins]
 
 # Nets that come near the slew limit on the extraction, split by place
 # The detailed router of a later edit mends kept nets where new shapes meet them, and such a net can come out slower:
@@ -326,16 +331,139 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 puts "Touch-up: $repair_cells cells from the electrical repair, $hold_buffers hold buffers"
 legalize_changed $snapshot
 
-# Route the changed nets and their neighbours' nets; every other wire stays
+# Stop if a repair touched the clock network
+set clock_edits [clock_net_edits $clock_pins]
+if {[llength $clock_edits] > 0} {
+    fail "the touch-up's repairs edited [llength $clock_edits] clock nets or their cells: [lrange $clock_edits 0 9]"
+}
+
+# Move changed cells whose pins lie under the clock wiring
+# The clock wires stay through the route, and the router chooses its pin access points without regard to them. In a
+# trial on run 16's routed database that held the clock wires, a hold buffer placed with its output pin under a
+# clock net's M2 wire (hold14857/Y under clknet_1_0__leaf_u_seq.beam_gclk_split_2) kept a short with it after 64
+# passes, and in a trial on run 19's ECO database four of the 16 markers against clock wires sat on such hold
+# buffers. Each such cell goes to the nearest free site, up to 200 sites along and ten rows across, where its M1 pins
+# are clear of every clock net's M1 and M2 wire and of its vias from M1 and M2. The cells so moved are then legalized
+# with every other cell locked, and the pins are checked again. A cell left under a clock wire is left to the router,
+# whose markers stop the stage. In the trial on run 19's ECO database that routed without markers, 592 of the 2,920
+# changed cells had such a pin, and every one found a site.
+set clock_bins [clock_shape_bins]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+# Rows by height, each a list of segments (the macros cut them)
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set first_row_y [tcl::mathfunc::min {*}[dict keys $rows]]
+set offsets {}
+for {set dy -10} {$dy <= 10} {incr dy} {
+    for {set dx -200} {$dx <= 200} {incr dx} {
+        lappend offsets [list [expr {abs($dx) * $site_width + abs($dy) * $row_height}] $dx $dy]
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+set bin_width 2000
+set moved_off_clock {}
+for {set round 1} {1} {incr round} {
+    set covered {}
+    foreach inst [changed_instances $snapshot] {
+        set boxes [pin_boxes [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+        if {[clock_net_over $boxes $clock_bins] ne ""} { lappend covered $inst }
+    }
+    puts "Touch-up: [llength $covered] changed cells with a pin under a clock wire, round $round"
+    if {[llength $covered] == 0 || $round > 3} break
+
+    # Cells by row and 2 um bin
+    set used {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set row_y [expr {$first_row_y + max(0, ([$box yMin] - $first_row_y) / $row_height) * $row_height}]
+        for {} {$row_y < [$box yMax]} {incr row_y $row_height} {
+            for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+                dict lappend used "$row_y $bin" [list [$box xMin] [$box xMax] [$inst getName]]
+            }
+        }
+    }
+
+    # Nearest free site with the pins clear
+    set moved {}
+    foreach inst $covered {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set target ""
+        foreach offset $offsets {
+            lassign $offset distance dx dy
+            set new_x [expr {$x + $dx * $site_width}]
+            set new_y [expr {$y + $dy * $row_height}]
+            if {![dict exists $rows $new_y]} continue
+            set orient ""
+            foreach segment [dict get $rows $new_y] {
+                lassign $segment row_x0 row_x1 row_orient
+                if {$new_x >= $row_x0 && $new_x + $width <= $row_x1} { set orient $row_orient }
+            }
+            if {$orient eq ""} continue
+            set free 1
+            for {set bin [expr {$new_x / $bin_width}]} {$free && $bin <= ($new_x + $width) / $bin_width} {incr bin} {
+                if {![dict exists $used "$new_y $bin"]} continue
+                foreach interval [dict get $used "$new_y $bin"] {
+                    lassign $interval x0 x1 name
+                    if {$name ne [$inst getName] && $x0 < $new_x + $width && $new_x < $x1} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+            if {!$free} continue
+            if {[clock_net_over [pin_boxes [$inst getMaster] $new_x $new_y $orient] $clock_bins] ne ""} continue
+            set target [list $new_x $new_y $orient]
+            break
+        }
+        if {$target eq ""} {
+            puts "Touch-up: no free site with clear pins near [$inst getName], left in place"
+            continue
+        }
+        lassign $target new_x new_y orient
+        $inst setOrient $orient
+        $inst setLocation $new_x $new_y
+        for {set bin [expr {$new_x / $bin_width}]} {$bin <= ($new_x + $width) / $bin_width} {incr bin} {
+            dict lappend used "$new_y $bin" [list $new_x [expr {$new_x + $width}] [$inst getName]]
+        }
+        dict set moved [$inst getName] $inst
+        dict set moved_off_clock [$inst getName] 1
+    }
+
+    if {[dict size $moved] == 0} break
+
+    # Legalize the moved cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moved [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+}
+puts "Touch-up: [dict size $moved_off_clock] changed cells moved off the clock wiring, [llength $covered] left under it"
+
+# Route every signal net again
+# An incremental route of the changed nets and their neighbours' nets keeps the setup that the routing stage left. In
+# trials on run 19's ECO database it read -67.8 ps at SS against -67.0 ps before the touch-up (that route still left
+# markers), and the swap stage ended at -16.9 ps. With every signal net routed again it read -62.2 ps, and the swaps
+# ended at -11.4 ps with three endpoints failing (u_lane1.pack_word). Run 19's touch-up, which also rewired the clock
+# nets, read -48.6 ps, and the swaps took it to +1.8 ps.
 set changed_insts [changed_instances $snapshot]
-set touched [touched_nets $snapshot $changed_insts]
-set wires [take_wires_off $touched]
-puts "Touch-up: [llength $changed_insts] cells new, resized or moved; wires taken off $wires of [dict size $touched] nets"
-# Pin access first: the global router places each pin at its preferred access point as stored in the database, which
-# is the routing stage's. The detailed router computes the access points again for the changed placement, and a pin
-# whose new points fall outside the global route's cell stopped the first trial of this stage with DRT-1231 in its
-# first pass (u_lane0.operand_b[205]_reg/D). With the points stored anew, both routers see the same ones.
-pin_access
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [is_clock_net $net] || [$net getSigType] in {POWER GROUND}} continue
+    dict set signal_nets [$net getName] $net
+}
+set wires [take_wires_off $signal_nets]
+puts "Touch-up: [llength $changed_insts] cells new, resized or moved; wires taken off $wires of [dict size $signal_nets] signal nets"
 if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/touchup_congestion.rpt} message]} {
     fail "global routing after the touch-up left overflow: $message"
 }
@@ -344,11 +472,17 @@ if {[info exists ::env(TOUCHUP_TRIAL)]} {
     exit 0
 }
 
-# Detailed route of the changed nets
+# Hold the clock wiring through the detailed route
+# pin_access is not run before the route: it takes the wires off every net, the clock nets' too, and in run 19 the
+# route that followed rewired 829 of 921 clock nets.
+set held [hold_clock_wires $branch_nets]
+puts "Touch-up: [dict size $held] clock nets held as special nets"
+
+# Detailed route of the signal nets
 # A pin whose access points all lie outside a worker's box while the worker holds a via of its net stops the router
 # with DRT-1231 (runs 08 and 09, each time a scan flop's D or SI pin, on nets that the ECO had not touched). The old
-# via does not match the pin's new access points, so the wires of that instance's nets are taken off and the route
-# is run again, at most four times; the stage fails if the router still stops.
+# via does not match the pin's new access points, so the wires of that instance's signal nets are taken off and the
+# route is run again, at most four times; the stage fails if the router still stops, or stops on a clock pin.
 set drc_report $output_dir/reports/touchup_drc.rpt
 file delete -force $drc_report
 set retries 0
@@ -358,7 +492,7 @@ while {1} {
     set routed [expr {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]}]
     set log [utl::teeStringEnd]
     if {$routed} break
-    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> pin_inst] || $retries >= 4} {
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> pin_inst pin_name] || $retries >= 4} {
         fail "the touch-up's detailed route stopped: $message"
     }
     incr retries
@@ -368,6 +502,9 @@ while {1} {
     set nets {}
     foreach term [$inst getITerms] {
         set net [$term getNet]
+        if {$net eq "NULL" && [[$term getMTerm] getName] eq $pin_name} {
+            fail "the touch-up's detailed route stopped on $pin_inst/$pin_name, a pin of a held clock net"
+        }
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
     puts "Touch-up: DRT-1231 on $pin_inst, retry $retries with the wires off its [dict size $nets] nets ([take_wires_off $nets] wired)"
@@ -376,6 +513,27 @@ if {[check_antennas -report_file $output_dir/reports/touchup_antenna.rpt] > 0} {
     repair_antennas -iterations 3
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
+
+# Put the clock wires back and stop if any clock net or wire changed
+set held_changed [release_clock_wires $held]
+if {$held_changed > 0} { fail "the touch-up's detailed route changed $held_changed held clock wires" }
+set clock_edits [clock_net_edits $clock_pins]
+if {[llength $clock_edits] > 0} {
+    fail "the touch-up's route edited [llength $clock_edits] clock nets: [lrange $clock_edits 0 9]"
+}
+set clock_wires_after [clock_wire_entries]
+set clock_rewired {}
+dict for {name entries} $clock_wires_before {
+    if {![dict exists $clock_wires_after $name] || [dict get $clock_wires_after $name] ne $entries} {
+        lappend clock_rewired $name
+    }
+}
+foreach name $clock_rewired {
+    if {![dict exists $branch_nets $name]} { fail "clock net $name has other wires after the touch-up" }
+}
+puts "Touch-up: [expr {[dict size $clock_wires_before] - [llength $clock_rewired]}] of [dict size $clock_wires_before]\
+    clock nets keep their wires, [llength $clock_rewired] branch nets rewired"
+
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
@@ -387,13 +545,19 @@ puts $channel "slew_split_buffers $slew_split_buffers"
 puts $channel "repair_cells $repair_cells"
 puts $channel "hold_buffers $hold_buffers"
 puts $channel "cells_changed [llength $changed_insts]"
+puts $channel "cells_moved_off_clock_wires [dict size $moved_off_clock]"
 puts $channel "nets_rerouted $wires"
+puts $channel "clock_nets_held [dict size $held]"
+puts $channel "clock_nets_rewired [llength $clock_rewired]"
 puts $channel "router_retries $retries"
 puts $channel "router_violations $violations"
 puts $channel "antenna_violations [check_antennas]"
 close $channel
 puts "Touch-up router violations: $violations, retries $retries"
-if {$violations > 0} { fail "the touch-up's detailed route left $violations markers (see $drc_report)" }
+if {$violations > 0} {
+    write_db [file rootname $touchup_output]_markers.odb
+    fail "the touch-up's detailed route left $violations markers (see $drc_report)"
+}
 
 # Write before any extraction; the swap stage extracts this database in a session of its own
 write_db $touchup_output

@@ -238,6 +238,24 @@ stage with its detailed route held until the machine had memory for it:
      - 1,052 buffers on 527 nets; 1,583 cells added in all
 
 
+Hold on the two views
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold moves the other way after routing (run 19: +3.2 ps at FF at global route, -26.5 ps routed). The worst routed
+hold endpoint, ``u_lane2.cap_word[197]_reg/SI`` from the port ``scan_in[2]``, read +10.4 ps on the global-route
+parasitics and -26.5 ps on the extraction, 36.9 ps apart:
+
+- the input delay counts from the register clock that the port's constraint names, and that clock read 12.9 ps
+  earlier on the extraction (the trunk and tap nets' wire delays, 23.3 to 34.3 ps a net on the estimate, 21.5 to
+  30.1 ps extracted);
+- the net from ``scan_in_buffer_2`` to the SI pin read 24.4 fF and 25.9 ps of wire on the estimate, 11.8 fF and
+  12.2 ps extracted (0.47 times, a one-load net at the low tail of the table above);
+- the flop's hold time rose from 2.2 to 5.7 ps with the faster edge.
+
+Derating the early delay of one-load nets by the table's mean (0.88, on the global-route view of run 19's routed
+netlist) left that view's worst hold at FF unchanged (+0.4 ps), so no early derate is in the flow: the hold misses
+after routing come from the tails and from the clock's reference, not from a mean.
+
 Routed trial
 ------------
 
@@ -301,6 +319,79 @@ leaves in three rounds (276, 47, 6), left leaf 574 over the limit at ICGx8DC, an
 64.0 ps at SS on the estimate. Its sizes (156 cells differ from the 54 ps tree: 48 ICGx5 to ICGx6p67DC, 15
 ICGx6p67DC to ICGx8DC, 18 BUFx6f to BUFx12f, and smaller steps) put in place on the routed trial's database read
 55.6 ps at worst at TT, 0 pins over 57 ps: an estimate, since the wires are the 54 ps tree's.
+
+Touch-up with the clock wiring held
+-----------------------------------
+
+Run 19's touch-up called ``pin_access``, which takes the wires off every net, and its route rewired 829 of 921 clock
+nets. The touch-up now (``flow/touchup.tcl``, ``flow/eco_procs.tcl``):
+
+- records each clock net's encoded wire and pins at read, and fails if a repair changed a clock net or clock cell;
+- moves each changed cell with an M1 pin under a clock net's M1 or M2 shape, or under a via from M1 or M2, to the
+  nearest free site with its pins clear (up to 200 sites along and 10 rows across), legalizes the moved cells with
+  every other cell locked, and checks again (at most three rounds);
+- takes the wires off every signal net and routes them globally (no ``pin_access``);
+- holds each clock net as a special net for the detailed route (its shapes copied as special wires, its wire kept
+  aside, its pins disconnected and its guides cleared), then gives the wires and pins back, and fails if a held net
+  got a wire or any clock net's encoded wire differs from the one read.
+
+Trials on run 19's ``eco.odb`` and its extraction, in a clone of their own (6 threads, each detailed route held until
+28 GB were free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Reading
+     - Run 19 (``pin_access``)
+     - Clock wires FIXED, changed nets routed
+     - Clock nets held special, every signal net routed
+   * - Clock nets kept, rewired
+     - 92, 829
+     - 921, 0
+     - 921, 0
+   * - Changed cells, moved off clock wires
+     - 2,920, --
+     - 2,920, 494 (98 left under)
+     - 2,920, 592 (0 left)
+   * - Router markers after the last pass
+     - 0
+     - 946 (930 between signal nets)
+     - 0
+   * - DRT-1231 retries
+     - 0
+     - 1
+     - 0
+   * - Setup at SS after the touch-up, after the swaps
+     - -48.6 ps, +1.8 ps
+     - -67.8 ps, -16.9 ps
+     - -62.2 ps, -11.4 ps (3 endpoints)
+   * - Hold at FF after the swaps
+     - +5.1 ps
+     - +4.0 ps
+     - +4.2 ps
+   * - Wall time, peak memory
+     - 93 min, 23.8 GB
+     - 85 min, 25.9 GB
+     - about 56 min of work, 25.3 GB
+
+After the trials the wire-shape walk of ``flow/eco_procs.tcl`` was made one procedure for both its users; a session
+on the routed trial's database below held and released all 921 clock nets with it (102 special boxes for the 102
+shapes of ``u_lane1.a_gclk_leaf_545``), and every encoded wire and pin read the same afterwards.
+
+``scripts/clock_wire_compare.tcl`` on the last trial's database against run 19's ``eco.odb``: ``Clock nets 921
+before, 921 after: 921 kept, 0 rewired, 0 gone, 0 new``, ``CLOCK WIRES PASS``.
+
+- Any wire of type FIXED turns the router's rip-up-all passes into incremental ones, and the FIXED trial stalled at
+  946 markers; special nets leave those passes in place.
+- The router's pin access does not see routed wires: in the FIXED trial 4 of the markers against clock wires sat
+  on hold buffers whose output pins lay under a clock net's M2 wire, hence the move.
+- The setup left after the swaps on run 19's database (-11.4 ps) is on the copy select's buffer tree behind
+  ``u_lane1.dest5_pack_copy_reg``, already SLVT, with no touch-up cell on the path. The routing stage's net derates
+  above closed that path before the detailed route in this run's routed trial (+32.2 ps at SS).
+- The pin test is geometric (pin boxes against clock shapes), not the router's access points. A branch-register
+  leaf buffer (none in runs 18 and 19) would still change a clock net on purpose, which the touch-up accepts and
+  ``make check-clock-wires`` would fail. The antenna repair with held clock nets was not exercised (0 violations).
 
 Not run
 -------

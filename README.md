@@ -26,7 +26,8 @@ two rows) had nothing left to fail; they are out. What stays open, each in `sign
   routing: their nets lie on M2 and M3, and the estimate reads the dense ones low. A routed trial of a 54 ps rule on
   a slew-ordered family read 57.9 ps at worst at TT before any later stage; the rule is now 48 ps, whose sizes, put
   in place on that routing, read 55.6 ps. No build has routed them yet, so the rows stay;
-- the clock wiring, still routed again by the touch-up (829 of 921 clock nets), the one project check that fails.
+- the clock wiring, routed again by run 19's touch-up (829 of 921 clock nets), the one project check that failed. The
+  touch-up now holds the clock nets through its route; on run 19's database it kept all 921 (run 20).
 
 Release 1.0 (run 16, below) is unchanged.
 
@@ -137,11 +138,11 @@ simulation open on the START case); `make handoff` then built every view and its
   48 ps sizes put in place on that routing read 55.6 ps. The margin rests on ratios of routed to estimated slew that
   a new routing can change. There is no slew check of the clock leaves on the routed extraction before sign-off.
 - The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
-- The clock wiring is not kept after routing: run 19's touch-up rewired 829 of the 921 clock nets
-  (`make check-clock-wires`, failing, in `signoff/pending`). Its `pin_access` takes the wires off every net, so the
-  touch-up has routed the whole design again in every run so far. Without it, an incremental route stopped with
-  DRT-1231 on a scan flop's SI pin; holding the clock nets as special nets during an incremental route kept all 2,706
-  clock wires of run 16's database in a trial but left one short under a new hold buffer. Neither is in the flow.
+- The clock wiring was not kept after routing in any full build yet: run 19's touch-up rewired 829 of the 921 clock
+  nets (`make check-clock-wires`, failing, in `signoff/pending`), through its `pin_access`. The touch-up now holds
+  each clock net as a special net through its route and moves changed cells whose pins lie under a clock wire; on
+  run 19's database it kept all 921 clock wires with 0 router markers (run 20), but no full build has run it. Its
+  pin test is geometric, not the router's access points.
 - The hold buffers did not fall with the skew: 9,906 in run 19 (9,854 in run 18) against 8,753 in run 16. On the tree before its
   repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF; the macros are clocked
   18 to 60 ps before the register mean at SS after routing, where run 16's tree clocked them up to 85 ps before it.
