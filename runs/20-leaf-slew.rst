@@ -393,9 +393,52 @@ before, 921 after: 921 kept, 0 rewired, 0 gone, 0 new``, ``CLOCK WIRES PASS``.
   leaf buffer (none in runs 18 and 19) would still change a clock net on purpose, which the touch-up accepts and
   ``make check-clock-wires`` would fail. The antenna repair with held clock nets was not exercised (0 violations).
 
+The routed trial through the new touch-up and the swap stage
+------------------------------------------------------------
+
+The new touch-up (the version before the wire-shape walk was merged) and then ``flow/swap.tcl`` ran on the routed
+trial's database above (54 ps leaf rule, net derates), 18:04 to 19:00, each with its extraction in a session of its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reading
+     - Run 19
+     - Trial
+   * - Touch-up input: setup at SS, hold at FF
+     - -67.0 ps, -26.5 ps
+     - +32.2 ps, -20.6 ps
+   * - Slew-split nets, hold buffers, cells changed
+     - 74, 2,715, 2,920
+     - 100, 2,787, 3,088 (585 moved off the clock wires, 0 left under them)
+   * - Router markers, DRT-1231 retries
+     - 0, 0
+     - 0, 0
+   * - Clock nets kept from the routing stage (``clock_wire_compare.tcl --kept``)
+     - 92 of 921 (829 rewired)
+     - 921 of 921, ``CLOCK WIRES PASS``
+   * - Swap stage input: setup at SS, hold at FF
+     - -48.6 ps, +5.1 ps
+     - +30.1 ps, +3.5 ps
+   * - Swap stage
+     - 45 cells to SLVT
+     - none for setup or hold, 1 for the slew limit; 0 slew pins at SS and FF
+   * - Worst clock pin at TT (touch-up's extraction)
+     - 64.0 ps, 18 over 60 ps
+     - 57.9 ps, 0 over 60 ps (the 48 ps sizes in place: 55.2 ps)
+   * - Project clock report after the swap stage, SS / TT / FF
+     - 342.0/68.5, 296.6/64.8, 277.6/66.5 ps
+     - 341.5/74.8, 296.8/69.6, 277.9/69.8 ps (``CLOCK PASS`` at each)
+
+Setup closes before the detailed route now, and the stages after it only add hold buffers and keep every clock wire.
+Hold at FF is +3.5 ps, under the touch-up's 10 ps margin, as run 19's +5.1 ps was. The skew rose by 6.3 ps at SS against
+run 19 (74.8 ps, 5.2 ps under the limit); which leaves moved was not read. The final views, the later clock-wire
+comparisons (swap and final) and the sign-off command were not run on this trial.
+
 Not run
 -------
 
-- A routed build with the 48 ps sizes; the stages after routing on the routed trial are below if they ended in
-  time; the sign-off command. The clock-pin slew rows stay in ``signoff/pending`` until a routed build passes
+- A routed build with the 48 ps sizes, and the sign-off command on any build of this run. The clock-pin slew rows stay in ``signoff/pending`` until a routed build passes
   sign-off's clock check.

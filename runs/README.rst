@@ -202,14 +202,16 @@ table.
    * - 20
      - leaf slew rule on a slew-ordered family (54 ps tried, 48 ps kept); net delay derates by load count for the
        global-route setup repair; probes of run 19's routed leaves and parasitics
-     - tree, its repair and routing (trials on run 19's scan database, 54 ps rule)
+     - tree, its repair, routing, the new touch-up and the swap stage (trials on run 19's scan database, 54 ps
+       rule)
      - +32.2 on the routed extraction (SS)
      - 0.0
      - -20.6 at FF on the routed extraction
      - 0
      - 0 router
-     - 335.1 ps and 64.0 ps at SS on the tree; 7,004 hold buffers after the tree; worst clock pin 57.9 ps at TT
-       routed (48 ps sizes in place: 55.6 ps)
+     - 335.1 ps and 64.0 ps at SS on the tree; 7,004 hold buffers after the tree, 2,787 in the touch-up; worst
+       clock pin 57.9 ps at TT routed (48 ps sizes in place: 55.2 ps); 921 of 921 clock wires kept; after the swap
+       stage +30.1 ps at SS, +3.5 ps at FF, clock 341.5 ps and 74.8 ps at SS
 
 Records
 -------
@@ -265,8 +267,9 @@ Records
   that the ``rtl`` check had found without a partner, the copy select's copies, the leaf slew rule; stage tables,
   the sign-off verdict and the project's checks, and a before-and-after table against runs 15 and 16.
 - ``20-leaf-slew.rst``: run 19's clock leaves read on its routing (M2 and M3 wires, an estimate that reads the
-  dense ones low), cell sizes against the routed slew, the leaf slew rule that replaced run 19's, and the
-  global-route parasitics against the extraction on run 19's worst path and net by net.
+  dense ones low), cell sizes against the routed slew, the leaf slew rule that replaced run 19's, the global-route
+  parasitics against the extraction on run 19's worst path and net by net and the net derates drawn from them, the
+  touch-up that holds the clock wiring, and a routed trial through the swap stage with all three.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
 from run 19's final DEF (after the touch-up and the swap stage).

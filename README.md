@@ -29,6 +29,13 @@ two rows) had nothing left to fail; they are out. What stays open, each in `sign
 - the clock wiring, routed again by run 19's touch-up (829 of 921 clock nets), the one project check that failed. The
   touch-up now holds the clock nets through its route; on run 19's database it kept all 921 (run 20).
 
+Run 20 (`runs/20-leaf-slew.rst`) changed the flow in three places, each judged in trials on run 19's databases; no
+whole `make signoff` has run with them. The leaf slew rule is above. The routing stage derates the late delay of nets
+with many loads for its setup repair, so that the routed extraction read +32.2 ps at SS before any later stage (run
+19: -67.0 ps). The touch-up holds the clock nets through its route. On the routed trial it kept all 921 clock wires,
+and the swap stage found +30.1 ps at SS and +3.5 ps at FF with nothing to swap. After it the project's clock report
+passed at every corner (341.5 ps and 74.8 ps at SS).
+
 Release 1.0 (run 16, below) is unchanged.
 
 ## Targets and results
