@@ -98,7 +98,7 @@ early: $(FLOW)/placed.odb
 
 # What CI runs of the flow
 ci-flow: place check-floorplan check-floorplan-bad early check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad \
-	check-spef-filter check-spef-filter-bad check-clock-wires-bad check-clock-stages-bad
+	check-spef-filter check-spef-filter-bad check-patch-reader check-patch-reader-bad check-clock-wires-bad check-clock-stages-bad
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -8,7 +8,8 @@ CORNERS := SS TT FF
 .PHONY: scan cts route eco touchup swap final views backend checks checks-bad \
 	check-clock-tree check-clock-route check-registers check-share check-cells check-reset-sim check-scan-sim \
 	check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad \
-	check-spef-filter check-spef-filter-bad check-clock-wires check-clock-wires-bad clock-stages check-clock-stages-bad cts-tree
+	check-spef-filter check-spef-filter-bad check-patch-reader check-patch-reader-bad check-clock-wires check-clock-wires-bad \
+	clock-stages check-clock-stages-bad cts-tree
 
 # Scan: swap to scan flops and stitch 16 chains by placement
 scan: $(FLOW)/scan.odb
@@ -140,8 +141,13 @@ check-spef-filter:
 	@mkdir -p $(LOGS)
 	tclsh scripts/spef_filter.tcl $(CASES)/spef_filter/sample.spef $(CASES)/spef_filter/nets.txt $(LOGS)/spef_filter.spef
 
+# The touch-up's clock patch reader on a small case
+check-patch-reader:
+	@mkdir -p $(LOGS)
+	tclsh scripts/patch_reader.tcl $(CASES)/clock_patches/sample.def $(CASES)/clock_patches/names.txt $(CASES)/clock_patches/expected.txt
+
 checks: check-cells check-reset-sim check-share check-clock-tree check-clock-route check-clock-wires check-registers check-scan-sim \
-	check-spef-filter
+	check-spef-filter check-patch-reader
 
 # Each check must reject its recorded bad input
 expect_fail = if $(1) > $(2) 2>&1; then echo "$(3) passed a bad input"; tail -5 $(2); exit 1; else tail -2 $(2); echo "$(3) rejected the bad input, as it must"; fi
@@ -217,4 +223,8 @@ check-spef-filter-bad:
 	@mkdir -p $(LOGS)
 	@$(call expect_fail,tclsh scripts/spef_filter.tcl $(CASES)/spef_filter/sample.spef $(CASES)/spef_filter/nets_missing.txt $(LOGS)/spef_filter_bad.spef,$(LOGS)/spef_filter_bad.log,spef_filter)
 
-checks-bad: check-spef-filter-bad check-clock-wires-bad check-clock-stages-bad handoff-check-bad check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad
+check-patch-reader-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_fail,tclsh scripts/patch_reader.tcl $(CASES)/clock_patches/bad.def $(CASES)/clock_patches/names.txt $(CASES)/clock_patches/expected.txt,$(LOGS)/patch_reader_bad.log,patch_reader)
+
+checks-bad: check-spef-filter-bad check-patch-reader-bad check-clock-wires-bad check-clock-stages-bad handoff-check-bad check-clock-bad check-registers-bad check-share-bad check-util-bad check-cells-bad check-reset-sim-bad check-scan-sim-bad

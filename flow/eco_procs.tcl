@@ -341,6 +341,43 @@ proc wire_shapes {wire} {
     return [lsort $shapes]
 }
 
+# Patches of the named nets, read from a DEF
+# The path iterator of wire_shape_records skips a wire's patches (the router's RECT shapes), and the Tcl interface
+# gives no patch's box, so they are read from a DEF. Held without them in run 21's touch-up, the clock nets' patches
+# ended 24 to 38 nm from new signal wires, and the sign-off's routing check read 104 faults there.
+proc wire_patch_records {def_file names} {
+    set wanted {}
+    foreach name $names { dict set wanted [string map {\\ {}} $name] 1 }
+    set patches {}
+    set channel [open $def_file]
+    set in_nets 0
+    set current ""
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        set trimmed [string trimleft $line]
+        if {[string index $trimmed 0] eq "-" && [regexp {^-\s+(\S+)} $trimmed -> name]} {
+            set name [string map {\\ {}} $name]
+            set current [expr {[dict exists $wanted $name] ? $name : ""}]
+            continue
+        }
+        if {$current eq "" || [string first RECT $line] < 0} continue
+        if {![regexp {^(?:NEW|\+ ROUTED)\s+(\S+)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                  $trimmed -> layer x y dx0 dy0 dx1 dy1]} {
+            close $channel
+            fail "a patch of clock net $current in $def_file did not parse: $trimmed"
+        }
+        dict lappend patches $current [list patch $layer [expr {$x + $dx0}] [expr {$y + $dy0}] \
+            [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+    close $channel
+    if {!$in_nets} { fail "$def_file has no NETS section" }
+    return $patches
+}
+
 # Clock wiring held through a detailed route
 # The router routes no special net and keeps clear of special wires, so each clock net becomes a special net for the
 # route, with its wire's shapes copied as special wires and its wire parked. Its pins are disconnected meanwhile
@@ -349,13 +386,16 @@ proc wire_shapes {wire} {
 # net from the router, but the router then runs none of its passes that rip up every net in a work box: in a trial on
 # run 19's ECO database with FIXED clock wires the route stalled at 946 markers, 930 of them between signal nets.
 # Returns the held nets, each with its parked wire and its pins.
-proc hold_clock_wires {skipped} {
+proc hold_clock_wires {skipped patches} {
     set held {}
     foreach net [clock_nets] {
         set wire [$net getWire]
         if {$wire eq "NULL" || [dict exists $skipped [$net getName]]} continue
         set swire [odb::dbSWire_create $net ROUTED]
-        foreach record [wire_shape_records $wire] {
+        set records [wire_shape_records $wire]
+        set key [string map {\\ {}} [$net getName]]
+        if {[dict exists $patches $key]} { lappend records {*}[dict get $patches $key] }
+        foreach record $records {
             if {[lindex $record 0] eq "via"} {
                 lassign $record kind via x y
                 odb::dbSBox_create $swire $via $x $y COREWIRE
@@ -364,7 +404,13 @@ proc hold_clock_wires {skipped} {
             # A direction (1 horizontal, 2 vertical) makes the router read the box as it is, without extending its
             # ends
             lassign $record kind layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+            if {$kind eq "patch"} {
+                set name $layer
+                set layer [[ord::get_db_tech] findLayer $name]
+                if {$layer eq "NULL"} { fail "a patch of clock net [$net getName] is on $name, no layer of the kit" }
+            }
+            set direction [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $direction
         }
         set pins [$net getITerms]
         foreach term $pins { $term disconnect }

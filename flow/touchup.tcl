@@ -475,8 +475,18 @@ if {[info exists ::env(TOUCHUP_TRIAL)]} {
 # Hold the clock wiring through the detailed route
 # pin_access is not run before the route: it takes the wires off every net, the clock nets' too, and in run 19 the
 # route that followed rewired 829 of 921 clock nets.
-set held [hold_clock_wires $branch_nets]
-puts "Touch-up: [dict size $held] clock nets held as special nets"
+# The clock wires' patches are read from a DEF written here (wire_patch_records in flow/eco_procs.tcl).
+set patch_def $build_dir/tmp/touchup_clock_patches.def
+file mkdir [file dirname $patch_def]
+write_def $patch_def
+set clock_names {}
+foreach net [clock_nets] { lappend clock_names [$net getName] }
+set patches [wire_patch_records $patch_def $clock_names]
+file delete $patch_def
+set patch_count 0
+dict for {name boxes} $patches { incr patch_count [llength $boxes] }
+set held [hold_clock_wires $branch_nets $patches]
+puts "Touch-up: [dict size $held] clock nets held as special nets, with $patch_count patches on [dict size $patches] of them"
 
 # Detailed route of the signal nets
 # A pin whose access points all lie outside a worker's box while the worker holds a via of its net stops the router
@@ -548,6 +558,7 @@ puts $channel "cells_changed [llength $changed_insts]"
 puts $channel "cells_moved_off_clock_wires [dict size $moved_off_clock]"
 puts $channel "nets_rerouted $wires"
 puts $channel "clock_nets_held [dict size $held]"
+puts $channel "clock_patches_held $patch_count"
 puts $channel "clock_nets_rewired [llength $clock_rewired]"
 puts $channel "router_retries $retries"
 puts $channel "router_violations $violations"
