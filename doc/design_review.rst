@@ -246,7 +246,9 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
        lays on M2 and M3 (``runs/20-leaf-slew.rst``). Electromigration is not checked: the flow and the sign-off command have
        no EM rules for this kit.
      - Sign-off ``clocks`` (run 19: 18 clock pins at up to 64.02 ps, open); run 20 (routed trial at 54 ps: 57.9 ps;
-       the 48 ps sizes on that routing: 55.6 ps, an estimate); EM not checked
+       the 48 ps sizes on that routing: 55.6 ps, an estimate); run 21 with the 48 ps rule: 8 pins at up to 65.39 ps
+       at TT, all on one gate copy of 25 registers whose routed slew read 1.36 times its estimate (open); EM not
+       checked
    * - C12
      - The scope of the non-default rule, routing the clock first and keeping its wires are not stated.
      - Medium
@@ -254,9 +256,11 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
        is not routed before the other nets. ``make check-clock-wires`` compares the clock wiring of each routed stage,
        the clock gates' own nets included. The ECO is off by default. The touch-up fails if a repair changes a
        clock net or cell, holds every clock net as a special net through its route, moves changed cells off the
-       clock wires first, and fails if a clock wire differs afterwards (``runs/20-leaf-slew.rst``).
-     - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing); run 20 (the new
-       touch-up on run 19's database: 921 of 921 kept); no full build with it yet (``signoff/pending``)
+       clock wires first, and fails if a clock wire differs afterwards (``runs/20-leaf-slew.rst``). The held wires
+       include the router's patches (``runs/21-clean-run.rst``).
+     - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing); run 21 (a full build:
+       921 of 921 kept from routing to the final views, passing; the patches left out of the held wires gave 104
+       routing faults and 9 DRC markers at sign-off, open in ``signoff/pending``)
    * - C13
      - The APB clock's tree and clocking in scan shift are not covered by the plan.
      - Medium

@@ -981,7 +981,9 @@ the macros' clock pins.
   TT. Routing lays the leaf nets mostly on M2 and M3, and the estimate reads the dense ones low: run 19's ICGx5
   copies read at TT routed what they read at SS here, and once upsized to ICGx6p67DC or ICGx8DC 1.16 to 1.30 times
   it (run 20's routed trial of a 54 ps rule: 57.9 ps at worst). With the 48 ps rule's sizes put in place on that
-  routing, the worst clock pin read 55.6 ps at TT (``runs/20-leaf-slew.rst``); no routed build has these sizes yet.
+  routing, the worst clock pin read 55.6 ps at TT (``runs/20-leaf-slew.rst``). Run 21, the first build routed with
+  them, read 65.4 ps at TT on one gate copy of 25 registers whose estimate was 48 ps at SS, so the ratio does not
+  hold for every leaf (``runs/21-clean-run.rst``).
   A leaf at the largest size that is still over the limit is listed and left (one in run 20's trials: 8 lane
   copies over 80 um, whose wire the router lays partly on M6, 47.2 ps at TT routed); any other leaf over it stops
   the stage.
@@ -1213,7 +1215,8 @@ each signal net with five loads or more is derated by what routing added to such
 from the driver to the farthest load, extraction over global-route estimate, had a mean of 1.20 for 5 to 16 loads,
 1.39 for 17 to 32 and 1.45 for 33 and more, and under 1 for fewer loads (``runs/20-leaf-slew.rst``). The factors are
 those times the constraints' late net derate of 1.05, which a net's own derate replaces. Clock nets and early
-delays keep theirs.
+delays keep theirs. In run 21 the repair ended at +25.9 ps on the derated parasitics, and the routed extraction read
++21.1 ps at SS before any later stage (``runs/21-clean-run.rst``).
 
 Power plan
 ----------

@@ -212,6 +212,17 @@ table.
      - 335.1 ps and 64.0 ps at SS on the tree; 7,004 hold buffers after the tree, 2,787 in the touch-up; worst
        clock pin 57.9 ps at TT routed (48 ps sizes in place: 55.2 ps); 921 of 921 clock wires kept; after the swap
        stage +30.1 ps at SS, +3.5 ps at FF, clock 341.5 ps and 74.8 ps at SS
+   * - 21
+     - one ``make signoff`` from an empty build with run 20's leaf slew rule (48 ps), net derates and held clock
+       wiring
+     - sign-off and the project's checks
+     - +15.5 (sign-off, SS)
+     - 0.0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router; sign-off routing 104 faults and DRC 9 markers at clock nets' patches
+     - 94,463 cells after synthesis; clock 346.0 ps and 73.3 ps at SS after routing; 921 of 921 clock wires kept;
+       10,419 hold buffers; 8 clock pins at up to 65.39 ps at TT
 
 Records
 -------
@@ -270,6 +281,10 @@ Records
   dense ones low), cell sizes against the routed slew, the leaf slew rule that replaced run 19's, the global-route
   parasitics against the extraction on run 19's worst path and net by net and the net derates drawn from them, the
   touch-up that holds the clock wiring, and a routed trial through the swap stage with all three.
+- ``21-clean-run.rst``: one ``make signoff`` from an empty build with run 20's three changes; stage tables, the
+  sign-off verdict (routing and DRC faults at the clock nets' patches, one clock leaf over the slew limit), the
+  project's checks, the cause of each miss, a trial of the patch fix, and a before-and-after table against runs 15,
+  16 and 19.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 19's final DEF (after the touch-up and the swap stage).
+from run 21's final DEF (after the touch-up and the swap stage).

@@ -9,60 +9,57 @@ driven by make.
 
 ![Routed design, one colour per unit: lanes 0 to 3 at the corners beside their cache macros (grey), the shared units in the middle band, clock and repair buffers light grey](runs/routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 19 (`runs/19-clean-run.rst`).
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run 21 (`runs/21-clean-run.rst`).
 
 ## Status
 
-**The block is not signed off.** Run 19 (`runs/19-clean-run.rst`) is one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder, in a fresh clone at `84d986c` with nothing else on the machine (4 hours 22 minutes: 3 hours
-11 minutes of flow, 57 minutes of sign-off command, 14 minutes of project checks). Setup at SS (+1.8 ps), hold at FF
-(+2.3 ps), the port registers' spread (27.7 ps against 47.15 ps), the `rtl` check and the project's clock check
-(342.0 ps and 68.5 ps at SS after routing, 64.8 ps of skew at TT and 66.5 ps at FF) pass. The sign-off command ended
-`SIGNOFF FAIL` (24 passed) only because three rows of `signoff/pending` (run 18's setup miss and the `rtl` check's
-two rows) had nothing left to fail; they are out. What stays open, each in `signoff/pending` with its figure:
+**The block is not signed off.** Run 21 (`runs/21-clean-run.rst`) is one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder, in a fresh clone at `e24d44e` (3 hours 28 minutes: 2 hours 24 minutes of flow, 56 minutes of
+sign-off command, 7 minutes of project checks). The flow ran alone; short probes ran beside the sign-off's last
+checks. It is the first whole build with run 20's leaf slew rule, net derates and held clock wiring. Setup at SS
+(+15.5 ps), hold at FF (+3.7 ps), the port registers' spread (32.1 ps against 47.15 ps), the `rtl` check and every
+project check pass, the clock report (346.0 ps and 73.3 ps at SS after routing) and the clock-wire comparison (921
+of 921 clock nets kept from the router to the final views) among them. The sign-off command ended `SIGNOFF FAIL` (24
+passed) on two checks and left one open. What stays open is in `signoff/pending` with its figure.
 
-- clock-pin slew at TT: 18 of 17,584 clock pins at up to 64.02 ps against 60 ps, behind gate copies that the tree's
-  slew rule, read on the placement estimate, passed. Run 20 (`runs/20-leaf-slew.rst`) read those leaves on run 19's
-  routing: their nets lie on M2 and M3, and the estimate reads the dense ones low. A routed trial of a 54 ps rule on
-  a slew-ordered family read 57.9 ps at worst at TT before any later stage; the rule is now 48 ps, whose sizes, put
-  in place on that routing, read 55.6 ps. No build has routed them yet, so the rows stay;
-- the clock wiring, routed again by run 19's touch-up (829 of 921 clock nets), the one project check that failed. The
-  touch-up now holds the clock nets through its route; on run 19's database it kept all 921 (run 20).
-
-Run 20 (`runs/20-leaf-slew.rst`) changed the flow in three places, each judged in trials on run 19's databases; no
-whole `make signoff` has run with them. The leaf slew rule is above. The routing stage derates the late delay of nets
-with many loads for its setup repair, so that the routed extraction read +32.2 ps at SS before any later stage (run
-19: -67.0 ps). The touch-up holds the clock nets through its route. On the routed trial it kept all 921 clock wires,
-and the swap stage found +30.1 ps at SS and +3.5 ps at FF with nothing to swap. After it the project's clock report
-passed at every corner (341.5 ps and 74.8 ps at SS).
+- `routing` and `drc`: 104 router-rule faults and 9 DRC markers, each between a signal wire and a clock net's patch.
+  The touch-up held the clock wiring without the router's patches, which its shape reader skips, so the signal nets
+  were routed over them. The touch-up now reads the patches from a DEF and holds them too. On run 21's routed
+  database it then left 1 routing fault and 1 DRC marker (trial in the record, with `--only routing,drc`), at M2
+  and V1 beside two clock nets. The M2 fault's shapes stood in the routing stage's database already. The cause of
+  either is not found.
+- clock-pin slew at TT: 8 of 17,584 clock pins at up to 65.39 ps against 60 ps, all on one gate copy of 25
+  registers whose routed slew read 1.36 times the tree's estimate. The tree's slew rule on the placement estimate
+  did not hold for that leaf; this is not changed yet.
 
 Release 1.0 (run 16, below) is unchanged.
 
 ## Targets and results
 
-Every figure names the run that made it. Run 19 is one `make signoff SIGNOFF_ARGS=--record` from an empty build
-(`runs/19-clean-run.rst`); run 18 is the first build with the designed clock tree (`runs/18-designed-tree-flow.rst`);
-run 16 is release 1.0's build from an empty folder (`runs/16-release-build.rst`); run 17 is the clock budget and the
-trials of the tree (`runs/17-designed-tree.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure names the run that made it. Run 21 is one `make signoff SIGNOFF_ARGS=--record` from an empty build
+(`runs/21-clean-run.rst`), as is run 19 (`runs/19-clean-run.rst`); run 18 is the first build with the designed clock
+tree (`runs/18-designed-tree-flow.rst`); run 16 is release 1.0's build from an empty folder
+(`runs/16-release-build.rst`); run 17 is the clock budget and the trials of the tree (`runs/17-designed-tree.rst`).
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +1.8 ps (sign-off, extracted; worst path in lane 1's write packer); run 18: -45.3 ps on the copy crossbar | 19 |
-| Hold at FF | WNS >= 0 | +2.3 ps, both modes (sign-off; an input port's path); 9,906 hold buffers (6,927 after the tree, 264 at global route, 2,715 in the touch-up; run 18: 9,854) | 19 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 342.0 ps and 68.5 ps at SS after routing, 296.6 ps and 64.8 ps at TT, FF in `runs/19-clean-run.rst`; 335.1 ps and 64.3 ps at SS after the tree (run 16: 403.4 ps and 110.5 ps at SS) | 19 |
-| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 27.7 ps (sign-off, functional mode, worst corner) | 19 |
-| Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | 0 pins over (worst 314.3 ps at SS); clock-pin slew 64.02 ps at TT on 18 of 17,584 pins, over the sign-off's 60 ps | 19 |
-| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 19; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
-| Beam merge | at most 9 cycles | 8 cycles | 19 |
-| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,463 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,455) | 19 |
-| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.17% at the floorplan, 58.88% at sign-off | 19 |
-| SLVT share | at most 32% of cells | not read for run 19 (45 cells moved to SLVT by the swap stage); run 16: 3.18% | 19, 16 |
-| Routing on M1 to M7 | no overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off DRC passes | 19 |
-| Register placement after routing | at most 0.27 um from its site | sign-off placement passes; project check in `runs/19-clean-run.rst` | 19 |
-| IR drop | at most 3% | 2.47% (17.3 mV; macro power an estimate) | 19 |
-| Power | reported | 95.0 mW (an estimate: the macros' power rests on their typical-only views) | 19 |
-| LVS, equivalence, crossings, `rtl` | met | pass; `rtl` rests 1 of 55,257 compare points (`u_seq.offset[0]`) on random cycles | 19 |
-| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3 (99.7% of lines, 99.2% of branches), mutants 27 of 30 and 17 of 20, gate-level simulation 14 of 14 | 19 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +15.5 ps (sign-off, extracted; worst path in lane 1's write packer); run 19: +1.8 ps | 21 |
+| Hold at FF | WNS >= 0 | +3.7 ps, both modes (sign-off); 10,419 hold buffers (7,186 after the tree, 375 at global route, 2,858 in the touch-up; run 19: 9,906) | 21 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 346.0 ps and 73.3 ps at SS after routing, 301.0 ps and 68.6 ps at TT, 282.3 ps and 70.4 ps at FF; 335.1 ps and 64.0 ps at SS after the tree (run 16: 403.4 ps and 110.5 ps at SS) | 21 |
+| Port registers' spread | within 5% of the period (47.15 ps) of the mean | 32.1 ps (sign-off, functional mode, worst corner) | 21 |
+| Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | 0 pins over (worst 310.1 ps at SS); clock-pin slew 65.39 ps at TT on 8 of 17,584 pins, over the sign-off's 60 ps | 21 |
+| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 | 21; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
+| Beam merge | at most 9 cycles | 8 cycles | 21 |
+| Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,463 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,455) | 21 |
+| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.17% at the floorplan, 59.05% at sign-off (run 19: 58.88%) | 21 |
+| SLVT share | at most 32% of cells | not read for runs 19 and 21 (run 21's swap stage moved none; run 19's 45); run 16: 3.18% | 16 |
+| Routing on M1 to M7 | no overflow, no DRC marker | not met: 0 overflow, 0 router markers in the flow, 0 antenna violations, but the sign-off's routing check reads 104 faults and its DRC 9 markers, each at a clock net's patch that the touch-up did not hold (run 19: all passing) | 21 |
+| Register placement after routing | at most 0.27 um from its site | sign-off placement passes; project check: worst 0.108 um | 21 |
+| IR drop | at most 3% | 2.48% (17.4 mV; macro power an estimate) | 21 |
+| Power | reported | 95.5 mW (an estimate: the macros' power rests on their typical-only views) | 21 |
+| LVS, equivalence, crossings, `rtl` | met | pass; `rtl` rests 1 of 55,257 compare points (`u_seq.offset[0]`) on random cycles | 21 |
+| Bench, coverage, mutants, gate-level simulation | every run passes; coverage and mutant bars | pass: bench 11 of 11, coverage 3 of 3 (99.7% of lines, 99.2% of branches), mutants 27 of 30 and 17 of 20, gate-level simulation 14 of 14 | 21 |
 
 ## Using it
 
@@ -71,10 +68,10 @@ sign-off command `signoff`, which is the project's sign-off and is required. Onl
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command, run by CI: the lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset, scan, clock-wire and clock-stage checks and of the touch-up's SPEF filter |
+| `.ci/run` | the test command, run by CI: the lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, early sign-off, and the bad inputs of the utilization, cell-count, reset, scan, clock-wire and clock-stage checks and of the touch-up's SPEF filter and clock patch reader |
 | `signoff run signoff/sousse_ard.toml --only lock,design,bench` | the bench on the RTL (7 runs, about 90 s) |
 | `make place` | synthesis, floorplan, power grid, scripted registers, global placement, repair, placed timing |
-| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, touch-up, swap stage, views), then the sign-off command and after it the project's checks (run 19: 3 hours 11 minutes of flow, 57 minutes of sign-off command, then the checks, on 6 threads) |
+| `make signoff` | everything from a clean checkout to GDS (scan, clock tree, routing, touch-up, swap stage, views), then the sign-off command and after it the project's checks (run 21: 2 hours 24 minutes of flow, 56 minutes of sign-off command, 7 minutes of checks, on 6 threads) |
 | `make signoff ECO=1` | the same with the timing ECO on the routed database, which routes every signal net again (the default in runs 10 to 17) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views for chip integration in `build/handoff`: routed GDS, LEF abstract, netlist, SDC of each mode, SPEF, Liberty at SS and FF, register placement report, and their read-back under an SoC-side top with every port timed (`doc/integration.rst`) |
@@ -127,32 +124,28 @@ simulation open on the START case); `make handoff` then built every view and its
 
 ## Known weaknesses
 
-- The timing margins are thin: setup +1.8 ps at SS and hold +2.3 ps at FF at sign-off (run 19). The extracted
-  routing reads about 95 ps worse than the global-route parasitics at the worst endpoint (run 19: +29.1 ps with a
-  margin of 30 ps at global route, -67.0 ps routed; run 18: 92.7 ps), and the stages after routing close the rest
-  (the touch-up's reroute to -48.6 ps, then 45 cells to SLVT). Run 20 traced the difference on run 19's databases
-  (`runs/20-leaf-slew.rst`): the cells and the nets' capacitances agree, and the wire delay from a driver to its
-  farthest load grows after routing with the net's load count (Elmore delay, extraction over global-route estimate,
-  median: 0.82 for one load, 1.21 for 5 to 16, 1.40 for 33 and more). The worst path runs through the copy select's
-  buffer tree of 22 to 48 loads a net. The routing stage now derates those nets' late delays for its setup repair
-  by the table's means; in run 20's routed trial the extraction then read +32.2 ps at SS before any later stage
-  (run 19: -67.0 ps). No full build has run with it yet.
-- Clock pins over the sign-off's slew limit: 18 of 17,584 at up to 64.02 ps at TT against 60 ps (run 19), the worst
-  behind an ICGx5 gate copy of 32 registers. The tree's slew rule read the placement estimate (78 ps at SS), which
-  read that leaf at 64.9 ps at SS and 78.9 ps routed; the router lays leaf nets on M2 and M3, and the estimate does
-  not follow the layer, and reads a larger gate's leaf lower still (1.16 to 1.30 times at TT routed, run 20). The
-  rule is now 48 ps at SS on a slew-ordered family: routed in run 20's trial at 54 ps it read 57.9 ps at TT, and the
-  48 ps sizes put in place on that routing read 55.6 ps. The margin rests on ratios of routed to estimated slew that
-  a new routing can change. There is no slew check of the clock leaves on the routed extraction before sign-off.
-- The clock insertion at SS has 8.0 ps of margin after routing (342.0 ps, run 19).
-- The clock wiring was not kept after routing in any full build yet: run 19's touch-up rewired 829 of the 921 clock
-  nets (`make check-clock-wires`, failing, in `signoff/pending`), through its `pin_access`. The touch-up now holds
-  each clock net as a special net through its route and moves changed cells whose pins lie under a clock wire; on
-  run 19's database it kept all 921 clock wires with 0 router markers (run 20), but no full build has run it. Its
-  pin test is geometric, not the router's access points.
-- The hold buffers did not fall with the skew: 9,906 in run 19 (9,854 in run 18) against 8,753 in run 16. On the tree before its
-  repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF; the macros are clocked
-  18 to 60 ps before the register mean at SS after routing, where run 16's tree clocked them up to 85 ps before it.
+- The timing margins are thin: setup +15.5 ps at SS and hold +3.7 ps at FF at sign-off (run 21). The routing
+  stage derates the late delay of nets with five loads or more for its setup repair, by what routing added to such
+  nets in run 19 (`runs/20-leaf-slew.rst`); in run 21 the repair ended at +25.9 ps on the derated parasitics and the
+  routed extraction read +21.1 ps (run 19: +29.1 ps, then -67.0 ps). The derates rest on one build's routing. Hold
+  moves after routing (-18.7 ps at FF on run 21's extraction), and the touch-up closes it with about 2,900 buffers.
+- Clock pins over the sign-off's slew limit: 8 of 17,584 at up to 65.39 ps at TT against 60 ps (run 21), all on one
+  gate copy of 25 registers (`u_softmax.g_beam[3].u_gate.u_icg_leaf_162`). The tree sizes each leaf to 48 ps at SS
+  on the placement estimate; the router lays leaf nets on M2 and M3, and that leaf's 74 um of wire read at least
+  1.36 times its estimate routed, where run 20's upsized gates read 1.16 to 1.30 times. There is no slew check of
+  the clock leaves on routed parasitics before sign-off.
+- The clock insertion at SS has 4.0 ps of margin after routing (346.0 ps, run 21), and the skew 6.7 ps (73.3 ps).
+- The held clock wiring left out the router's patches in run 21, and the sign-off's routing check (104 faults) and
+  DRC (9 markers) failed at them. The touch-up now holds the patches too (`runs/21-clean-run.rst`), and a trial on
+  run 21's database left one M2 corner-spacing fault and one V1 marker beside clock nets, of unknown cause; no full
+  build has run the fixed touch-up.
+  The touch-up's own route reports 0 markers with the clock nets held, and it has no rule check of the whole design
+  once the clock wires are back. Its pin test for cells under a clock wire is geometric, not the router's access
+  points.
+- The hold buffers did not fall with the skew: 10,419 in run 21 (9,906 in run 19) against 8,753 in run 16. On the
+  tree before its repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF (run
+  18); the macros are clocked 7.5 to 55.6 ps before the register mean at SS after routing (run 21), where run 16's
+  tree clocked them up to 85 ps before it.
 - `report_clock_latency` stops with `invalid command name "1f"` once the tree script's procedures are defined; the
   tree's script reports its own arrivals instead, and the cause was not found.
 - The repair's own log counts fewer hold buffers than the stage adds (run 12: 329 against 1,918 `BUFx2` cells named
