@@ -160,6 +160,13 @@ Project checks
   touch-up to swap, swap to final views, and route to final): 921 of 921 kept at each step. Run 19's touch-up had
   rewired 829.
 
+Hand-off
+--------
+
+``make handoff`` in the run's clone after the trial's touch-up (00:09 to 00:11, beside a CI run and the trial's
+sign-off checks): every view was written, ``PLACEMENT PASS``, and the read-back under the SoC-side top ended
+``HANDOFF PASS: every view read, every port timed at SS and FF``. The views are run 21's, with its routing faults.
+
 Why the routing and DRC checks failed
 -------------------------------------
 
@@ -231,7 +238,8 @@ The two left are where run 21 had them. The M2 fault lies between ``_073044_`` a
 signal net's V1 and M2 stand 31 to 36 nm to the right and 18 nm below. The same shapes, within a few nanometres,
 stand in the routing stage's database, whose detailed route with every net routed read 0 markers. The V1 marker
 lies beside ``clk_group_4_out``'s V1 at (47.241, 35.829) um, and no signal net's V1 lies within 150 nm of it, so
-its partner may be a via of the power grid or of a cell; it was not found. Both stay in ``signoff/pending``. The
+its partner may be a via of the power grid or of a cell; it was not found. Both stay in ``signoff/pending``; the
+same two checks run again on the trial's views with the new rows (00:01 to 00:16) ended ``OPEN`` on those rows. The
 other sign-off checks were not run on the trial.
 
 Hold buffers by stage
