@@ -27,6 +27,145 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $outp
     fail "global routing left overflow: $message"
 }
 
+# Split the leaves whose wire the global route lays as a chain
+# The tree's placement estimate joins a leaf's registers by short branches and reads almost no slew from the wire.
+# The router can join them in a chain: run 21's u_softmax.g_beam[3].u_gate.u_icg_leaf_162 (ICGx6p67DC, 25 registers
+# in a box of 13 um by 13 um, the gate at its centre) read 44.0 ps at SS on the tree's estimate and 65.4 ps at TT
+# routed, against 60 ps, with 1.9 kOhm of wire between the gate and its farthest register and the same wire
+# capacitance in both views (13.5 fF and 13.1 fF). A global route of run 21's tree database read it at 66.2 ps at
+# SS, the worst of 769 leaves, and the 15 slowest routed leaves read at most 0.99 times their figure there at TT
+# (runs/22-leaf-split.rst). Each leaf over leaf_split_limit at SS on these parasitics (56 ps, which that ratio takes
+# to 55.4 ps at TT routed) is split in two across the longer side of its registers' box: the half nearer the driver
+# stays, and the other half gets a copy of the driver at its centre, on the same input, enable and scan enable, so
+# the new leaf stands at the same depth of the tree. The incremental global route then lays only the nets that the
+# split and its legalization touched. Splitting at the tree stage instead, on a global route of its own, did not
+# hold: each split and legalization moved the next global route, and other leaves came over the limit (a trial on run
+# 21's scan database: 5 split, then 5 others, then a third over at 60.2 ps).
+set leaf_split_limit 56.0
+proc leaf_output_term {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+proc is_register_cell {name} { return [regexp {^(SDFH|DFF)} $name] }
+# Every buffer or clock gate that drives a register's clock pin
+proc leaf_drivers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+        set output [leaf_output_term $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach term [[$output getNet] getITerms] {
+            if {[[$term getMTerm] getName] eq "CLK" && [is_register_cell [[[$term getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+proc leaf_slew {inst} {
+    set worst 0.0
+    foreach term [[[leaf_output_term $inst] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set slew [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+proc inst_centre_um {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc points_centre {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+proc split_leaf {inst index} {
+    set block [ord::get_db_block]
+    set is_gate [string match ICG* [[$inst getMaster] getName]]
+    set net [[leaf_output_term $inst] getNet]
+    set points {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set load [$term getInst]
+        if {![is_register_cell [[$load getMaster] getName]]} continue
+        lappend points [list $term {*}[inst_centre_um $load]]
+    }
+    if {[llength $points] < 2} { return "" }
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    lassign [inst_centre_um $inst] driver_x driver_y
+    lassign [points_centre $first] x1 y1
+    lassign [points_centre $second] x2 y2
+    set near_first [expr {abs($x1 - $driver_x) + abs($y1 - $driver_y) <= abs($x2 - $driver_x) + abs($y2 - $driver_y)}]
+    set moved [expr {$near_first ? $second : $first}]
+    set name "[$inst getName]_split_$index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    if {$copy eq "NULL"} { fail "cannot add $name" }
+    foreach pin [expr {$is_gate ? {CLK ENA SE} : {A}}] {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+    $copy_net setSigType [$net getSigType]
+    [leaf_output_term $copy] connect $copy_net
+    foreach point $moved {
+        set term [lindex $point 0]
+        $term disconnect
+        $term connect $copy_net
+    }
+    lassign [points_centre $moved] x y
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+set leaf_splits {}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    set over {}
+    foreach inst [leaf_drivers] {
+        set slew [leaf_slew $inst]
+        if {$slew > $leaf_split_limit} { lappend over [list $inst $slew] }
+    }
+    if {[llength $over] == 0} break
+    global_route -start_incremental
+    set copies {}
+    foreach entry $over {
+        lassign $entry inst slew
+        set copy [split_leaf $inst [llength $leaf_splits]]
+        if {$copy eq ""} {
+            puts [format "Leaf %s: %.1f ps at SS, one register, not split" [$inst getName] $slew]
+            continue
+        }
+        puts [format "Leaf split %d: %s, %.1f ps at SS, half its registers to %s" $round [$inst getName] $slew \
+            [$copy getName]]
+        lappend leaf_splits [$copy getName]
+        lappend copies $copy
+    }
+    detailed_placement
+    # The copies join the clock cells, which stay where they are
+    foreach copy $copies { $copy setPlacementStatus FIRM }
+    if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/congestion_split.rpt} \
+            message]} {
+        fail "global routing after the leaf split left overflow: $message"
+    }
+    if {[llength $copies] == 0} break
+}
+
 # Repair slew, capacitance, setup and hold on global-route parasitics
 # Setup is repaired here because the global routes cost run 08 114.6 ps against the estimate after the tree.
 # scan_en stays free for the electrical repair, as after the tree: held at 0 it is a constant that repair leaves
@@ -96,6 +235,16 @@ puts "Cells added in repair after global route: [expr {[llength [$block getInsts
 
 # Report slack on global-route parasitics, setup with the net derates above
 estimate_parasitics -global_routing
+set leaves_over {}
+set worst_leaf_slew 0.0
+foreach inst [leaf_drivers] {
+    set slew [leaf_slew $inst]
+    if {$slew > $worst_leaf_slew} { set worst_leaf_slew $slew }
+    if {$slew > $leaf_split_limit} { lappend leaves_over [$inst getName] }
+}
+# A leaf still over the limit after the repair's route is listed and left to the sign-off's clock check
+puts [format "Leaf slew at SS on the global route: worst %.1f ps, %d leaves split, %d still over %.1f ps %s" \
+    $worst_leaf_slew [llength $leaf_splits] [llength $leaves_over] $leaf_split_limit $leaves_over]
 set report [open $output_dir/reports/global_route.txt w]
 foreach corner {SS FF} {
     puts $report "setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
@@ -103,6 +252,9 @@ foreach corner {SS FF} {
     puts $report "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
     puts $report "hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min -corner $corner]]"
 }
+puts $report "leaf_splits [llength $leaf_splits]"
+puts $report "leaf_slew_worst_SS_ps [format %.1f $worst_leaf_slew]"
+puts $report "leaves_over_split_limit [llength $leaves_over]"
 close $report
 
 if {[info exists ::env(ROUTE_TRIAL)]} {
