@@ -134,8 +134,10 @@ proc split_leaf {inst index} {
     return $copy
 }
 set leaf_splits {}
+set estimated 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
+    set estimated 1
     set over {}
     foreach inst [leaf_drivers] {
         set slew [leaf_slew $inst]
@@ -143,6 +145,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {[llength $over] == 0} break
     global_route -start_incremental
+    set estimated 0
     set copies {}
     foreach entry $over {
         lassign $entry inst slew
@@ -172,7 +175,9 @@ for {set round 0} {$round < 3} {incr round} {
 # alone (run 09: the clock gates' SE pins at 372 ps after routing).
 # The slew margin covers the extracted wires: run 09's global-route repair found 62 slew misses, and the extracted
 # routing had 796 pins over 320 ps at SS, the worst at 445 ps.
-estimate_parasitics -global_routing
+# The parasitics are estimated once: estimated again with nothing changed, the incremental route then stopped with
+# EST-0104 (inconsistent parasitics state).
+if {!$estimated} { estimate_parasitics -global_routing }
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
