@@ -991,6 +991,16 @@ the macros' clock pins.
 * Held in place. The clock cells are then legalized and set FIRM, so the repair after the tree, the repair after
   global routing and every later legalization move only other cells. The script fails if the repair changed the
   cell or place of a clock cell.
+* Leaf split (routing stage). The placement estimate joins a leaf's registers by short branches and reads almost
+  no slew from the wire, but the router can join them in a chain: run 21's gate copy of 25 registers in a box of
+  13 um by 13 um read 44.0 ps at SS on the estimate and 65.4 ps at TT routed, with 1.9 kOhm of wire between the gate
+  and its farthest register. The global route sees such chains: on it that leaf read 66.2 ps at SS, and the 15
+  slowest routed leaves read at most 0.99 times their figure there at TT. After the first global route, each leaf
+  over 56 ps at SS on its parasitics is split in two across the longer side of its registers' box, the far half
+  going to a copy of the driver at its centre on the same input, enable and test enable, in up to three rounds of
+  incremental global routing (``flow/route.tcl``; ``runs/22-leaf-split.rst``). The copies are set FIRM with the other
+  clock cells. Splitting at the tree stage on a global route of its own did not hold: each split moved the next
+  global route, and other leaves came over the limit.
 
 The project's clock report (``scripts/clock_report.tcl``) gives insertion and skew over every register of ``clk``
 at SS, TT and FF after the tree (``make check-clock-tree``) and after routing (``make check-clock-route``). The

@@ -27,6 +27,73 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $outp
     fail "global routing left overflow: $message"
 }
 
+# Repair slew, capacitance, setup and hold on global-route parasitics
+# Setup is repaired here because the global routes cost run 08 114.6 ps against the estimate after the tree.
+# scan_en stays free for the electrical repair, as after the tree: held at 0 it is a constant that repair leaves
+# alone (run 09: the clock gates' SE pins at 372 ps after routing).
+# The slew margin covers the extracted wires: run 09's global-route repair found 62 slew misses, and the extracted
+# routing had 796 pins over 320 ps at SS, the worst at 445 ps.
+estimate_parasitics -global_routing
+set before_repair [llength [$block getInsts]]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+# The margin is 30 ps: the extracted routing read 56.3 ps (run 16) and 92.7 ps (run 18) worse than these parasitics
+# at the worst endpoint, which a margin of 10 ps left to the stages after routing (run 18: -45.3 ps after them).
+# The late wire delays of nets with many loads are derated for this repair by what routing added to them in run 19:
+# the Elmore delay from driver to farthest load on the extraction over the one on these parasitics, net by net, has
+# a mean of 0.88 for one load, 0.99 for 2 to 4, 1.20 for 5 to 16, 1.39 for 17 to 32 and 1.45 for 33 and more
+# (runs/20-leaf-slew.rst). Run 19's worst routed path ran through the copy select's buffer tree of 22 to 48 loads a
+# net, which read +29.1 ps here and -67.0 ps routed, with the cells' delays and the nets' capacitances equal in both
+# views. A net's own derate replaces the constraints' late net derate of 1.05 (constraints/sousse_ard.sdc), so each
+# factor is that times the ratio. Clock nets keep their delays; early delays (hold) are not derated.
+set sdc_late_net_derate 1.05
+set net_derates [list 5 [expr {$sdc_late_net_derate * 1.20}] 17 [expr {$sdc_late_net_derate * 1.39}] \
+    33 [expr {$sdc_late_net_derate * 1.45}]]
+proc derate_by_loads {} {
+    global net_derates
+    set counts {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        # A clock gate's own output net is of type SIGNAL but carries the clock
+        set loads 0
+        set gated_clock 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { incr loads }
+            if {[$term isOutputSignal] && [[$term getMTerm] getName] eq "GCLK"} { set gated_clock 1 }
+        }
+        if {$gated_clock} continue
+        set factor ""
+        foreach {least value} $net_derates {
+            if {$loads >= $least} { set factor $value }
+        }
+        if {$factor eq ""} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} { fail "net [$net getName] is not in the timer" }
+        set_timing_derate -net_delay -late $factor $sta_net
+        dict incr counts $factor
+    }
+    return $counts
+}
+set derated [derate_by_loads]
+puts "Net delay derates for the setup repair: [join [lmap {factor count} $derated {format "%d nets at %.3f" $count $factor}] {, }]"
+repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 50
+# Hold at FF, the chains included: the routed clock moved run 09's hold from 1.8 ps after the tree to -26.8 ps here.
+# On run 09's tree this repair took 9 minutes for 1,241 buffers and left +4.8 ps at FF on global-route parasitics.
+set before_hold [llength [$block getInsts]]
+time_reset_removal
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+puts "Hold buffers inserted after global route: [expr {[llength [$block getInsts]] - $before_hold}]"
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/congestion_repair.rpt} message]} {
+    fail "global routing after repair left overflow: $message"
+}
+puts "Cells added in repair after global route: [expr {[llength [$block getInsts]] - $before_repair}]"
+
 # Split the leaves whose wire the global route lays as a chain
 # The tree's placement estimate joins a leaf's registers by short branches and reads almost no slew from the wire.
 # The router can join them in a chain: run 21's u_softmax.g_beam[3].u_gate.u_icg_leaf_162 (ICGx6p67DC, 25 registers
@@ -38,9 +105,11 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $outp
 # to 55.4 ps at TT routed) is split in two across the longer side of its registers' box: the half nearer the driver
 # stays, and the other half gets a copy of the driver at its centre, on the same input, enable and scan enable, so
 # the new leaf stands at the same depth of the tree. The incremental global route then lays only the nets that the
-# split and its legalization touched. Splitting at the tree stage instead, on a global route of its own, did not
-# hold: each split and legalization moved the next global route, and other leaves came over the limit (a trial on run
-# 21's scan database: 5 split, then 5 others, then a third over at 60.2 ps).
+# split and its legalization touched. The split follows the repair: split before it, the repair's first command
+# stopped with EST-0104 (inconsistent parasitics state) in a trial on run 21's tree database. Splitting at the tree
+# stage instead, on a global route of its own, did not hold: each split and legalization moved the next global
+# route, and other leaves came over the limit (a trial on run 21's scan database: 5 split, then 5 others, then a
+# third over at 60.2 ps).
 set leaf_split_limit 56.0
 proc leaf_output_term {inst} {
     return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
@@ -134,10 +203,8 @@ proc split_leaf {inst index} {
     return $copy
 }
 set leaf_splits {}
-set estimated 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
-    set estimated 1
     set over {}
     foreach inst [leaf_drivers] {
         set slew [leaf_slew $inst]
@@ -145,8 +212,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {[llength $over] == 0} break
     global_route -start_incremental
-    set estimated 0
-    set copies {}
+        set copies {}
     foreach entry $over {
         lassign $entry inst slew
         set copy [split_leaf $inst [llength $leaf_splits]]
@@ -168,75 +234,6 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {[llength $copies] == 0} break
 }
-
-# Repair slew, capacitance, setup and hold on global-route parasitics
-# Setup is repaired here because the global routes cost run 08 114.6 ps against the estimate after the tree.
-# scan_en stays free for the electrical repair, as after the tree: held at 0 it is a constant that repair leaves
-# alone (run 09: the clock gates' SE pins at 372 ps after routing).
-# The slew margin covers the extracted wires: run 09's global-route repair found 62 slew misses, and the extracted
-# routing had 796 pins over 320 ps at SS, the worst at 445 ps.
-# The parasitics are estimated once: estimated again with nothing changed, the incremental route then stopped with
-# EST-0104 (inconsistent parasitics state).
-if {!$estimated} { estimate_parasitics -global_routing }
-set before_repair [llength [$block getInsts]]
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-# The margin is 30 ps: the extracted routing read 56.3 ps (run 16) and 92.7 ps (run 18) worse than these parasitics
-# at the worst endpoint, which a margin of 10 ps left to the stages after routing (run 18: -45.3 ps after them).
-# The late wire delays of nets with many loads are derated for this repair by what routing added to them in run 19:
-# the Elmore delay from driver to farthest load on the extraction over the one on these parasitics, net by net, has
-# a mean of 0.88 for one load, 0.99 for 2 to 4, 1.20 for 5 to 16, 1.39 for 17 to 32 and 1.45 for 33 and more
-# (runs/20-leaf-slew.rst). Run 19's worst routed path ran through the copy select's buffer tree of 22 to 48 loads a
-# net, which read +29.1 ps here and -67.0 ps routed, with the cells' delays and the nets' capacitances equal in both
-# views. A net's own derate replaces the constraints' late net derate of 1.05 (constraints/sousse_ard.sdc), so each
-# factor is that times the ratio. Clock nets keep their delays; early delays (hold) are not derated.
-set sdc_late_net_derate 1.05
-set net_derates [list 5 [expr {$sdc_late_net_derate * 1.20}] 17 [expr {$sdc_late_net_derate * 1.39}] \
-    33 [expr {$sdc_late_net_derate * 1.45}]]
-proc derate_by_loads {} {
-    global net_derates
-    set counts {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        # A clock gate's own output net is of type SIGNAL but carries the clock
-        set loads 0
-        set gated_clock 0
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal]} { incr loads }
-            if {[$term isOutputSignal] && [[$term getMTerm] getName] eq "GCLK"} { set gated_clock 1 }
-        }
-        if {$gated_clock} continue
-        set factor ""
-        foreach {least value} $net_derates {
-            if {$loads >= $least} { set factor $value }
-        }
-        if {$factor eq ""} continue
-        set sta_net [sta::find_net [$net getName]]
-        if {$sta_net eq "NULL" || $sta_net eq ""} { fail "net [$net getName] is not in the timer" }
-        set_timing_derate -net_delay -late $factor $sta_net
-        dict incr counts $factor
-    }
-    return $counts
-}
-set derated [derate_by_loads]
-puts "Net delay derates for the setup repair: [join [lmap {factor count} $derated {format "%d nets at %.3f" $count $factor}] {, }]"
-repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 50
-# Hold at FF, the chains included: the routed clock moved run 09's hold from 1.8 ps after the tree to -26.8 ps here.
-# On run 09's tree this repair took 9 minutes for 1,241 buffers and left +4.8 ps at FF on global-route parasitics.
-set before_hold [llength [$block getInsts]]
-time_reset_removal
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
-puts "Hold buffers inserted after global route: [expr {[llength [$block getInsts]] - $before_hold}]"
-detailed_placement
-if {[catch {global_route -end_incremental -congestion_report_file $output_dir/reports/congestion_repair.rpt} message]} {
-    fail "global routing after repair left overflow: $message"
-}
-puts "Cells added in repair after global route: [expr {[llength [$block getInsts]] - $before_repair}]"
 
 # Report slack on global-route parasitics, setup with the net derates above
 estimate_parasitics -global_routing
