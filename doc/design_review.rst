@@ -243,12 +243,14 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
      - Medium
      - The sign-off clock check holds the clock-pin slew (60 ps at typical). The tree sizes each leaf to 48 ps at SS
        on the placement estimate, a figure derived from run 19's and run 20's routed leaves, whose nets the router
-       lays on M2 and M3 (``runs/20-leaf-slew.rst``). Electromigration is not checked: the flow and the sign-off command have
+       lays on M2 and M3 (``runs/20-leaf-slew.rst``). The routing stage then splits each leaf whose global route
+       reads over 56 ps at SS, which catches leaves that the router joins in a chain (``runs/22-leaf-split.rst``). Electromigration is not checked: the flow and the sign-off command have
        no EM rules for this kit.
      - Sign-off ``clocks`` (run 19: 18 clock pins at up to 64.02 ps, open); run 20 (routed trial at 54 ps: 57.9 ps;
        the 48 ps sizes on that routing: 55.6 ps, an estimate); run 21 with the 48 ps rule: 8 pins at up to 65.39 ps
-       at TT, all on one gate copy of 25 registers whose routed slew read 1.36 times its estimate (open); EM not
-       checked
+       at TT, all on one gate copy of 25 registers whose routed slew read 1.36 times its estimate (open); run 22
+       with the routing stage's leaf split (leaves over 56 ps at SS on the global route split in two, 10 of them):
+       48.28 ps at worst, passing (``runs/22-leaf-split.rst``); EM not checked
    * - C12
      - The scope of the non-default rule, routing the clock first and keeping its wires are not stated.
      - Medium
@@ -260,7 +262,9 @@ the first flow run with it, built stage by stage (``runs/18-designed-tree-flow.r
        include the router's patches (``runs/21-clean-run.rst``).
      - Run 18 (``check-clock-wires``: 852 of 930 clock nets rewired by the touch-up, failing); run 21 (a full build:
        921 of 921 kept from routing to the final views, passing; the patches left out of the held wires gave 104
-       routing faults and 9 DRC markers at sign-off, open in ``signoff/pending``)
+       routing faults and 9 DRC markers at sign-off); run 22 (931 of 931 kept, with the patches held; 2 routing
+       faults between signal wires and held clock wires and 1 DRC marker at a clock gate's pin cut, open in
+       ``signoff/pending``)
    * - C13
      - The APB clock's tree and clocking in scan shift are not covered by the plan.
      - Medium

@@ -223,6 +223,17 @@ table.
      - 0 router; sign-off routing 104 faults and DRC 9 markers at clock nets' patches
      - 94,463 cells after synthesis; clock 346.0 ps and 73.3 ps at SS after routing; 921 of 921 clock wires kept;
        10,419 hold buffers; 8 clock pins at up to 65.39 ps at TT
+   * - 22
+     - one ``make signoff`` from an empty build with the routing stage's leaf split (leaves over 56 ps at SS on the
+       global route split in two) and the touch-up holding the clock nets' patches
+     - sign-off and the project's checks
+     - +17.2 (sign-off, SS)
+     - 0.0
+     - +0.4 (sign-off, FF)
+     - 0
+     - 0 router; sign-off routing 2 corner-spacing faults on M3 and DRC 1 V1 marker, at clock wiring
+     - 94,463 cells after synthesis; 10 leaves split; clock 345.3 ps and 72.2 ps at SS after routing; clock-pin slew
+       48.28 ps at TT; 931 of 931 clock wires kept; 10,290 hold buffers
 
 Records
 -------
@@ -285,6 +296,10 @@ Records
   sign-off verdict (routing and DRC faults at the clock nets' patches, one clock leaf over the slew limit), the
   project's checks, the cause of each miss, a trial of the patch fix, and a before-and-after table against runs 15,
   16 and 19.
+- ``22-leaf-split.rst``: the chained clock leaf of run 21 read on its databases, the global route's leaf slew against
+  the routed one, the trials (smaller leaves, Prim-Dijkstra trees, a split at the tree stage and before the
+  repair) and the split kept, one ``make signoff`` from an empty build with it, the cause of the V1 marker, and a
+  before-and-after table against runs 15, 16, 19 and 21.
 
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 21's final DEF (after the touch-up and the swap stage).
+from run 22's final DEF (after the touch-up and the swap stage).
