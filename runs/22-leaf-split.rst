@@ -286,6 +286,9 @@ at SS, TT and FF after the tree and after routing (after routing: 345.3 ps and 7
 at TT, 281.3 ps and 69.0 ps at FF), CLOCK WIRES (931 of 931 clock nets kept from the router to the final views),
 PLACEMENT (worst register 0.108 um from its site), SCAN, SPEF FILTER and PATCH READER pass.
 
+``make handoff`` on this build, with the same stage outputs held as built, 05:23 to 05:27: every view written and
+read back under the SoC-side top (``HANDOFF PASS: every view read, every port timed at SS and FF``).
+
 Before and after
 ----------------
 

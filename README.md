@@ -31,7 +31,7 @@ net's wiring; both are in `signoff/pending` with their figures.
 
 With those two rows, `signoff run --only routing,drc` on run 22's build ends open on both; a whole run with them was
 not made. Every project check passes on run 22's build (`make -k checks`, run again after the clone's moved script
-made the first one start the routing stage over; see the record).
+made the first one start the routing stage over; see the record), and `make handoff` on it passes its read-back.
 
 Release 1.0 (run 16, below) is unchanged.
 
