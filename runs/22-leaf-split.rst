@@ -135,8 +135,9 @@ Each trial ran on run 21's databases in a clone of its own, beside the others at
        The stage stopped. Taken back.
    * - Split in the routing stage before its repair, ``cts.odb``, stopped before the detailed route
      - 9 leaves split in round 0 (``leaf_162`` at 66.2 ps among them), 1 in round 1 (56.1 ps), none in round 2; the
-       incremental route moved the other leaves little (the one split in round 1 had read at most 56 ps before). The repair's ``repair_design`` then stopped with EST-0104
-       (inconsistent parasitics state), with the parasitics estimated once or twice after the split.
+       incremental route moved the other leaves little (the one split in round 1 had read at most 56 ps before).
+       The repair's ``repair_design`` then stopped with EST-0104 (inconsistent parasitics state), with the
+       parasitics estimated once or twice after the split.
    * - Split in the routing stage after its repair, the same database
      - The same 10 leaves split in two rounds, at the same figures (the repair does not touch the leaf nets); 55.9 ps
        at worst after, none over 56 ps. At the end of the stage's global route: setup +27.5 ps at SS (run 21:
