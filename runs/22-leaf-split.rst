@@ -268,7 +268,10 @@ bar (for example a run-time copy of the cell views without the M1 shapes of the 
 not in the flow yet.
 
 Both remaining misses are in ``signoff/pending``. ``signoff run --only routing,drc`` on this build with those rows:
-both OPEN (``SIGNOFF PARTIAL``, run from 05:03 to 05:17 beside the project checks).
+both OPEN (``SIGNOFF PARTIAL``, run from 05:03 to 05:17 beside the project checks). A whole ``signoff run
+signoff/sousse_ard.toml`` on this build at ``2bc8dd7`` (the same flow inputs, these two rows pending), alone on the
+machine from 05:27 to 06:23, ended ``SIGNOFF OPEN``: 26 passed (``record`` among them, its 20 figures equal to
+``runs/signoff.csv``), open ``routing`` and ``drc``.
 
 Project checks
 ~~~~~~~~~~~~~~

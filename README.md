@@ -29,8 +29,8 @@ net's wiring; both are in `signoff/pending` with their figures.
   20.6 nm corner to corner from the cell's own V1 in that pin, under the deck's 23 nm, a rule that the router does not
   hold. Run 21's marker was the same case. The fix is not in the flow yet.
 
-With those two rows, `signoff run --only routing,drc` on run 22's build ends open on both; a whole run with them was
-not made. Every project check passes on run 22's build (`make -k checks`, run again after the clone's moved script
+With those two rows, a whole `signoff run signoff/sousse_ard.toml` on run 22's build ends `SIGNOFF OPEN` (26 passed,
+open `routing` and `drc`). Every project check passes on run 22's build (`make -k checks`, run again after the clone's moved script
 made the first one start the routing stage over; see the record), and `make handoff` on it passes its read-back.
 
 Release 1.0 (run 16, below) is unchanged.
