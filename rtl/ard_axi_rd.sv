@@ -103,7 +103,7 @@ module ard_axi_rd (
       emb_valid_q <= beat_ok && emb_beat_now;
       weight_valid_q <= beat_ok && !emb_beat_now;
       last_q <= beat_fire && axi_rlast;
-      error_q <= beat_fire && (axi_rresp != 2'b00) && !stopping_q;
+      error_q <= beat_fire && (axi_rresp != 2'b00) && !stopping_q && !abort;
     end
   end
 
@@ -167,7 +167,7 @@ module ard_axi_rd (
   assign ar_free = !arvalid_q || axi_arready;
   assign issue_emb = !emb_bursts_q[2];
   assign issue_weight = emb_bursts_q[2] && (weight_bursts_q != WEIGHT_BURSTS) && ((weight_bursts_q[3:0] != 4'd0) || (credit_q != 2'd0));
-  assign issue = ar_free && !stopping_q && !issued_q[3] && (issue_emb || issue_weight);
+  assign issue = ar_free && !stopping_q && !abort && !issued_q[3] && (issue_emb || issue_weight);
   assign take_half = issue && !issue_emb && (weight_bursts_q[3:0] == 4'd0);
   assign burst_done = last_q;
 

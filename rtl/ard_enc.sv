@@ -165,8 +165,10 @@ module ard_enc (
   );
 
   always_ff @(posedge words_clk) begin
-    if (rst || enc_count_clear) begin
+    if (rst) begin
       words_q <= 10'd0;
+    end else if (enc_count_clear) begin
+      words_q <= {9'd0, accept};
     end else begin
       words_q <= words_q + 10'd1;
     end

@@ -74,6 +74,11 @@ module ard_regs
   logic              armed_q;
   logic              ack_q;
   logic              accept;
+  logic              perform_q;
+  logic              access_clk;
+  logic              access_write_q;
+  logic [11:2]       access_addr_q;
+  logic [31:0]       access_wdata_q;
   logic              write;
   logic              read;
   logic              read_clk;
@@ -82,13 +87,6 @@ module ard_regs
   logic              rq_select;
   logic [1:0]        beam_select;
   logic              ctrl_write;
-
-  logic              start_q;
-  logic              start_refused_q;
-  logic              engine_busy;
-  logic              first_q;
-  logic              end_utt_q;
-  logic              abort_q;
 
   logic [5:0]        err_q;
   logic [5:0]        err_set;
@@ -112,50 +110,48 @@ module ard_regs
   logic [12:0]       rq_load;
   logic [12:0]       rq_clk;
 
-  // Request handshake: act once on a rising request seen low since reset
+  // Request handshake: accept a rising request seen low since reset
   assign accept = req_sync && armed_q && !ack_q && !apb_rst_sync;
-  assign write = accept && req_write;
-  assign read = accept && !req_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed_q <= 1'b0;
+      perform_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
       armed_q <= (armed_q && !accept) || !req_sync;
-      ack_q <= accept || (ack_q && req_sync);
+      perform_q <= accept;
+      ack_q <= perform_q || (ack_q && req_sync);
     end
   end
 
   assign ack = ack_q;
 
-  // Command pulses from CTRL
-  // A START is judged on the edge that performs its write, against the BUSY and DRAINING that a STATUS read on that
-  // edge returns: the sequencer sees the command one edge later, when BUSY may already have fallen (interface
-  // document, Concurrent requests, START and the fall of BUSY). A START refused here raises ERR.START_REFUSED.
-  assign ctrl_write = write && (req_addr == ADDR_CTRL);
-  assign engine_busy = sts_busy || sts_draining;
+  // Hold the accepted request
+  // Every access, a command included, is then performed on the next edge from these registers, so the command
+  // pulses reach the sequencer in the cycle before that edge and act on the state from before it.
+  ard_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_q <= 1'b0;
-      start_refused_q <= 1'b0;
-      first_q <= 1'b0;
-      end_utt_q <= 1'b0;
-      abort_q <= 1'b0;
-    end else begin
-      start_q <= ctrl_write && req_wdata[0] && !engine_busy;
-      start_refused_q <= ctrl_write && req_wdata[0] && engine_busy;
-      first_q <= ctrl_write && req_wdata[0] && req_wdata[1];
-      end_utt_q <= ctrl_write && req_wdata[2];
-      abort_q <= ctrl_write && req_wdata[3];
-    end
+  always_ff @(posedge access_clk) begin
+    access_write_q <= req_write;
+    access_addr_q <= req_addr;
+    access_wdata_q <= req_wdata;
   end
 
-  assign cmd_start = start_q;
-  assign cmd_first = first_q;
-  assign cmd_end_utt = end_utt_q;
-  assign cmd_abort = abort_q;
+  assign write = perform_q && access_write_q;
+  assign read = perform_q && !access_write_q;
+
+  // Command pulses from CTRL
+  assign ctrl_write = write && (access_addr_q == ADDR_CTRL);
+  assign cmd_start = ctrl_write && access_wdata_q[0];
+  assign cmd_first = ctrl_write && access_wdata_q[0] && access_wdata_q[1];
+  assign cmd_end_utt = ctrl_write && access_wdata_q[2];
+  assign cmd_abort = ctrl_write && access_wdata_q[3];
 
   // Error and interrupt status, set wins over clear. The interrupt level
   // changes on the same edge as ack, so both cross to the APB side together.
@@ -164,20 +160,20 @@ module ard_regs
   assign err_set[2] = err_watchdog;
   assign err_set[3] = err_cache_full;
   assign err_set[4] = err_enc_count;
-  assign err_set[5] = err_busy_start || start_refused_q;
+  assign err_set[5] = err_busy_start;
 
   always_comb begin
     err_next = err_q;
     irq_done_next = irq_done_q;
     irq_en_next = irq_en_q;
-    if (write && (req_addr == ADDR_ERR)) begin
-      err_next = err_q & ~req_wdata[5:0];
+    if (write && (access_addr_q == ADDR_ERR)) begin
+      err_next = err_q & ~access_wdata_q[5:0];
     end
-    if (write && (req_addr == ADDR_IRQ_STATUS) && req_wdata[0]) begin
+    if (write && (access_addr_q == ADDR_IRQ_STATUS) && access_wdata_q[0]) begin
       irq_done_next = 1'b0;
     end
-    if (write && (req_addr == ADDR_IRQ_EN)) begin
-      irq_en_next = req_wdata[6:0];
+    if (write && (access_addr_q == ADDR_IRQ_EN)) begin
+      irq_en_next = access_wdata_q[6:0];
     end
     err_next = err_next | err_set;
     if (evt_done) begin
@@ -200,7 +196,7 @@ module ard_regs
   assign irq = irq_q;
 
   // Configuration registers
-  assign config_load = rst || (write && (req_addr[11:6] == 6'd0));
+  assign config_load = rst || (write && (access_addr_q[11:6] == 6'd0));
 
   ard_clock_gate u_config_gate (
     .clk     (clk),
@@ -220,15 +216,15 @@ module ard_regs
       start_token_q <= 10'd0;
       lambda_q <= 16'h8080;
     end else begin
-      case (req_addr)
-        ADDR_IRQ_EN: irq_en_q <= req_wdata[6:0];
-        ADDR_EBASE: ebase_q <= req_wdata[31:8];
-        ADDR_WBASE: wbase_q <= req_wdata[31:8];
-        ADDR_FRAMES: frames_q <= req_wdata[6:0];
-        ADDR_ENC_EXPECT: enc_expect_q <= req_wdata[9:0];
-        ADDR_WATCHDOG: watchdog_q <= req_wdata[23:0];
-        ADDR_START_TOKEN: start_token_q <= req_wdata[9:0];
-        ADDR_LAMBDA: lambda_q <= req_wdata[15:0];
+      case (access_addr_q)
+        ADDR_IRQ_EN: irq_en_q <= access_wdata_q[6:0];
+        ADDR_EBASE: ebase_q <= access_wdata_q[31:8];
+        ADDR_WBASE: wbase_q <= access_wdata_q[31:8];
+        ADDR_FRAMES: frames_q <= access_wdata_q[6:0];
+        ADDR_ENC_EXPECT: enc_expect_q <= access_wdata_q[9:0];
+        ADDR_WATCHDOG: watchdog_q <= access_wdata_q[23:0];
+        ADDR_START_TOKEN: start_token_q <= access_wdata_q[9:0];
+        ADDR_LAMBDA: lambda_q <= access_wdata_q[15:0];
         default: begin
         end
       endcase
@@ -247,7 +243,7 @@ module ard_regs
   for (genvar index = 0; index < 13; index++) begin : g_rq
     logic [20:0] setting_q;
 
-    assign rq_load[index] = rst || (write && (req_addr == ADDR_RQ_FIRST + 10'(index)));
+    assign rq_load[index] = rst || (write && (access_addr_q == ADDR_RQ_FIRST + 10'(index)));
 
     ard_clock_gate u_rq_gate (
       .clk     (clk),
@@ -260,7 +256,7 @@ module ard_regs
       if (rst) begin
         setting_q <= 21'd0;
       end else begin
-        setting_q <= req_wdata[20:0];
+        setting_q <= access_wdata_q[20:0];
       end
     end
 
@@ -270,20 +266,20 @@ module ard_regs
   assign cfg_rq = rq_q;
 
   // Read multiplexer
-  assign rq_offset = req_addr[5:2];
-  assign rq_select = (req_addr[11:6] == 6'd1) && (rq_offset <= 4'd12);
-  assign beam_select = req_addr[3:2];
+  assign rq_offset = access_addr_q[5:2];
+  assign rq_select = (access_addr_q[11:6] == 6'd1) && (rq_offset <= 4'd12);
+  assign beam_select = access_addr_q[3:2];
 
   always_comb begin
     read_value = 32'd0;
     if (rq_select) begin
       read_value = {11'd0, rq_q[rq_offset]};
-    end else if (req_addr[11:4] == ADDR_BEAM_TOKEN[11:4]) begin
+    end else if (access_addr_q[11:4] == ADDR_BEAM_TOKEN[11:4]) begin
       read_value = {22'd0, beam_token[10 * beam_select +: 10]};
-    end else if (req_addr[11:4] == ADDR_BEAM_SCORE[11:4]) begin
+    end else if (access_addr_q[11:4] == ADDR_BEAM_SCORE[11:4]) begin
       read_value = {{8{beam_score[24 * beam_select + 23]}}, beam_score[24 * beam_select +: 24]};
     end else begin
-      case (req_addr)
+      case (access_addr_q)
         ADDR_ID: read_value = ID_VALUE;
         ADDR_STATUS: read_value = {19'd0, sts_token_pos, 2'd0, sts_aborted, sts_done, sts_draining, !sts_utt_open, sts_utt_open, sts_busy};
         ADDR_ERR: read_value = {26'd0, err_q};

@@ -800,6 +800,8 @@ module ard_seq
   logic        busy_or_draining;
   logic        start_first_ok;
   logic        start_next_ok;
+  logic        step_live;
+  logic        abort_cmd;
   logic        abort_now;
   logic        phase_drained;
   logic        step_complete;
@@ -811,8 +813,13 @@ module ard_seq
   assign start_next_ok = !cmd_first && (token_pos != 5'd24) && sts_utt_open;
   assign accept = cmd_start && !busy_or_draining && (start_first_ok || start_next_ok);
   // Survivors once offered are always taken and copied, so an abort from then on is ignored
-  assign abort_now = sts_busy && (cmd_abort || axi_error) && (state != ST_COPY) && !surv_offered &&
-                     !(state == ST_CTC && tk_done);
+  // A step ends one way only: an AXI error or a top-k failure registered on the edge before wins over an ABORT, and
+  // an ABORT wins over one on its own edge.
+  assign step_live = sts_busy && (state != ST_COPY) && !surv_offered && !(state == ST_CTC && (tk_done || tk_fail));
+  assign abort_cmd = step_live && cmd_abort && !axi_error;
+  assign abort_now = step_live && (cmd_abort || axi_error);
+  assign axi_abort = abort_cmd;
+  assign enc_count_clear = cmd_end_utt && !busy_or_draining && !accept;
   assign kill = abort_now || (state == ST_CTC && tk_fail);
   assign step_clear = accept || abort_now;
   assign phase_drained = !gen_run && (row_done == 12'd0) && !op_valid && !rq_busy && !write_pending &&
@@ -1113,12 +1120,12 @@ module ard_seq
     .gclk    (cycles_gclk)
   );
 
-  // STEP_CYCLES counts from the START cycle to the first cycle with BUSY low
+  // Count STEP_CYCLES from the edge that takes the START to the edge on which BUSY falls
   always_ff @(posedge cycles_gclk) begin
     if (rst) begin
       step_cycles <= 24'd0;
     end else begin
-      step_cycles <= cycle_count + 24'd2;
+      step_cycles <= cycle_count + 24'd1;
     end
   end
 
@@ -1161,8 +1168,6 @@ module ard_seq
       err_cache_full <= 1'b0;
       err_enc_count <= 1'b0;
       err_busy_start <= 1'b0;
-      axi_abort <= 1'b0;
-      enc_count_clear <= 1'b0;
       cycle_count <= 24'd0;
     end else begin
       evt_done <= step_complete;
@@ -1170,8 +1175,6 @@ module ard_seq
       err_cache_full <= cmd_start && !busy_or_draining && !cmd_first && sts_utt_open && (token_pos == 5'd24);
       err_enc_count <= cmd_start && !busy_or_draining && cmd_first && !start_first_ok;
       err_busy_start <= cmd_start && (busy_or_draining || (!cmd_first && !sts_utt_open));
-      axi_abort <= abort_now && cmd_abort;
-      enc_count_clear <= cmd_end_utt && !busy_or_draining && !accept;
       if (accept) begin
         sts_done <= 1'b0;
         sts_aborted <= 1'b0;
@@ -1183,14 +1186,14 @@ module ard_seq
       end else if (sts_busy) begin
         cycle_count <= cycle_count + 24'd1;
       end
-      if (cmd_end_utt && !busy_or_draining && !accept) begin
+      if (enc_count_clear) begin
         sts_utt_open <= 1'b0;
       end
       if (step_complete) begin
         token_pos <= token_pos + 5'd1;
         sts_done <= 1'b1;
       end
-      if (abort_now && cmd_abort) begin
+      if (abort_cmd) begin
         sts_aborted <= 1'b1;
       end
       if (abort_now) begin

@@ -114,9 +114,10 @@ module ard_topk (
   logic [3:0] send_last;
   logic       send_load;
   logic       cand_handshake;
+  logic       step_abort;
 
   assign cand_handshake = ctc_cand_valid & ctc_cand_ready;
-  assign send_load = (state == STATE_SEND) & ~send_loaded & (~ctc_cand_valid | ctc_cand_ready);
+  assign send_load = (state == STATE_SEND) & ~send_loaded & (~ctc_cand_valid | ctc_cand_ready) & ~step_abort;
 
   // List registers, one gate per beam
   for (genvar beam = 0; beam < 4; beam++) begin : g_list
@@ -298,7 +299,6 @@ module ard_topk (
   logic [23:0] watch_count;
   logic        watch_expired;
   logic        watch_fire;
-  logic        step_abort;
   logic        step_fail;
   logic        pipe_flush;
   logic        watch_gated_clk;
@@ -663,7 +663,7 @@ module ard_topk (
     end else begin
       tk_done <= surv_handshake & (state == STATE_SURV);
       tk_fail <= step_fail;
-      err_watchdog <= watch_fire;
+      err_watchdog <= watch_fire & ~step_abort;
     end
   end
 
