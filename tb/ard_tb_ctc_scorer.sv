@@ -32,6 +32,7 @@ module ard_tb_ctc_scorer (
   int          latency;
   int          gap_percent;
   int          cand_ready_percent;
+  int          cand_limit;
   int          surv_ready_delay;
 
   // observations
@@ -82,6 +83,7 @@ module ard_tb_ctc_scorer (
     latency = 100;
     gap_percent = 0;
     cand_ready_percent = 100;
+    cand_limit = -1;
     surv_ready_delay = 0;
     cycle = 0;
     cands_got = 0;
@@ -296,7 +298,8 @@ module ard_tb_ctc_scorer (
       if (surv_pending && !surv_ready && surv_wait > 0)
         surv_wait--;
       next_surv_ready = surv_pending ? (surv_wait == 0 && !surv_ready) : (surv_ready_delay == 0);
-      next_cand_ready = ($urandom_range(99) < cand_ready_percent);
+      // a limit holds the channel once that many candidates are taken
+      next_cand_ready = ($urandom_range(99) < cand_ready_percent) && (cand_limit < 0 || cands_got < cand_limit);
     end
   end
 

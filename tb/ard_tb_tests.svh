@@ -52,7 +52,7 @@
   task automatic test_full_utterance();
     int s;
     bit started;
-    run_limit_cycles = 1_800_000;
+    run_limit_cycles = 2_000_000;
     power_on();
     calibrate_perform();
     case_begin("full_utterance", -1);
@@ -63,9 +63,8 @@
 
     // ABORT against the end of the merge, then START and the DONE clear against the fall of BUSY
     run_step_measured(7);
-    for (int offset = -1; offset <= 0; offset++)
+    for (int offset = -1; offset <= 1; offset++)
       abort_at_merge_end(9 + offset, offset);
-    run_step(10);
     for (int offset = -1; offset <= 1; offset++)
       start_at_step_end(13 + 2 * offset, offset);
     for (int offset = 0; offset <= 3; offset++)
@@ -76,6 +75,7 @@
     compare_step_end();
     for (s = 24; s < u_case.step_count; s++)
       run_step(s);
+    end_utt_at_step_end();
     $display("FIGURE step_cycles %0d", max_step_cycles);
     $display("FIGURE lane_mults %0d", lane_mults);
   endtask
@@ -113,8 +113,9 @@
   endtask
 
   task automatic test_ctc_faults();
-    run_limit_cycles = 900_000;
+    run_limit_cycles = 1_400_000;
     power_on();
+    calibrate_perform();
     case_begin("score_errors", -1);
 
     // back-pressure on the candidate and survivor channels throughout
@@ -154,6 +155,15 @@
     u_ctc.early_scores = 1'b1;
     run_step(5);
     default_options();
+
+    // ABORT against the watchdog, then commands against the end of a drain, on first steps
+    apply_step_regs(0);
+    reg_write(R_IRQ_EN, 32'h7F);
+    for (int offset = 0; offset <= 2; offset++)
+      abort_at_watchdog(offset, 1'b1);
+    for (int offset = -2; offset <= 1; offset++)
+      abort_at_watchdog(offset, 1'b0);
+    end_utt_at_drain_end();
   endtask
 
   // AXI faults
@@ -388,6 +398,7 @@
     longint limit;
     run_limit_cycles = 1_000_000;
     power_on();
+    calibrate_perform();
     case_begin("short_utterance", -1);
 
     // core reset with bursts outstanding, then the step again from a fresh start
@@ -442,6 +453,16 @@
     run_step(3);
     default_options();
     weight_halves_held(4);
+
+    // ABORT against the last weight beat, the candidates and a new burst, on first steps
+    apply_step_regs(0);
+    reg_write(R_IRQ_EN, 32'h7F);
+    measure_stream_edges();
+    for (int offset = -1; offset <= 0; offset++)
+      abort_at_error_beat(offset);
+    abort_while_candidates_sent();
+    for (int lead = 1; lead <= 2; lead++)
+      abort_before_half(lead);
   endtask
 
   // resets
@@ -934,6 +955,8 @@
     enc_words_write_while_counting();
     for (int offset = -1; offset <= 1; offset++)
       enc_writes_at_first_start(offset);
+    end_utt_against_enc_writes();
+    enc_writes_stored_at_first_start();
   endtask
 
   // register map, configuration latching, interrupts
@@ -1299,13 +1322,23 @@
   longint clk_edge_number = 0;
   longint clk_edge_ps = 0;
   longint clk_period_ps = 943;
-  longint enc_ready_fall_cycle = 0;
-  logic   enc_ready_seen = 1'b0;
+  localparam int CALIBRATE_WRITES = 64;
+  longint enc_take_edges [$];
+  bit     enc_take_log = 1'b0;
   longint surv_take_cycle = 0;
   longint surv_rise_cycle = 0;
   logic   surv_valid_seen = 1'b0;
   int     perform_delay = -1;
   longint end_after_survivors = -1;
+  longint score_take_edge = 0;
+  longint beat_take_edge = 0;
+  bit     beat_watch = 1'b0;
+  longint cand_rise_edge = 0;
+  longint cand_valid_last = 0;
+  logic   cand_valid_seen = 1'b0;
+  longint cand_take_edges [$];
+  bit     enc_ready_rose = 1'b0;
+  logic   enc_ready_seen = 1'b0;
 
   function automatic longint now_ps();
     return longint'(now_ns() * 1000.0);
@@ -1327,9 +1360,24 @@
   // core edges: a register set on edge n is seen in the negedge with clk_cycle = n, a handshake seen there is taken
   // on edge n + 1
   always @(negedge clk) begin
-    if (enc_ready_seen && !enc_ready)
-      enc_ready_fall_cycle = clk_cycle;
+    if (enc_take_log && enc_valid && enc_ready)
+      enc_take_edges.push_back(clk_cycle + 1);
+    if (enc_ready && !enc_ready_seen)
+      enc_ready_rose = 1'b1;
     enc_ready_seen = enc_ready;
+    if (ctc_score_valid && ctc_score_ready)
+      score_take_edge = clk_cycle + 1;
+    if (beat_watch && axi_rvalid && axi_rready) begin
+      beat_take_edge = clk_cycle + 1;
+      beat_watch = 1'b0;
+    end
+    if (ctc_cand_valid && !cand_valid_seen)
+      cand_rise_edge = clk_cycle;
+    if (ctc_cand_valid)
+      cand_valid_last = clk_cycle;
+    cand_valid_seen = ctc_cand_valid;
+    if (ctc_cand_valid && ctc_cand_ready)
+      cand_take_edges.push_back(clk_cycle + 1);
     if (ctc_surv_valid && !surv_valid_seen)
       surv_rise_cycle = clk_cycle;
     surv_valid_seen = ctc_surv_valid;
@@ -1361,6 +1409,8 @@
 
   // pick an APB edge to issue on, at least lead core edges ahead; returns its time and the perform edge
   task automatic plan_write(input int lead, output longint issue_ps, output longint perform);
+    if (perform_delay < 0)
+      fail("plan_write: the perform edge is not calibrated in this run");
     @(posedge apb_pclk);
     #(0.01);
     issue_ps = now_ps() - 10;
@@ -1385,34 +1435,58 @@
                      perform));
   endtask
 
-  // enc_ready falls one cycle after a FIRST START is taken, which places the edge that performs a write
+  // The encoder port takes a write on every edge while an ENC_WORDS read is performed. The read returns the count
+  // from before its edge, so the count read names that edge. Reads and writes pass the bridge alike, so writes are
+  // planned with the same delay.
   task automatic calibrate_perform();
+    longint issue_ps;
+    longint sample_edge;
+    longint perform;
     int id;
     int delay;
+    int first_delay;
+    int counted;
     logic [31:0] words;
-    note("step: perform edge of an APB write, from the fall of enc_ready after FIRST START");
+    note("step: perform edge of an APB access, from an ENC_WORDS read while the encoder port takes a write every edge");
+    end_utterance();
+    first_delay = -1;
     for (int i = 0; i < 4; i++) begin
       reg_read(R_ENC_WORDS, words);
-      reg_write(R_ENC_EXPECT, words);
-      u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
-      u_ctc.arm(0, 1'b0, 16'h0);
-      u_enc.expect_open = 1'b0;
+      enc_take_edges.delete();
+      enc_take_log = 1'b1;
+      for (int k = 0; k < CALIBRATE_WRITES; k++)
+        u_enc.push(9'h0FF, {8{32'hCA1B_0000 + 32'(k)}});
+      while (enc_take_edges.size() == 0)
+        wait_cycles(1);
       repeat (i) @(posedge apb_pclk);
-      @(posedge apb_pclk);
-      apb_issue(1'b1, R_CTRL, C_START | C_FIRST, id);
+
+      // plan on the access phase edge itself
+      perform_delay = 0;
+      plan_write(0, issue_ps, sample_edge);
+      issue_at(issue_ps, 1'b0, R_ENC_WORDS, 32'h0, id);
       apb_wait(id);
-      wait_cycles(8);
-      delay = int'(enc_ready_fall_cycle - 1 - access_edge_cycle);
+      enc_write_lines(0, 0);
+      enc_take_log = 1'b0;
+      counted = int'(last_rdata) - int'(words);
+      if (access_edge_cycle != sample_edge)
+        fail($sformatf("perform edge: access phase sampled on edge %0d, planned %0d", access_edge_cycle, sample_edge));
+      if (enc_take_edges.size() != CALIBRATE_WRITES
+          || enc_take_edges[CALIBRATE_WRITES - 1] != enc_take_edges[0] + CALIBRATE_WRITES - 1)
+        fail($sformatf("perform edge: %0d encoder writes over edges %0d to %0d, one per edge planned",
+                       enc_take_edges.size(), enc_take_edges[0], enc_take_edges[enc_take_edges.size() - 1]));
+      if (counted <= 0 || counted >= CALIBRATE_WRITES)
+        fail($sformatf("perform edge: ENC_WORDS read %0d of the %0d writes, the read fell outside them", counted,
+                       CALIBRATE_WRITES));
+      perform = enc_take_edges[0] + longint'(counted);
+      delay = int'(perform - access_edge_cycle);
       if (i == 0)
-        perform_delay = delay;
-      else if (delay != perform_delay)
-        fail($sformatf("perform edge %0d core edges after the access phase, %0d before", delay, perform_delay));
-      reg_write(R_CTRL, C_ABORT);
-      check_axi_drain("perform edge");
-      check_err(0, "perform edge");
-      end_utterance();
+        first_delay = delay;
+      else if (delay != first_delay)
+        fail($sformatf("perform edge %0d core edges after the access phase, %0d before", delay, first_delay));
     end
-    note($sformatf("a write is performed on the %0d-th core edge after the APB edge that samples its access phase",
+    perform_delay = first_delay;
+    end_utterance();
+    note($sformatf("an access is performed on the %0d-th core edge after the APB edge that samples its access phase",
                    perform_delay));
   endtask
 
@@ -1633,12 +1707,16 @@
     u_ctc.late_go = 1'b1;
     apb_wait(id);
     check_planned(perform, what);
+    if (score_take_edge != release_edge + 2)
+      fail($sformatf("%s: last score taken on edge %0d, planned %0d", what, score_take_edge, release_edge + 2));
     wait_cycles(40);
     if (u_ctc.surv_count > 0) begin
       rise = surv_rise_cycle - perform;
       if (rise >= 0)
         fail($sformatf("%s: ctc_surv_valid rose %0d edges after the ABORT was performed, the step must end aborted",
                        what, rise));
+      else if (rise != offset)
+        fail($sformatf("%s: ctc_surv_valid rose %0d edges after the ABORT, planned %0d", what, rise, offset));
       note($sformatf("%s: ctc_surv_valid rose %0d edges after the ABORT, ignored, step completes", what, rise));
       finish_step(s);
     end else begin
@@ -1650,6 +1728,8 @@
       wait_status(S_DRAINING, 1'b0, 2000, what);
       check_ended_step(s, 1'b1, 0, what);
       run_step(s);
+      if (u_ctc.merge_cycles != merge)
+        fail($sformatf("%s: the merge took %0d cycles when run again, %0d planned", what, u_ctc.merge_cycles, merge));
     end
     measure_steps = 1'b1;
   endtask
@@ -1658,6 +1738,7 @@
   localparam int END_CLEAR = 1;
   localparam int END_READ_STATUS = 2;
   localparam int END_READ_IRQ = 3;
+  localparam int END_END_UTT = 4;
 
   // outcomes by offset from the fall of BUSY (-1 to 3), for the comparison of writes with reads on the same edge
   int end_outcome [0:3][-1:3];
@@ -1681,12 +1762,14 @@
     logic [31:0] status;
     logic [31:0] read_data;
     bit taken;
+    logic [31:0] words;
     string what;
     string name;
     case (kind)
       END_START: name = "START";
       END_CLEAR: name = "IRQ_STATUS clear";
       END_READ_STATUS: name = "STATUS read";
+      END_END_UTT: name = "END_UTT";
       default: name = "IRQ_STATUS read";
     endcase
     what = $sformatf("step %0d %s against the fall of BUSY", s, name);
@@ -1703,6 +1786,8 @@
       wait_cycles(16);
     if (kind == END_START)
       apply_step_regs(s + 1);
+    if (kind == END_END_UTT)
+      reg_read(R_ENC_WORDS, words);
 
     // survivors taken on edge release_edge + 2, BUSY falls a fixed distance later
     plan_write(int'(end_after_survivors) + 40, issue_ps, perform);
@@ -1719,6 +1804,11 @@
       END_START: issue_at(issue_ps, 1'b1, R_CTRL, C_START, id);
       END_CLEAR: issue_at(issue_ps, 1'b1, R_IRQ_STATUS, 32'h1, id);
       END_READ_STATUS: issue_at(issue_ps, 1'b0, R_STATUS, 32'h0, id);
+      END_END_UTT: begin
+        u_enc.expect_closed = 1'b0;
+        enc_ready_rose = 1'b0;
+        issue_at(issue_ps, 1'b1, R_CTRL, C_END_UTT, id);
+      end
       default: issue_at(issue_ps, 1'b0, R_IRQ_STATUS, 32'h0, id);
     endcase
     apb_wait(id);
@@ -1788,12 +1878,35 @@
       option_done_cleared = 1'b0;
     end
 
+    // END_UTT: ignored while BUSY is set, acted on once a read shows BUSY low
+    if (kind == END_END_UTT) begin
+      wait_cycles(8);
+      reg_read(R_STATUS, status);
+      reg_read(R_ENC_WORDS, data);
+      taken = !status[S_UTT_OPEN];
+      if (actual <= 0 && (taken || enc_ready_rose || data != words))
+        fail($sformatf("%s: END_UTT performed %0d edges after BUSY fell acted: STATUS 0x%08h, enc_ready rose %0d, %s",
+                       what, actual, status, enc_ready_rose, $sformatf("ENC_WORDS %0d, %0d before", data, words)));
+      if (actual > 0 && (!taken || !enc_ready || data != 0))
+        fail($sformatf("%s: END_UTT performed %0d edges after BUSY fell ignored: STATUS 0x%08h, enc_ready %0d, %s",
+                       what, actual, status, enc_ready, $sformatf("ENC_WORDS %0d", data)));
+      name = "ignored";
+      if (taken)
+        name = "acted on";
+      note($sformatf("%s: END_UTT performed %0d edges after BUSY fell is %s", what, actual, name));
+      if (taken)
+        set_utterance_closed();
+      else
+        u_enc.expect_closed = 1'b1;
+      finish_step(s);
+    end
+
     // reads: the value on the edge that performs them
     if (kind == END_READ_STATUS || kind == END_READ_IRQ) begin
       note($sformatf("%s: read performed %0d edges after BUSY fell returns 0x%08h", what, actual, read_data));
       end_outcome[kind][offset] = kind == END_READ_STATUS ? read_data[S_BUSY] : read_data[0];
       if (kind == END_READ_STATUS && (read_data[S_DONE] == read_data[S_BUSY]
-          || read_data[12:8] != 5'(u_case.token_pos(read_data[S_BUSY] ? s - 1 : s))))
+          || read_data[12:8] != 5'(read_data[S_BUSY] ? (s == 0 ? 0 : u_case.token_pos(s - 1)) : u_case.token_pos(s))))
         fail($sformatf("%s: STATUS 0x%08h, BUSY, DONE and TOKEN_POS do not change on one edge", what, read_data));
       finish_step(s);
     end
@@ -1866,4 +1979,530 @@
       fail($sformatf("%s: candidates sent after the abort", what));
     check_ended_step(s, 1'b1, 0, what);
     note($sformatf("%s: drained, %0d bursts issued", what, u_axi.step_bursts));
+  endtask
+
+  // END_UTT on the edge on which BUSY falls and on the next, in a new utterance; STATUS reads on the planned fall
+  // and on the next edge place it first
+  task automatic end_utt_at_step_end();
+    bit started;
+    note("step: END_UTT against the fall of BUSY, the fall placed by STATUS reads on it and on the next edge");
+    apply_step_regs(0);
+    write_at_step_end(0, END_READ_STATUS, 1, started);
+    if (end_outcome[END_READ_STATUS][0] != 1 || end_outcome[END_READ_STATUS][1] != 0)
+      fail($sformatf("END_UTT against the fall of BUSY: reads on the planned fall and the next edge give BUSY %0d, %0d",
+                     end_outcome[END_READ_STATUS][0], end_outcome[END_READ_STATUS][1]));
+    write_at_step_end(1, END_END_UTT, 0, started);
+    if (!utt_open)
+      return;
+    write_at_step_end(2, END_END_UTT, 1, started);
+  endtask
+
+  // STATUS, ERR and interrupt status after a first step that was aborted or failed
+  task automatic check_first_ended(input bit aborted, input logic [31:0] err, input string what);
+    logic [31:0] status;
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || status[S_DRAINING] || status[S_DONE] || status[S_ABORTED] != aborted || status[12:8] != 0)
+      fail($sformatf("%s: STATUS 0x%08h, expected ABORTED %0d TOKEN_POS 0, BUSY DRAINING DONE low", what, status,
+                     aborted));
+    reg_expect(R_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    if (aborted && irq_rises != 0)
+      fail($sformatf("%s: apb_irq rose after an aborted step", what));
+    check_err(err, what);
+    clear_irq(what);
+  endtask
+
+  // first step with candidate 3 held back: scores 0 to 2 sent as soon as their candidates are taken
+  task automatic start_first_held(input int cand_limit, input string what);
+    longint limit;
+    u_ctc.cand_limit = cand_limit;
+    start_step(0);
+    u_ctc.send_index.delete();
+    u_ctc.send_value.delete();
+    u_ctc.late_index.delete();
+    u_ctc.late_value.delete();
+    for (int i = 0; i < 3; i++)
+      u_ctc.add_score(4'(i), 24'h000100 + 24'(i));
+    u_ctc.add_late(4'd3, 24'h000103);
+    u_ctc.early_scores = 1'b1;
+    limit = clk_cycle + 400000;
+    while (u_ctc.cands_got < 3 && clk_cycle < limit)
+      wait_cycles(16);
+    if (u_ctc.cands_got < 3) begin
+      fail($sformatf("%s: %0d candidates", what, u_ctc.cands_got));
+      finish_run();
+    end
+  endtask
+
+  // ABORT performed on edge E + offset, where the watchdog fires on E = (candidate 3 handshake) + WATCHDOG + 1:
+  // the ABORT wins up to and on E, after E the watchdog has ended the step. A STATUS read in its place checks E:
+  // DRAINING rises on E, and BUSY falls on the edge after it.
+  task automatic abort_at_watchdog(input int offset, input bit read);
+    longint issue_ps;
+    longint perform;
+    longint take;
+    logic [31:0] saved;
+    logic [31:0] status;
+    int id;
+    string what;
+    string name;
+    name = "ABORT";
+    if (read)
+      name = "STATUS read";
+    what = $sformatf("%s against the watchdog, performed %0d edges after it fires", name, offset);
+    note({"step: ", what});
+    saved = watchdog_value;
+    reg_write(R_WATCHDOG, 32'd60);
+    start_first_held(3, what);
+    wait_cycles(8);
+    if (!ctc_cand_valid)
+      fail($sformatf("%s: candidate 3 not offered", what));
+
+    // candidate 3 taken so that the watchdog fires on the edge offset before the ABORT
+    plan_write(90, issue_ps, perform);
+    take = perform - longint'(offset) - 61;
+    wait_until_edge(take - 2, what);
+    u_ctc.cand_limit = -1;
+    issue_at(issue_ps, !read, read ? R_STATUS : R_CTRL, C_ABORT, id);
+    apb_wait(id);
+    if (read && (last_rdata[S_BUSY] != (offset <= 1) || last_rdata[S_DRAINING] != (offset > 0)))
+      fail($sformatf("%s: STATUS 0x%08h, BUSY %0d and DRAINING %0d expected", what, last_rdata, offset <= 1,
+                     offset > 0));
+    check_planned(perform, what);
+    if (u_ctc.last_cand_cycle + 1 != take)
+      fail($sformatf("%s: candidate 3 taken on edge %0d, planned %0d", what, u_ctc.last_cand_cycle + 1, take));
+    wait_cycles(100);
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || !status[S_DRAINING])
+      fail($sformatf("%s: STATUS 0x%08h with score 3 unanswered, BUSY 0 DRAINING 1 expected", what, status));
+
+    // answer candidate 3 to end the drain
+    u_ctc.late_go = 1'b1;
+    wait_status(S_DRAINING, 1'b0, 2000, what);
+    check_first_ended(offset <= 0 && !read, offset <= 0 && !read ? 32'h0 : E_WATCHDOG, what);
+    name = "aborted";
+    if (offset > 0 || read)
+      name = "failed by the watchdog";
+    note($sformatf("%s: checked, %s expected", what, name));
+    u_ctc.early_scores = 1'b0;
+    reg_write(R_WATCHDOG, saved);
+  endtask
+
+  localparam int DRAIN_READ = 0;
+  localparam int DRAIN_END_UTT = 1;
+  localparam int DRAIN_START = 2;
+
+  // A first step failed by the watchdog, whose drain takes candidate 3's score on edge L. A STATUS read, END_UTT or
+  // START is performed on edge L + after. Returns the read data and whether the drain end closed the utterance.
+  task automatic drain_end_access(input int kind, input int after, input bit closes, output logic [31:0] data);
+    longint issue_ps;
+    longint perform;
+    longint take;
+    logic [31:0] saved;
+    logic [31:0] status;
+    logic [31:0] words;
+    logic [31:0] err;
+    int bursts;
+    int id;
+    string what;
+    string name;
+    case (kind)
+      DRAIN_READ: name = "STATUS read";
+      DRAIN_END_UTT: name = "END_UTT";
+      default: name = "START";
+    endcase
+    what = $sformatf("%s against the end of a drain, performed %0d edges after the last score", name, after);
+    note({"step: ", what});
+    saved = watchdog_value;
+    reg_write(R_WATCHDOG, 32'd20);
+    start_first_held(-1, what);
+    wait_status(S_BUSY, 1'b0, 2000, what);
+    reg_read(R_STATUS, status);
+    if (!status[S_DRAINING])
+      fail($sformatf("%s: STATUS 0x%08h after the watchdog, DRAINING expected", what, status));
+    check_err(E_WATCHDOG, what);
+    clear_irq(what);
+    reg_read(R_ENC_WORDS, words);
+    if (kind == DRAIN_START)
+      u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    bursts = u_axi.step_bursts;
+    u_enc.expect_closed = 1'b0;
+    enc_ready_rose = 1'b0;
+
+    // score 3 taken on edge L, the access performed on L + after
+    plan_write(30, issue_ps, perform);
+    take = perform - longint'(after);
+    case (kind)
+      DRAIN_READ: issue_at(issue_ps, 1'b0, R_STATUS, 32'h0, id);
+      DRAIN_END_UTT: issue_at(issue_ps, 1'b1, R_CTRL, C_END_UTT, id);
+      default: issue_at(issue_ps, 1'b1, R_CTRL, C_START, id);
+    endcase
+    wait_until_edge(take - 2, what);
+    u_ctc.late_go = 1'b1;
+    apb_wait(id);
+    data = last_rdata;
+    check_planned(perform, what);
+    if (score_take_edge != take)
+      fail($sformatf("%s: score 3 taken on edge %0d, planned %0d", what, score_take_edge, take));
+    wait_cycles(20);
+    reg_read(R_STATUS, status);
+
+    // outcome of the command
+    if (kind == DRAIN_END_UTT && !closes && (!status[S_UTT_OPEN] || enc_ready_rose))
+      fail($sformatf("%s: END_UTT while DRAINING acted (STATUS 0x%08h, enc_ready rose %0d)", what, status,
+                     enc_ready_rose));
+    if (kind == DRAIN_END_UTT && closes && (status[S_UTT_OPEN] || !enc_ready))
+      fail($sformatf("%s: END_UTT after the drain ignored (STATUS 0x%08h, enc_ready %0d)", what, status, enc_ready));
+    if (kind == DRAIN_START && status[S_BUSY]) begin
+      fail($sformatf("%s: START on the edge on which DRAINING falls taken (STATUS 0x%08h)", what, status));
+      reg_write(R_CTRL, C_ABORT);
+      check_axi_drain(what);
+    end else if (kind == DRAIN_START && u_axi.step_bursts != bursts) begin
+      fail($sformatf("%s: refused START moved the AXI port", what));
+    end
+    if (status[S_DRAINING] || status[S_BUSY] || status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h after the drain, BUSY DRAINING ABORTED low expected", what, status));
+    if (!status[S_UTT_OPEN]) begin
+      set_utterance_closed();
+      reg_expect(R_ENC_WORDS, 32'h0, 32'hFFFF_FFFF, {what, " ENC_WORDS"});
+    end else begin
+      reg_expect(R_ENC_WORDS, words, 32'hFFFF_FFFF, {what, " ENC_WORDS"});
+      u_enc.expect_closed = 1'b1;
+    end
+    check_err(kind == DRAIN_START ? E_BUSY_START : 32'h0, what);
+    clear_irq(what);
+    u_ctc.early_scores = 1'b0;
+    reg_write(R_WATCHDOG, saved);
+  endtask
+
+  // END_UTT and START against the fall of DRAINING at the end of a score drain; STATUS reads place the fall first
+  task automatic end_utt_at_drain_end();
+    logic [31:0] data;
+    int fall;
+    fall = -1;
+    for (int after = 1; after <= 8 && fall < 0; after++) begin
+      drain_end_access(DRAIN_READ, after, 1'b0, data);
+      if (!data[S_DRAINING])
+        fall = after - 1;
+    end
+    if (fall < 0) begin
+      fail("END_UTT against the end of a drain: DRAINING still high 8 edges after the last score");
+      return;
+    end
+    note($sformatf("DRAINING falls %0d edges after the last drained score", fall));
+    drain_end_access(DRAIN_END_UTT, fall, 1'b0, data);
+
+    // an END_UTT that acted closed the utterance: open it again
+    reg_read(R_STATUS, data);
+    if (!data[S_UTT_OPEN]) begin
+      case_begin("score_errors", -1);
+      reg_write(R_IRQ_EN, 32'h7F);
+    end
+    drain_end_access(DRAIN_START, fall, 1'b0, data);
+    drain_end_access(DRAIN_END_UTT, fall + 1, 1'b1, data);
+  endtask
+
+  // edges from a released beat to the first address of weight half 1 and to the first candidate
+  longint half_address_after = -1;
+  longint candidate_after = -1;
+
+  // wait until the AXI slave has spent its beat budget
+  task automatic wait_budget_spent(input string what);
+    longint limit;
+    limit = clk_cycle + 200000;
+    while (u_axi.beat_budget != 0 && clk_cycle < limit)
+      wait_cycles(4);
+    wait_cycles(20);
+    if (u_axi.beat_budget != 0) begin
+      fail($sformatf("%s: beat budget not spent, %0d beats taken", what, u_axi.step_beats));
+      finish_run();
+    end
+  endtask
+
+  // release the held beats so that the next beat is taken on edge n
+  task automatic release_beats_at(input longint n, input int budget, input string what);
+    wait_until_edge(n - 2, what);
+    beat_watch = 1'b1;
+    u_axi.beat_budget = budget;
+  endtask
+
+  // Step 0 with the stream held after the beats of burst 12, which leaves the first burst of half 1 waiting for an
+  // address slot, and then before its last beat. Each hold is released on a known edge.
+  task automatic measure_stream_edges();
+    longint release_edge;
+    longint limit;
+    string what;
+    what = "stream edges";
+    note("step: step 0 with the AXI beats held twice, edges from a released beat to a new half and to the candidates");
+    u_axi.beat_budget = EMBEDDING_BEATS + 9 * HALF_BEATS / HALF_BURSTS - 1;
+    start_step(0);
+    wait_budget_spent(what);
+    if (u_axi.step_bursts != 4 + HALF_BURSTS)
+      fail($sformatf("%s: %0d bursts issued with the last beat of burst 12 held, %0d expected", what,
+                     u_axi.step_bursts, 4 + HALF_BURSTS));
+
+    // last beat of burst 12, then the stream up to its last beat
+    release_edge = clk_cycle + 4;
+    release_beats_at(release_edge, int'(STEP_BEATS - u_axi.step_beats) - 1, what);
+    limit = clk_cycle + 2000;
+    while (u_axi.step_bursts <= 4 + HALF_BURSTS && clk_cycle < limit)
+      wait_cycles(1);
+    if (beat_take_edge != release_edge)
+      fail($sformatf("%s: beat taken on edge %0d, planned %0d", what, beat_take_edge, release_edge));
+    half_address_after = u_axi.arvalid_rise_cycle - release_edge;
+    wait_budget_spent(what);
+    if (u_axi.step_bursts != STEP_BURSTS || u_axi.beats_owed() != 1)
+      fail($sformatf("%s: %0d bursts and %0d beats owed at the end of the stream, %0d and 1 expected", what,
+                     u_axi.step_bursts, u_axi.beats_owed(), STEP_BURSTS));
+
+    // last beat of the stream, then the candidates back to back; the hold lets the lanes catch up, so the candidates
+    // follow the beat by a fixed number of edges
+    wait_cycles(HOLD_CYCLES);
+    release_edge = clk_cycle + 4;
+    cand_take_edges.delete();
+    release_beats_at(release_edge, -1, what);
+    limit = clk_cycle + 20000;
+    while (u_ctc.cands_got < 4 && clk_cycle < limit)
+      wait_cycles(1);
+    if (beat_take_edge != release_edge)
+      fail($sformatf("%s: beat taken on edge %0d, planned %0d", what, beat_take_edge, release_edge));
+    candidate_after = cand_rise_edge - release_edge;
+    if (cand_take_edges.size() != 4 || cand_take_edges[3] != cand_rise_edge + 4)
+      fail($sformatf("%s: %0d candidates taken, the last on edge %0d, 4 expected from edge %0d", what,
+                     cand_take_edges.size(), cand_take_edges[cand_take_edges.size() - 1], cand_rise_edge + 1));
+    note($sformatf("%s: half 1 address %0d edges and candidate 0 %0d edges after the released beat", what,
+                   half_address_after, candidate_after));
+    finish_step(0);
+  endtask
+
+  // ABORT performed on edge p and the error response on the last beat of the stream on edge p + offset: on one
+  // edge the ABORT wins and no ERR.AXI is set, one edge earlier the error ends the step
+  task automatic abort_at_error_beat(input int offset);
+    longint issue_ps;
+    longint perform;
+    int id;
+    string what;
+    string name;
+    what = $sformatf("ABORT against an error response on the last beat, beat %0d edges after the ABORT", offset);
+    note({"step: ", what});
+    u_axi.beat_budget = int'(STEP_BEATS) - 1;
+    u_axi.error_burst = STEP_BURSTS - 1;
+    u_axi.error_beat = 15;
+    start_step(0);
+    wait_budget_spent(what);
+    if (u_axi.step_bursts != STEP_BURSTS || u_axi.beats_owed() != 1)
+      fail($sformatf("%s: %0d bursts and %0d beats owed, %0d and 1 planned", what, u_axi.step_bursts,
+                     u_axi.beats_owed(), STEP_BURSTS));
+    plan_write(30, issue_ps, perform);
+    issue_at(issue_ps, 1'b1, R_CTRL, C_ABORT, id);
+    release_beats_at(perform + longint'(offset), -1, what);
+    apb_wait(id);
+    check_planned(perform, what);
+    check_axi_drain(what);
+    if (beat_take_edge != perform + longint'(offset) || !u_axi.error_sent)
+      fail($sformatf("%s: error beat taken on edge %0d (sent %0d), planned %0d", what, beat_take_edge,
+                     u_axi.error_sent, perform + longint'(offset)));
+    if (u_ctc.cands_got != 0)
+      fail($sformatf("%s: candidates sent after the last beat", what));
+    u_axi.error_burst = -1;
+    check_first_ended(offset >= 0, offset >= 0 ? 32'h0 : E_AXI, what);
+    name = "aborted";
+    if (offset < 0)
+      name = "failed with ERR.AXI";
+    note($sformatf("%s: checked, %s expected", what, name));
+  endtask
+
+  // ABORT performed on the edge that takes candidate 0, with ctc_cand_ready high: no further candidate is offered,
+  // and the drain waits for the answer to candidate 0 alone
+  task automatic abort_while_candidates_sent();
+    longint issue_ps;
+    longint perform;
+    longint release_edge;
+    logic [31:0] status;
+    int id;
+    string what;
+    what = "ABORT while candidates are sent, performed on the handshake of candidate 0";
+    note({"step: ", what});
+    u_axi.beat_budget = int'(STEP_BEATS) - 1;
+    start_step(0);
+    u_ctc.send_index.delete();
+    u_ctc.send_value.delete();
+    wait_budget_spent(what);
+    wait_cycles(HOLD_CYCLES);
+
+    // candidate 0 offered from edge p - 1 and taken on p
+    plan_write(int'(candidate_after) + 40, issue_ps, perform);
+    release_edge = perform - 1 - candidate_after;
+    cand_take_edges.delete();
+    if (release_edge - 2 <= cycle_at_ps(issue_ps)) begin
+      release_beats_at(release_edge, -1, what);
+      issue_at(issue_ps, 1'b1, R_CTRL, C_ABORT, id);
+    end else begin
+      issue_at(issue_ps, 1'b1, R_CTRL, C_ABORT, id);
+      release_beats_at(release_edge, -1, what);
+    end
+    apb_wait(id);
+    check_planned(perform, what);
+    wait_cycles(300);
+    if (beat_take_edge != release_edge || cand_rise_edge != perform - 1)
+      fail($sformatf("%s: last beat on edge %0d and candidate 0 offered from edge %0d, planned %0d and %0d", what,
+                     beat_take_edge, cand_rise_edge, release_edge, perform - 1));
+    if (cand_take_edges.size() != 1 || cand_valid_last != perform - 1)
+      fail($sformatf("%s: %0d candidates taken, ctc_cand_valid high up to edge %0d, the ABORT performed on edge %0d",
+                     what, cand_take_edges.size(), cand_valid_last, perform));
+    reg_read(R_STATUS, status);
+    if (status[S_BUSY] || !status[S_DRAINING] || !status[S_ABORTED])
+      fail($sformatf("%s: STATUS 0x%08h with candidate 0 unanswered, BUSY 0 DRAINING 1 ABORTED 1 expected", what,
+                     status));
+
+    // answer the candidates taken
+    for (int i = 0; i < u_ctc.cands_got; i++)
+      u_ctc.add_late(u_ctc.expect_index[i], 24'h000001);
+    u_ctc.late_go = 1'b1;
+    wait_status(S_DRAINING, 1'b0, 2000, what);
+    check_first_ended(1'b1, 32'h0, what);
+    note($sformatf("%s: %0d candidates sent", what, u_ctc.cands_got));
+  endtask
+
+  // ABORT performed lead edges before the first address of weight half 1 would rise: no address rises on or after
+  // the ABORT's edge, and the drain ends with the outstanding bursts
+  task automatic abort_before_half(input int lead);
+    longint issue_ps;
+    longint perform;
+    longint release_edge;
+    int id;
+    string what;
+    what = $sformatf("ABORT before a new burst, performed %0d edges before the first address of weight half 1", lead);
+    note({"step: ", what});
+    u_axi.beat_budget = EMBEDDING_BEATS + 9 * HALF_BEATS / HALF_BURSTS - 1;
+    start_step(0);
+    wait_budget_spent(what);
+    plan_write(int'(half_address_after) + 40, issue_ps, perform);
+    release_edge = perform + longint'(lead) - half_address_after;
+    if (release_edge - 2 <= cycle_at_ps(issue_ps)) begin
+      release_beats_at(release_edge, -1, what);
+      issue_at(issue_ps, 1'b1, R_CTRL, C_ABORT, id);
+    end else begin
+      issue_at(issue_ps, 1'b1, R_CTRL, C_ABORT, id);
+      release_beats_at(release_edge, -1, what);
+    end
+    apb_wait(id);
+    check_planned(perform, what);
+    check_axi_drain(what);
+    if (beat_take_edge != release_edge)
+      fail($sformatf("%s: beat taken on edge %0d, planned %0d", what, beat_take_edge, release_edge));
+    if (u_axi.step_bursts != 4 + HALF_BURSTS || u_axi.arvalid_rise_cycle >= perform)
+      fail($sformatf("%s: %0d bursts issued, axi_arvalid last rose on edge %0d, the ABORT performed on edge %0d", what,
+                     u_axi.step_bursts, u_axi.arvalid_rise_cycle, perform));
+    check_first_ended(1'b1, 32'h0, what);
+    note($sformatf("%s: %0d bursts issued", what, u_axi.step_bursts));
+  endtask
+
+  // END_UTT performed on edge p while the encoder port takes a write on every edge from p - 3 to p + 3: the clear
+  // acts on the count from before p, so the writes on p to p + 3 stay counted
+  task automatic end_utt_against_enc_writes();
+    longint issue_ps;
+    longint perform;
+    int id;
+    logic [31:0] status;
+    string what;
+    what = "END_UTT against encoder writes on every edge from 3 edges before to 3 edges after it";
+    note({"step: ", what});
+    end_utterance();
+    plan_write(30, issue_ps, perform);
+    issue_at(issue_ps, 1'b1, R_CTRL, C_END_UTT, id);
+    wait_until_edge(perform - 5, what);
+    enc_take_edges.delete();
+    enc_take_log = 1'b1;
+    for (int i = 0; i < 7; i++)
+      u_enc.push(9'h0FF, {8{32'hE2D0_0000 + 32'(i)}});
+    apb_wait(id);
+    check_planned(perform, what);
+    enc_write_lines(0, 0);
+    enc_take_log = 1'b0;
+    if (enc_take_edges.size() != 7 || enc_take_edges[0] != perform - 3 || enc_take_edges[6] != perform + 3)
+      fail($sformatf("%s: %0d writes from edge %0d, 7 planned from edge %0d", what, enc_take_edges.size(),
+                     enc_take_edges[0], perform - 3));
+    reg_expect(R_ENC_WORDS, 32'd4, 32'hFFFF_FFFF, what);
+
+    // a first START that expects the four writes counted
+    reg_write(R_ENC_EXPECT, 32'd4);
+    u_axi.new_step(10'(start_token), 10'(start_token), 10'(start_token), 10'(start_token));
+    u_ctc.arm(0, 1'b0, 16'h0);
+    u_enc.expect_open = 1'b0;
+    reg_write(R_CTRL, C_START | C_FIRST);
+    reg_read(R_STATUS, status);
+    if (!status[S_BUSY]) begin
+      fail($sformatf("%s: first START with ENC_EXPECT = 4 refused (STATUS 0x%08h)", what, status));
+      clear_irq(what);
+    end else begin
+      reg_write(R_CTRL, C_ABORT);
+      check_axi_drain(what);
+      check_err(0, what);
+    end
+    reg_write(R_ENC_EXPECT, 32'h0);
+    end_utterance();
+  endtask
+
+  // Encoder writes taken on the edge that performs a FIRST START and on the next are stored and counted after the
+  // check, and a write offered for the edge after that is not taken. The last two words of the case go there over
+  // inverted words, so the results of step 0 show both stored and the inverted write after them not taken.
+  task automatic enc_writes_stored_at_first_start();
+    longint issue_ps;
+    longint perform;
+    int id;
+    int count;
+    int withdrawn_before;
+    logic [31:0] status;
+    string what;
+    what = "encoder writes on and after the FIRST START stored and counted, step 0 against the model";
+    note({"step: ", what});
+    end_utterance();
+    apply_step_regs(0);
+    count = u_case.enc_count;
+    enc_write_lines(0, count - 2);
+    for (int i = count - 2; i < count; i++)
+      u_enc.push(u_case.enc[i][264:256], ~u_case.enc[i][255:0]);
+    enc_write_lines(0, 0);
+    reg_expect(R_ENC_WORDS, 32'(count), 32'h3FF, what);
+    reg_write(R_ENC_EXPECT, 32'(count));
+    for (int n = 0; n < 4; n++)
+      beam_token[n] = 10'(start_token);
+    u_axi.new_step(beam_token[0], beam_token[1], beam_token[2], beam_token[3]);
+    arm_scorer(0);
+    u_enc.expect_open = 1'b0;
+    withdrawn_before = u_enc.withdrawn;
+
+    // words taken on p and p + 1, an inverted word offered for p + 2
+    plan_write(30, issue_ps, perform);
+    issue_at(issue_ps, 1'b1, R_CTRL, 32'(u_case.ctrl(0)), id);
+    wait_until_edge(perform - 2, what);
+    enc_take_edges.delete();
+    enc_take_log = 1'b1;
+    u_enc.give_up_cycles = 20;
+    u_enc.push(u_case.enc[count - 2][264:256], u_case.enc[count - 2][255:0]);
+    u_enc.push(u_case.enc[count - 1][264:256], u_case.enc[count - 1][255:0]);
+    u_enc.push(u_case.enc[0][264:256], ~u_case.enc[0][255:0]);
+    apb_wait(id);
+    start_cycle = clk_cycle;
+    irq_rises = 0;
+    check_planned(perform, what);
+    wait_cycles(40);
+    u_enc.give_up_cycles = 0;
+    enc_take_log = 1'b0;
+    if (enc_take_edges.size() != 2 || enc_take_edges[0] != perform || enc_take_edges[1] != perform + 1
+        || u_enc.withdrawn != withdrawn_before + 1)
+      fail($sformatf("%s: %0d writes taken from edge %0d, 2 expected on edges %0d and %0d", what,
+                     enc_take_edges.size(), enc_take_edges[0], perform, perform + 1));
+    reg_expect(R_ENC_WORDS, 32'(count + 2), 32'h3FF, what);
+    reg_read(R_STATUS, status);
+    if (!status[S_BUSY] || !status[S_UTT_OPEN]) begin
+      fail($sformatf("%s: START refused (STATUS 0x%08h)", what, status));
+      clear_irq(what);
+      end_utterance();
+      return;
+    end
+    utt_open = 1'b1;
+    u_enc.expect_closed = 1'b1;
+    finish_step(0);
+    end_utterance();
   endtask

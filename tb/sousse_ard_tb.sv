@@ -686,6 +686,7 @@ module sousse_ard_tb;
     u_axi.error_burst = -1;
     u_ctc.gap_percent = 0;
     u_ctc.cand_ready_percent = 100;
+    u_ctc.cand_limit = -1;
     u_ctc.surv_ready_delay = 0;
     u_ctc.hold_scores = 1'b0;
     u_ctc.early_scores = 1'b0;
