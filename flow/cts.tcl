@@ -712,7 +712,9 @@ puts "Clock cells added: [dict size $clock_levels] on clk, of them $copies_added
 # the worst pin, 2.1 ps under the limit). The limit is 48 ps: its sizes put on that trial's routing in place read
 # 55.6 ps at worst at TT (run 19's routing with run 19's sizes: 64.0 ps). 48 x 1.20 is 57.6 ps; a copy with
 # u_icg_leaf_726's 1.30 would pass 60 ps between 46 and 48 ps here, which no pin did in that reading.
-# A leaf over the limit moves up its slew family, in at most three rounds. The family differs from the balance
+# A leaf over the limit moves up its slew family one size a round, until no leaf moves. Three rounds were too few
+# for a leaf that the tree builder gave an ICGx2 (run 23's first try: u_requant.u_commit_gate.u_icg, 99.3 ps as
+# ICGx2, 50.5 ps as ICGx5 after the third round, which stopped the stage). The family differs from the balance
 # rounds' by leaving out ICGx4DC: it is faster than ICGx5 but drives a slower edge (the routed leaf 567 read 64.0 ps
 # at TT as ICGx5, 70.2 ps as ICGx4DC, 55.1 ps as ICGx6p67DC and 51.7 ps as ICGx8DC), so an ICGx5 or ICGx4DC goes to
 # ICGx6p67DC. Run 19's rule, one step of the balance family at 78 ps, had taken some ICGx5 copies to ICGx4DC.
@@ -739,7 +741,7 @@ proc slew_next_size {cell} {
 }
 set slew_resized {}
 set slew_at_largest {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < [llength $slew_gate_family]} {incr round} {
     set up 0
     foreach inst $leaf_insts {
         set slew [leaf_output_slew $inst]
