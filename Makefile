@@ -34,9 +34,15 @@ $(FLOW)/synth.v: $(call hash,flow/synth.tcl $(SETTINGS) design.json $(RTL_FILES)
 	RTL_FILES="$(RTL_FILES)" TMPDIR=$(CURDIR)/$(FLOW)/tmp yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(FLOW)/reports/synth_stat.txt
 
+# Routing copies of the cell LEFs
+ROUTE_LEFS := $(FLOW)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+$(ROUTE_LEFS): $(FLOW)/lef/%.lef: $(call hash,flow/clock_pin_lef.py)
+	@mkdir -p $(@D) $(LOGS)
+	python3 flow/clock_pin_lef.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@ > $(LOGS)/lef_$*.log
+
 # Floorplan, power grid and scripted registers
 floorplan: $(FLOW)/floorplan.odb
-$(FLOW)/floorplan.odb: $(call hash,flow/floorplan.tcl $(SETTINGS) $(SDC) $(FLOW)/synth.v)
+$(FLOW)/floorplan.odb: $(call hash,flow/floorplan.tcl $(SETTINGS) $(SDC) $(FLOW)/synth.v $(ROUTE_LEFS))
 	@mkdir -p $(LOGS)
 	@echo "floorplan: openroad, log in $(LOGS)/floorplan.log"
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }

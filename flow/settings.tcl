@@ -16,6 +16,9 @@ set vt_base L
 set vt_fast SL
 set vt_fast_cap_pct 32
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+# Routing copies of the cell LEFs, written by flow/clock_pin_lef.py: every OpenROAD session reads these, and the GDS
+# stream reads the kit's
+set route_cell_lefs [list $build_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $build_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 # Return the Liberty files of one flavour at one corner (SS, TT or FF)
 proc kit_libs {flavour corner} {
@@ -65,9 +68,9 @@ set frozen_core_height 261.360
 
 # Read the kit, the macros and the checkpoint into an OpenROAD session
 proc read_physical {} {
-    global tech_lef cell_lefs macro_lefs
+    global tech_lef route_cell_lefs macro_lefs
     read_lef $tech_lef
-    foreach lef $cell_lefs { read_lef $lef }
+    foreach lef $route_cell_lefs { read_lef $lef }
     foreach lef $macro_lefs { read_lef $lef }
 }
 
