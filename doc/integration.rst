@@ -83,7 +83,8 @@ Clocks
 ------
 
 ``clk`` (1.06 GHz) and ``apb_pclk`` (200 MHz) are asynchronous, and the block assumes no phase or frequency relation
-between them.
+between them. Either clock may run at any frequency up to its nominal one. The wait states given under APB slave are
+those at the nominal frequencies.
 
 The clock pin is on the south edge at the southwest corner, just east of the lane 2 cache macro, where the SoC clock
 spine ends. Drive it from the spine's last buffer with the pin as the tree's sink. The block's own tree runs from that

@@ -323,7 +323,8 @@ RW1C bits are cleared by writing 1 and keep their value where 0 is written.
      - ``STEP_CYCLES``
      - RO
      - 0
-     - ``[23:0]`` cycles of the last completed step, from the START taken to BUSY low
+     - ``[23:0]`` cycles of the last completed step, from the edge that takes the START to the edge on which BUSY
+       falls
    * - 0x03C
      - ``MERGE_CYCLES``
      - RO
@@ -412,8 +413,8 @@ A decode of one utterance runs as follows.
    of words it writes. For ``F`` frames that is ``4F`` key words and 128 value words (``F`` up to 32) or 256 value
    words (``F`` above 32).
 #. Write ``CTRL`` = 0x3 (START and FIRST). The block checks ``ENC_WORDS`` against ``ENC_EXPECT``, opens the
-   utterance, closes the encoder port, sets every beam's token to ``START_TOKEN`` and score to 0, sets ``TOKEN_POS`` to
-   0, and runs the first step.
+   utterance, closes the encoder port, and, when it takes the START, sets every beam's token to ``START_TOKEN`` and
+   score to 0 and ``TOKEN_POS`` to 0. It then runs the first step.
 #. Wait for the DONE interrupt or for ``STATUS.BUSY`` to fall with ``STATUS.DONE`` set. Read ``BEAM_TOKEN[n]`` and
    ``BEAM_SCORE[n]``. Clear ``IRQ_STATUS.DONE``.
 #. Write ``CTRL`` = 0x1 (START) for each further step, up to ``TOKEN_POS`` = 24.
@@ -428,15 +429,22 @@ A step ends in one of three ways.
    * - End
      - What you see
    * - Completed
-     - The survivor list has been handshaken and the caches copied. In the cycle in which BUSY falls, the beam tokens
-       and scores, ``TOKEN_POS`` and ``STEP_CYCLES`` take their new values and ``STATUS.DONE`` is set.
-       ``IRQ_STATUS.DONE`` is set one cycle later. ``MERGE_CYCLES`` took its new value when the survivor list was
-       handshaken.
+     - The survivor list has been handshaken and the caches copied. BUSY falls on the 464th edge after the survivor
+       handshake. On that edge the beam tokens and scores, ``TOKEN_POS`` and ``STEP_CYCLES`` take their new values
+       and ``STATUS.DONE`` is set. ``IRQ_STATUS.DONE`` is set one cycle later. ``MERGE_CYCLES`` took its new value
+       when the survivor list was handshaken.
    * - Failed
      - An AXI error or the watchdog ended the step. BUSY falls, the matching ``ERR`` bit is set, no survivor list is
-       sent, and the beam state and ``TOKEN_POS`` are unchanged. DRAINING stays high until the drain is done.
+       sent, and the beam state and ``TOKEN_POS`` are unchanged. DRAINING stays high until the drain is done. DRAINING
+       rises on the edge on which the watchdog fires, and BUSY falls and ``ERR.WATCHDOG`` is set on the next edge.
+       After an error response taken on edge B, BUSY falls and DRAINING rises on B + 1, and ``ERR.AXI`` is set on
+       B + 2.
    * - Aborted
-     - An ABORT ended the step. As for a failed step, except that no ``ERR`` bit is set and ``STATUS.ABORTED`` is set.
+     - An ABORT ended the step. BUSY falls, DRAINING rises and ``STATUS.ABORTED`` is set on the edge that performs
+       the ABORT. As for a failed step otherwise, except that no ``ERR`` bit is set.
+
+DRAINING falls on the second edge after the last transfer that the drain waits for, the last ``axi_rlast`` beat or the
+last answer to a sent candidate. After an ABORT or an AXI error it stays high for at least four edges.
 
 ``STATUS.DONE`` and ``STATUS.ABORTED`` describe the last step and are cleared when the next START is taken. A failed
 or aborted step sets no ``IRQ_STATUS`` bit, so a step ended by ABORT raises no interrupt and you see it in ``STATUS``.
@@ -444,8 +452,9 @@ or aborted step sets no ``IRQ_STATUS`` bit, so a step ended by ABORT raises no i
 Commands
 ~~~~~~~~
 
-A command is acted on when the core performs the ``CTRL`` write. Each START is checked in the order of the table, and
-the first row that applies decides. A refused START sets the named error bit and changes nothing else.
+A command is acted on when the core performs the ``CTRL`` write, against the state from before that edge, which is
+the state that a read performed on the same edge returns. Each START is checked in the order of the table, and the
+first row that applies decides. A refused START sets the named error bit on the next edge and changes nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +473,8 @@ the first row that applies decides. A refused START sets the named error bit and
    * - Not FIRST, ``TOKEN_POS`` = 24
      - Refused with ``ERR.CACHE_FULL``
    * - Not FIRST, otherwise
-     - Taken
+     - Taken. Restart a first step that failed or was aborted with FIRST. Without it, the four equal beams send 16
+       candidates and survive as four copies of one hypothesis.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +483,9 @@ the first row that applies decides. A refused START sets the named error bit and
    * - Other command
      - Outcome
    * - END_UTT while idle
-     - The utterance closes, ``ENC_WORDS`` clears and ``enc_ready`` rises.
+     - The utterance closes, ``ENC_WORDS`` clears and ``enc_ready`` rises. The beams, ``TOKEN_POS``, DONE and ABORTED
+       are kept. ``UTT_OPEN`` falls and ``ENC_WORDS`` clears on the edge that performs the write, and a write taken
+       on that edge is counted after the clear. ``enc_ready`` rises on the next edge.
    * - END_UTT while BUSY or DRAINING
      - Ignored, with no error
    * - ABORT while idle or only DRAINING
@@ -588,8 +600,8 @@ The link has three valid/ready channels in the ``clk`` domain.
    * - Channel
      - Behaviour
    * - Candidates
-     - One candidate per transfer, in index order, 16 per step (0 to 15) or 4 on the first step of an utterance (0 to
-       3). Candidate ``4b + r`` is rank ``r`` of beam ``b``.
+     - One candidate per transfer, in index order, 16 per step (0 to 15) or 4 on a step started with FIRST (0 to 3).
+       Candidate ``4b + r`` is rank ``r`` of beam ``b``.
    * - Scores
      - One score per transfer, in any order, each naming the candidate it answers. ``ctc_score_ready`` is high in every
        cycle except in reset, so scores are never held back.
@@ -678,8 +690,8 @@ and a write or a command acts on the state from before it. A change that the cor
 bit, ``IRQ_STATUS.DONE``, the fall of BUSY, the rise of ``ctc_surv_valid``) is therefore not seen by that access, and
 a clear never loses it. The table gives the outcome wherever two requests can meet on one register, port or memory.
 The last column names the testbench run (``+test=NAME``) and the line that the run prints for the step. The
-testbench locates the edge that performs an access from the fall of ``enc_ready``, one cycle after a FIRST START is
-taken, and places the other request a given number of edges before or after it.
+testbench locates the edge that performs an access from an ``ENC_WORDS`` read while the encoder port takes a write on
+every edge, and places the other request a given number of edges before or after it.
 
 .. list-table::
    :header-rows: 1
@@ -716,18 +728,20 @@ taken, and places the other request a given number of edges before or after it.
      - ``config``: the ``frames_clamp`` steps
    * - START while BUSY or DRAINING
      - Refused with ``ERR.START_REFUSED``. The step or the drain goes on unchanged.
-     - ``config``: ``saturation`` step 1. ``ctc_faults``: step 0 (score drain). ``axi_faults``: "abort in the score
-       wait".
+     - ``config``: ``saturation`` step 1. ``ctc_faults``: step 0 (score drain) and "START against the end of a
+       drain" (performed on the edge on which DRAINING falls). ``axi_faults``: "abort in the score wait".
    * - START and the fall of BUSY at the end of a step
      - A START performed before or on the edge on which BUSY falls is refused. A START performed on a later edge is
        taken, and the step reads the embeddings of the new beams. Wait for BUSY and DRAINING to be low before you
-       write START. The register block judges a START on the edge that performs its write, against the BUSY and
-       DRAINING that a read on that edge returns, because the sequencer sees the command one edge later.
+       write START.
      - ``full_utterance``: "START against the fall of BUSY" (1 edge before, on and 1 edge after it) and "START and
        DONE clear against reads on the same edge"
    * - END_UTT while BUSY or DRAINING
-     - Ignored. The utterance stays open.
-     - ``encoder``: step 2 (BUSY). ``axi_faults``: "abort in the score wait" (DRAINING).
+     - Ignored. The utterance stays open. An END_UTT performed on the edge on which BUSY or DRAINING falls is ignored
+       too, and one performed on a later edge closes the utterance.
+     - ``encoder``: step 2 (BUSY). ``axi_faults``: "abort in the score wait" (DRAINING). ``full_utterance``: "END_UTT
+       against the fall of BUSY" (on and 1 edge after it). ``ctc_faults``: "END_UTT against the end of a drain" (on and
+       1 edge after the edge on which DRAINING falls).
    * - ABORT and the end of the merge
      - An ABORT performed before or on the edge on which ``ctc_surv_valid`` would rise ends the step as aborted, and
        ``ctc_surv_valid`` stays low. An ABORT performed while ``ctc_surv_valid`` is high is ignored and the step
@@ -735,17 +749,27 @@ taken, and places the other request a given number of edges before or after it.
      - ``full_utterance``: "ABORT against the end of the merge" (``ctc_surv_valid`` due 1 edge before, on and 1 edge
        after the ABORT), steps 1 to 6 (survivor handshake 2 to 7 edges after the request). ``axi_faults``: "abort
        with the survivors offered".
+   * - ABORT and the watchdog
+     - An ABORT performed before or on the edge on which the watchdog fires ends the step as aborted, with no ``ERR``
+       bit. An ABORT performed on a later edge is ignored and the step fails with ``ERR.WATCHDOG``, although a read
+       performed on the edge after the watchdog fires still returns BUSY 1.
+     - ``ctc_faults``: "ABORT against the watchdog" (2 edges before to 1 edge after it fires) and "STATUS read against
+       the watchdog" (0 to 2 edges after it fires)
    * - ABORT with a candidate offered
-     - The candidate stays offered until it is taken, and no further candidate follows.
-     - ``axi_faults``: "abort with a candidate offered"
+     - The candidate stays offered until it is taken, and no further candidate follows. A candidate taken on the
+       ABORT's edge is the last one.
+     - ``axi_faults``: "abort with a candidate offered" and "ABORT while candidates are sent"
    * - ABORT while idle or only DRAINING
      - Ignored
      - ``axi_faults``: "ABORT while idle". ``ctc_faults``: step 3 (score drain).
    * - AXI beat and ABORT on one edge
-     - The beat is discarded and counted by the drain. DRAINING falls after the ``axi_rlast`` beat of every burst
-       accepted, including an address that was held on ``axi_arvalid`` when the ABORT was performed.
+     - The beat is discarded and counted by the drain, and an error response on it sets no ``ERR`` bit. An error
+       response taken one edge before the ABORT fails the step with ``ERR.AXI``, and the ABORT is ignored. DRAINING
+       falls after the ``axi_rlast`` beat of every burst accepted, including an address that was held on
+       ``axi_arvalid`` when the ABORT was performed. No new address is presented on the ABORT's edge or later.
      - ``axi_faults``: "ABORT against the last beat" (the last beat owed taken 1 edge before, on and 1 edge after
-       the ABORT)
+       the ABORT), "ABORT against an error response on the last beat" (1 edge before and on the ABORT) and "ABORT
+       before a new burst" (1 and 2 edges before the address would rise)
    * - Error response during a drain
      - Ignored, as in the table of the AXI read master
      - ``axi_faults``: "abort after 100 bursts"
@@ -756,8 +780,13 @@ taken, and places the other request a given number of edges before or after it.
    * - Encoder write and a FIRST START
      - A write taken before the START's edge is counted before the check, so it refuses the START when it makes
        ``ENC_WORDS`` differ from ``ENC_EXPECT``. Writes taken on the START's edge and on the next edge are stored and
-       counted after the check. ``enc_ready`` is low from the edge after that.
-     - ``encoder``: "encoder writes from -1 edges after the FIRST START", and from 0 and 1 edges
+       counted after the check. ``enc_ready`` falls on that next edge.
+     - ``encoder``: "encoder writes from -1 edges after the FIRST START", from 0 and 1 edges, and "encoder writes on
+       and after the FIRST START stored and counted"
+   * - Encoder write and END_UTT
+     - The clear acts on the count from before the END_UTT's edge, so every write taken on that edge or later is
+       counted.
+     - ``encoder``: "END_UTT against encoder writes on every edge from 3 edges before to 3 edges after it"
    * - Scores and the merge, the watchdog or a drain
      - As in the score case table of the CTC scorer link
      - ``ctc_faults``: steps 0 to 5

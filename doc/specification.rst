@@ -79,8 +79,8 @@ next section. Every matrix ``W`` is stored row-major, and ``mv(W, v)[r]`` is the
    every ``z_v`` in index order and gives ``L``.
 #. The top-k unit keeps the four largest ``z_v`` of the beam in descending order, with ties going to the lower token
    index. The attention log-probability of rank ``r`` is ``attlp = sat(z - L, 24)``.
-#. Candidate ``c = 4b + r`` carries the token of rank ``r`` of beam ``b``. On the first step of an utterance every
-   beam holds the same token, so only beam 0's candidates (0 to 3) are sent.
+#. Candidate ``c = 4b + r`` carries the token of rank ``r`` of beam ``b``. On a step started with FIRST every beam
+   holds the same token, so only beam 0's candidates (0 to 3) are sent.
 #. The CTC scorer returns a score ``ctc_c`` for every sent candidate, and the joint score is formed as described
    under `Joint score and merge`_.
 #. The four best joint scores become survivors 0 to 3, best first.
@@ -682,7 +682,8 @@ The two are asynchronous.
 
 The register file is in the core domain. The APB bridge passes each access across by a four-phase request and
 acknowledge, each through a two-flop synchronizer, with address, write data and read data held stable while they
-cross. ``apb_irq`` is the core's interrupt level passed through a two-flop synchronizer into ``apb_pclk``. Each domain's
+cross. The register file registers the request that it accepts and performs the access on the next edge, so a read,
+a register write and a command all act on one edge, against the state from before it. ``apb_irq`` is the core's interrupt level passed through a two-flop synchronizer into ``apb_pclk``. Each domain's
 in-reset state is synchronized into the other domain. These are the only signals that cross.
 
 Reset structure

@@ -168,9 +168,5 @@ simulation open on the START case); `make handoff` then built every view and its
   minimum reset length prevents. The weight buffer's flush on abort is repeated by START in the cycle the step begins.
   The reset values of two lane valid bits are overwritten by the first element of every row. A rotation register in
   top-k holds a stale value that the next rotation overwrites; this last one was not analysed in full.
-- END_UTT is judged by the sequencer one edge after its write, as START was before the register block judged it
-  on its own edge. An END_UTT performed on the edge on which BUSY falls may therefore be taken although a read on
-  that edge returns BUSY 1, where the interface document ignores END_UTT while BUSY. This follows from reading the
-  RTL; no bench step places END_UTT on that edge.
 - The hand-off abstract's pin access was not tried in a parent design's detailed route, and the Liberty models leave
   out power and the shift mode (`doc/integration.rst`).
