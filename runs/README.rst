@@ -234,6 +234,19 @@ table.
      - 0 router; sign-off routing 2 corner-spacing faults on M3 and DRC 1 V1 marker, at clock wiring
      - 94,463 cells after synthesis; 10 leaves split; clock 345.3 ps and 72.2 ps at SS after routing; clock-pin slew
        48.28 ps at TT; 931 of 931 clock wires kept; 10,290 hold buffers
+   * - 23
+     - the RTL with every ``CTRL`` command on the edge that performs its write, the leaf slew rounds until no leaf
+       moves, and the clock gates' CLK pins reduced to M2 for the router; one ``make final`` from an empty build, then
+       ``make handoff`` and ``make signoff``
+     - sign-off; the project's checks not finished at the record
+     - +13.5 (sign-off, SS)
+     - 0.0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 router; sign-off routing 14 faults on M3 and M4 and DRC 1 M3 corner marker, at clock leaf wiring; no V1
+       marker
+     - 94,468 cells after synthesis; 8 leaves split; clock 338.8 ps and 68.6 ps at SS on the routing stage's
+       database; 1 data pin at 325.6 ps of slew; 9,663 hold buffers
 
 Records
 -------
@@ -301,5 +314,9 @@ Records
   repair) and the split kept, one ``make signoff`` from an empty build with it, the cause of the V1 marker, and a
   before-and-after table against runs 15, 16, 19 and 21.
 
+- ``23-ctrl-edge.rst``: the command timing defect and its repair, the bench steps that fail before it, the clock
+  tree stage stopped by the slew rounds on the first try, the clock gates' CLK pins for the router, and one build
+  with sign-off against run 22.
+
 ``placed.png`` is drawn by ``scripts/layout_picture.py`` from the DEF of run 04's placed database, ``routed.png``
-from run 22's final DEF (after the touch-up and the swap stage).
+from run 23's final DEF (after the touch-up and the swap stage).
