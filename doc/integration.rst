@@ -19,7 +19,7 @@ position are in the figures table. The abstract places the origin at the southwe
 Every signal pin sits on the die edge of its interface. Pins on the west and east edges are M4 rectangles of 0.084 by
 0.024 um, and pins on the north and south edges are M5 rectangles of 0.024 by 0.084 um. The clock pin is an M5
 rectangle of 0.024 by 0.48 um. Route to each pin from outside the die on the pin's own layer. The spans below are those
-of run 16's abstract.
+of run 23's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -88,15 +88,15 @@ those at the nominal frequencies.
 
 The clock pin is on the south edge at the southwest corner, just east of the lane 2 cache macro, where the SoC clock
 spine ends. Drive it from the spine's last buffer with the pin as the tree's sink. The block's own tree runs from that
-pin to 17,272 registers (run 16) and eight macro clock pins. Its insertion delay at SS, TT and FF after routing is in
-the figures table. Balance the spine so that the SoC registers that talk to the block are clocked at the block's mean
-register arrival of the same corner. The port budgets count from that arrival (Port timing below).
+pin to 17,529 registers (run 23) and eight macro clock pins. Its insertion delay after routing is in the figures
+table. Balance the spine so that the SoC registers that talk to the block are clocked at the block's mean register
+arrival of the same corner. The port budgets count from that arrival (Port timing below).
 
-The specification limits the insertion to 350 ps and the skew to 80 ps. Run 16 misses both at SS, so the SoC spine
-must absorb the larger insertion in its own balance. The macro clock pins arrive earlier than the registers, because
-each macro's clock is taken one buffer level early.
+The specification limits the insertion to 350 ps and the skew to 80 ps. Run 23 meets both at every corner after
+routing: 336.7 ps and 67.0 ps at SS, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF. The macro clock pins
+arrive 16 to 58 ps before the register mean at SS, because each macro's clock is taken one buffer level early.
 
-``apb_pclk`` enters on the west edge among the APB pins. Its tree is small (92 registers in run 16), and its insertion
+``apb_pclk`` enters on the west edge among the APB pins. Its tree is small (92 registers in run 23), and its insertion
 is also in the figures table.
 
 In functional operation tie ``scan_en`` and ``test_mode`` to 0.
@@ -266,9 +266,9 @@ give at SS and FF, timed under an SoC-side top with the clock ideal at the block
 (``make handoff`` writes it to ``build/handoff/readback.txt``). The last column is sign-off's own slack against the
 budget at SS, the port check that decides. The setup and clock-to-output count from the clock pin and include the
 block's insertion. A negative setup means that the data may arrive after the clock edge at the pin. All figures are
-from run 16.
+from run 23. The sign-off slack is each port's worst setup slack in sign-off's functional mode at SS.
 
-.. list-table:: Port timing of run 16 (ps)
+.. list-table:: Port timing of run 23 (ps)
    :header-rows: 1
    :widths: 22 10 12 12 22 22
 
@@ -282,142 +282,144 @@ from run 16.
      - ``clk``
      - 470
      - input
-     - 51.4 / -17.5 (``axi_arready``)
-     - 27.9 (``axi_arready``)
+     - 67.7 / -16.9 (``axi_arready``)
+     - 41.2 (``axi_arready``)
    * -
      -
      -
      - output
-     - 476.1 / 301.3 (``axi_arvalid``)
-     - 271.1 (``axi_arvalid``)
+     - 487.5 / 334.3 (``axi_araddr[13]``)
+     - 231.5 (``axi_araddr[13]``)
    * - AXI read data
      - ``clk``
      - 470
      - input
-     - -55.2 / -60.0 (``axi_rvalid``)
-     - 147.0 (``axi_rvalid``)
+     - -35.3 / -83.1 (``axi_rvalid``)
+     - 146.5 (``axi_rvalid``)
    * -
      -
      -
      - output
-     - 634.7 / 390.1 (``axi_rready``)
-     - 104.6 (``axi_rready``)
+     - 651.6 / 420.7 (``axi_rready``)
+     - 59.5 (``axi_rready``)
    * - Encoder write
      - ``clk``
      - 380
      - input
-     - 40.0 / -3.8 (``enc_valid``)
-     - 133.4 (``enc_valid``)
+     - 83.2 / 35.7 (``enc_valid``)
+     - 120.1 (``enc_valid``)
    * -
      -
      -
      - output
-     - 454.5 / 291.7 (``enc_ready``)
-     - 383.7 (``enc_ready``)
+     - 536.4 / 378.9 (``enc_ready``)
+     - 270.3 (``enc_ready``)
    * - CTC candidates
      - ``clk``
      - 380
      - input
-     - 99.7 / 33.0 (``ctc_cand_ready``)
-     - 87.2 (``ctc_cand_ready``)
+     - 111.9 / 17.3 (``ctc_cand_ready``)
+     - 90.4 (``ctc_cand_ready``)
    * -
      -
      -
      - output
-     - 577.1 / 364.4 (``ctc_cand_index``)
-     - 255.1 (``ctc_cand_index[3]``)
+     - 581.6 / 393.2 (``ctc_cand_index[2]``)
+     - 223.2 (``ctc_cand_index[2]``)
    * - CTC scores
      - ``clk``
      - 380
      - input
-     - -99.8 / -74.7 (``ctc_score_value[1]``)
-     - 282.2 (``ctc_score_value[1]``)
+     - -92.1 / -93.0 (``ctc_score_value[16]``)
+     - 301.7 (``ctc_score_value[16]``)
    * -
      -
      -
      - output
-     - 507.0 / 333.3 (``ctc_score_ready``)
-     - 328.9 (``ctc_score_ready``)
+     - 503.0 / 346.6 (``ctc_score_ready``)
+     - 305.7 (``ctc_score_ready``)
    * - CTC survivors
      - ``clk``
      - 380
      - input
-     - 120.5 / 55.3 (``ctc_surv_ready``)
-     - 49.3 (``ctc_surv_ready``)
+     - 113.8 / 14.0 (``ctc_surv_ready``)
+     - 83.3 (``ctc_surv_ready``)
    * -
      -
      -
      - output
-     - 649.5 / 410.1 (``ctc_surv_index``)
-     - 179.1 (``ctc_surv_index[15]``)
+     - 701.4 / 460.6 (``ctc_surv_index[3]``)
+     - 97.3 (``ctc_surv_index[3]``)
    * - APB
      - ``apb_pclk``
      - 2,200
      - input
-     - 219.3 / 127.2 (``apb_penable``)
-     - 2,243.4 (``apb_penable``)
+     - 173.8 / 88.1 (``apb_psel``)
+     - 2,314.7 (``apb_psel``)
    * -
      -
      -
      - output
-     - 439.8 / 287.4 (``apb_prdata[31]``)
-     - 2,350.1 (``apb_prdata[31]``)
+     - 395.3 (``apb_prdata[26]``) / 247.9 (``apb_prdata[28]``)
+     - 2,374.5 (``apb_prdata[26]``)
    * - Interrupt
      - ``apb_pclk``
      - 2,200
      - output
-     - 384.9 / 244.9 (``apb_irq``)
-     - 2,407.4 (``apb_irq``)
+     - 333.2 / 203.0 (``apb_irq``)
+     - 2,440.2 (``apb_irq``)
    * - Core reset
      - ``clk``
      - one core period, to the synchronizer
      - input
-     - -167.7 / -117.0 (``rst_n``)
-     - 813.2 (``rst_n``)
+     - -112.7 / -117.6 (``rst_n``)
+     - 790.1 (``rst_n``)
    * - APB reset
      - ``apb_pclk``
      - one core period, to the synchronizer
      - input
-     - 72.9 / 53.2 (``apb_presetn``)
-     - 675.9 (``apb_presetn``)
+     - -65.1 / -38.9 (``apb_presetn``)
+     - 857.6 (``apb_presetn``)
    * - Scan chains 0 to 14
      - ``clk``
      - 470
      - input
-     - -108.5 / -105.7 (``scan_in``)
-     - 193.7 (``scan_in[13]``)
+     - -78.6 / -113.8 (``scan_in[1]``)
+     - 194.2 (``scan_in[1]``)
    * -
      -
      -
      - output
-     - 561.1 / 355.2 (``scan_out[12]``)
-     - 182.1 (``scan_out[12]``)
+     - 518.5 / 367.5 (``scan_out[0]``)
+     - 199.4 (``scan_out[0]``)
    * - Scan chain 15
      - ``apb_pclk``
      - 2,200
      - input
-     - -20.3 / -24.5 (``scan_in[15]``)
-     - 2,488.5 (``scan_in[15]``)
+     - -6.0 / -10.1 (``scan_in[15]``)
+     - 2,497.2 (``scan_in[15]``)
    * -
      -
      -
      - output
-     - 357.2 / 224.0 (``scan_out[15]``)
-     - 2,436.8 (``scan_out[15]``)
+     - 360.2 / 214.1 (``scan_out[15]``)
+     - 2,411.3 (``scan_out[15]``)
 
-To check a path of the SoC against the models, place the SoC register's clock at the block's mean register arrival (the
-port budget reference in the figures table). An input then has the period, less the setup, the reference arrival and the
-clock's setup uncertainty (28 ps on ``clk``, 150 ps on ``apb_pclk``), outside the pin. An output leaves at the
-clock-to-output and must reach its SoC register by the period plus the reference arrival, less the uncertainty. This
-estimate from the models reads 8 to 58 ps more room than sign-off's port check in run 16 (median 48 ps), because the
-models leave out the SDC's driving cell and the derate on the reference arrival. Use sign-off's slack where it is given.
+To check a path of the SoC against the models, place the SoC register's clock at the block's mean register arrival
+(the port budget reference in the figures table). An input then has the period, less the setup, the reference
+arrival and the clock's setup uncertainty (28 ps on ``clk``, 150 ps on ``apb_pclk``), outside the pin. An output
+leaves at the clock-to-output and must reach its SoC register by the period plus the reference arrival, less the
+uncertainty. In run 23 this estimate from the models reads 6.7 to 53.5 ps more room than sign-off's port check on
+the 522 ``clk`` ports with a budget (median 44.4 ps), because the models leave out the SDC's driving cell and the
+derate on the reference arrival. On the 82 ``apb_pclk`` ports it reads from 0.5 ps less to 37.6 ps more (median 1.4
+ps). Use sign-off's slack where it is given.
 
 No port path of the block passes through an SRAM macro (every input ends at a register and every output starts at
 one), so none of the figures above rests on an SRAM timing arc. The earliest clock arrival in the models, their
 minimum clock tree path, is at a macro clock pin, whose load comes from the typical-only SRAM model.
 
 Time the models with propagated clocks. With an ideal clock the timer takes the insertion out of every arc, which
-moves ``axi_arvalid`` at SS from 476.1 ps to 101.7 ps in run 16's model.
+moves ``axi_arvalid`` at SS from 434.8 ps to 123.6 ps in run 23's model.
 
 Power
 -----
@@ -447,7 +449,7 @@ The block keeps its own static drop within 3% per rail (21 mV at 0.7 V), counted
 grid up to those pins adds to it, so it must come from the SoC's own share of the supply budget. The block's drop
 analysis assumes 6 mW for each 256x256 macro and 3 mW for each 256x128 macro (42 mW in all), added to the macros' own
 Liberty power. The macro power and the drop resting on it are estimates, because the SRAM models are typical-only. The
-figures of run 16 are in the figures table.
+figures of run 23 are in the figures table.
 
 Scan
 ----
@@ -534,9 +536,14 @@ What the SoC must guarantee
 Figures of the current build
 ----------------------------
 
-These figures come from run 16, the build of release 1.0: its routed database (``build/flow/final.odb``, the same as
-``swap.odb``), its hand-off views and its sign-off run, which ended ``SIGNOFF OPEN`` on one bench case and passed
-every timing, electrical, layout and equivalence check. Run 16's databases are byte for byte equal to run 15's.
+These figures come from run 23, the build that is handed off. It is one ``make final`` from an empty build folder in
+a fresh clone at ``b66e26e``, followed by ``make handoff`` and ``make signoff SIGNOFF_ARGS=--record``. The figures
+are read from its routed database (``build/flow/final.odb``, the same as ``swap.odb``), its hand-off views and its
+sign-off run. The sign-off report states ``SIGNOFF FAIL sousse_ard (not signed off): 24 passed; failed: routing,
+drc, electrical``. The routing check finds 14 spacing markers on M3 and M4, each between a signal wire and a clock
+wire, the DRC deck finds one M3 corner-spacing fault, and one pin is over the slew limit at SS (``_129450_/A2``,
+325.6 ps against 320 ps). Every timing, power, IR drop, LVS and equivalence check passed. The clock figures come from
+the project's clock report on the swap stage's database (``make -k checks``, ``build/flow/reports/clock_route_*.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -548,74 +555,74 @@ every timing, electrical, layout and equivalence check. Run 16's databases are b
      - Source
    * - Die
      - 236.736 x 265.680 um
-     - 15
+     - 23
      - abstract
    * - Core (placement area)
      - 232.416 x 261.360 um, lower left at (2.16, 2.16) um
-     - 15
+     - 23
      - frozen outline, abstract
    * - Clock pin ``clk``
      - south edge, x = 37.920 um
-     - 15
+     - 23
      - abstract
    * - ``clk`` insertion at SS, pin to registers: earliest, mean, latest, skew
-     - 292.9, 335.5, 403.4, 110.5 ps
-     - 15
+     - 269.6, 310.6, 336.7, 67.0 ps
+     - 23
      - project clock report, routed
    * - ``clk`` insertion at TT
-     - 233.7, 267.1, 323.1, 89.4 ps
-     - 15
+     - 228.5, 265.9, 290.4, 61.9 ps
+     - 23
      - project clock report, routed
    * - ``clk`` insertion at FF
-     - 201.4, 231.3, 281.1, 79.7 ps
-     - 15
+     - 208.8, 245.1, 270.9, 62.1 ps
+     - 23
      - project clock report, routed
    * - Earliest macro clock pin at SS, TT, FF (``u_lane3.u_cache``)
-     - 246.1, 196.0, 169.6 ps
-     - 15
+     - 252.6, 215.7, 198.1 ps (estimate, typical-only SRAM model)
+     - 23
      - project clock report, routed
    * - ``apb_pclk`` insertion at SS, TT, FF: mean (skew)
-     - 183.7 (15.0), 144.3 (11.9), 123.9 (10.1) ps
-     - 15
+     - 168.5 (14.1), 128.3 (15.7), 107.5 (16.6) ps
+     - 23
      - project clock report, routed
    * - Port budget reference arrival, ``clk`` at SS, TT, FF
-     - 312.3, 249.2, 216.1 ps
-     - 15
+     - 284.5, 243.9, 225.1 ps
+     - 23
      - sign-off timing
    * - Port budget reference arrival, ``apb_pclk`` at SS, TT, FF
-     - 171.0, 134.6, 115.8 ps
-     - 15
+     - 157.4, 120.2, 100.9 ps
+     - 23
      - sign-off timing
    * - Clock tree arcs of the models, ``clk``: minimum, maximum (rise)
-     - SS 218.4, 374.4 ps; FF 152.7, 263.0 ps
-     - 15
+     - SS 218.1, 311.3 ps; FF 172.8, 253.4 ps
+     - 23
      - Liberty models
    * - Clock tree arcs of the models, ``apb_pclk``: minimum, maximum (rise)
-     - SS 139.8, 159.2 ps; FF 100.7, 113.2 ps
-     - 15
+     - SS 120.7, 137.1 ps; FF 81.0, 96.9 ps
+     - 23
      - Liberty models
    * - Setup WNS at SS, hold WNS at FF, every mode
-     - +3.5 ps, +4.8 ps
-     - 15
+     - +13.5 ps, +1.5 ps
+     - 23
      - sign-off timing
    * - Static IR drop, worst rail
-     - 1.84% (12.9 mV), limit 3% (estimate, macro power)
-     - 15
+     - 2.50% (17.5 mV, ``VSS``), limit 3% (estimate, macro power)
+     - 23
      - sign-off ``ir``
    * - Block power in the drop analysis, of which macros
-     - 97.4 mW, 65.9 mW (estimate, typical-only SRAM model)
-     - 15
+     - 95.5 mW, 65.9 mW (estimate, typical-only SRAM model)
+     - 23
      - sign-off ``power``
    * - Scan chain lengths
-     - chains 0 to 14: 1,148 or 1,149 flops; chain 15: 90 flops; 17,314 in all
-     - 15
+     - chains 0 to 14: 1,165 or 1,166 flops; chain 15: 90 flops; 17,566 in all
+     - 23
      - scan stage
    * - Scripted register placement, worst offset
      - 0.108 um of 0.27 um, none missing
-     - 15
+     - 23
      - ``register_placement.txt``
    * - Hand-off read-back
-     - 606 of 624 data ports timed at SS and FF, the 14 constant AXI outputs and 4 static or ignored inputs without a
-       path
-     - 15
+     - 606 of 624 data ports timed at SS and FF, the 14 constant AXI outputs and 4 static or ignored inputs without
+       a path
+     - 23
      - ``readback.txt``

@@ -46,7 +46,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +13.5 ps (sign-off, extracted; worst path in lane 0's write packer); run 22: +17.2 ps | 23 |
 | Hold at FF | WNS >= 0 | met: +1.5 ps, both modes (sign-off; a top-k list register's scan input; the swap stage read the same); 9,663 hold buffers (6,784 after the tree, 392 at global route, 2,487 in the touch-up; run 22: 10,290) | 23 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: sign-off `clocks` passes; project clock report on the routing stage's database 338.8 ps and 68.6 ps at SS, 342.0 ps and 65.2 ps at SS after the tree (estimate); the project report after the touch-up was not read before this commit (run 22: 345.3 ps and 72.2 ps at SS after routing) | 23 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 336.7 ps and 67.0 ps at SS after routing, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF (project clock report on the swap stage's database); 342.0 ps and 65.2 ps at SS after the tree (estimate); run 22: 345.3 ps and 72.2 ps at SS | 23 |
 | Port registers' spread | within 5% of the period (47.15 ps) of the mean | 36.6 ps (sign-off, functional mode, worst corner) | 23 |
 | Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | not met: 1 pin at 325.6 ps at SS (`_129450_/A2`, 90 um from its scan-flop driver); clock-pin slew 53.45 ps (run 22: 48.28 ps) | 23 |
 | Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 (RTL before the command repair) | 23; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
