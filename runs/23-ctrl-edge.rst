@@ -24,8 +24,8 @@ stop and the ``ENC_WORDS`` clear are combinational in ``ard_seq``. A failure reg
 error or a top-k failure) wins over an ABORT, and an ABORT wins over a failure on its own edge. ``ard_topk`` loads no
 candidate and sets no ``ERR.WATCHDOG`` on the abort's edge, ``ard_axi_rd`` issues no address and takes no error on
 it, and ``ard_enc`` counts a write taken on the clear's edge. ``STEP_CYCLES`` counts from the edge that takes the
-START to the edge on which BUSY falls. The APB access takes one more ``clk`` edge. At the nominal clocks it still ends after four or five
-wait states: the bench checks every access for six or seven APB cycles, setup and access phases included.
+START to the edge on which BUSY falls. The APB access takes one more ``clk`` edge. At the nominal clocks it still
+ends after four or five wait states: the bench checks every access for six or seven APB cycles, setup and access phases included.
 
 Bench
 -----
@@ -145,9 +145,10 @@ Sign-off
   The swap stage read the same pin over the limit and its Vt swap did not mend it.
 
 Each of the three is a row in ``signoff/pending``. The sign-off was not run again with those rows before this record
-was committed, so no whole run with them has shown ``SIGNOFF OPEN``. ``make -k checks`` started after the sign-off
-command; at the time of this record it had passed the cell count, reset, utilization and clock-tree checks
-(``CLOCK PASS`` at SS after the tree), and the rest was still running.
+was committed, so no whole run with them has shown ``SIGNOFF OPEN``. ``make -k checks`` ran after the sign-off command
+and ended ``project checks: pass, sign-off exit 1``: among them the project clock report after routing (336.7 ps
+and 67.0 ps at SS, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF), ``CLOCK WIRES PASS``, ``SCAN PASS``,
+the register placement and the SLVT share (1.55%).
 
 Not done
 --------

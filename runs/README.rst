@@ -238,15 +238,15 @@ table.
      - the RTL with every ``CTRL`` command on the edge that performs its write, the leaf slew rounds until no leaf
        moves, and the clock gates' CLK pins reduced to M2 for the router; one ``make final`` from an empty build, then
        ``make handoff`` and ``make signoff``
-     - sign-off; the project's checks not finished at the record
+     - sign-off and the project's checks
      - +13.5 (sign-off, SS)
      - 0.0
      - +1.5 (sign-off, FF)
      - 0
      - 0 router; sign-off routing 14 faults on M3 and M4 and DRC 1 M3 corner marker, at clock leaf wiring; no V1
        marker
-     - 94,468 cells after synthesis; 8 leaves split; clock 338.8 ps and 68.6 ps at SS on the routing stage's
-       database; 1 data pin at 325.6 ps of slew; 9,663 hold buffers
+     - 94,468 cells after synthesis; 8 leaves split; clock 336.7 ps and 67.0 ps at SS after routing; 1 data pin
+       at 325.6 ps of slew; 9,663 hold buffers
 
 Records
 -------

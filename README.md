@@ -28,15 +28,16 @@ from an empty build folder in a fresh clone at `b66e26e` (3 hours 11 minutes of 
 - `drc`: 1 M3 corner-to-corner marker, at one of those faults.
 - `electrical`: 1 pin at 325.6 ps of slew at SS against 320 ps, at the far end of a 90 um net from a scan flop's QN.
 
-The sign-off was not run again with those rows, and the project's checks (`make -k checks`) were still running when
-this state was committed; their outcome is in the record only if it was read before. Release 1.0 (run 16, below) is
+Every project check passes on run 23's build (`make -k checks`: `project checks: pass`). The sign-off was not run
+again with the new pending rows, so no whole run with them has shown `SIGNOFF OPEN`. Release 1.0 (run 16, below) is
 unchanged.
 
 ## Targets and results
 
 Every figure names the run that made it. Run 23 is one `make final` from an empty build, then `make handoff` and
 `make signoff SIGNOFF_ARGS=--record` (`runs/23-ctrl-edge.rst`). Run 22 is one `make signoff SIGNOFF_ARGS=--record`
-from an empty build (`runs/22-leaf-split.rst`), as are run 21 (`runs/21-clean-run.rst`) and run 19 (`runs/19-clean-run.rst`); run 18
+from an empty build (`runs/22-leaf-split.rst`), as are run 21 (`runs/21-clean-run.rst`) and run 19
+(`runs/19-clean-run.rst`); run 18
 is the first build with the designed clock tree (`runs/18-designed-tree-flow.rst`); run 16 is release 1.0's build
 from an empty folder (`runs/16-release-build.rst`); run 17 is the clock budget and the trials of the tree
 (`runs/17-designed-tree.rst`).
@@ -53,7 +54,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Beam merge | at most 9 cycles | 8 cycles | 23 |
 | Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,468 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,460) | 23 |
 | Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.16% at the floorplan, 59.00% at sign-off (run 22: 59.04%) | 23 |
-| SLVT share | at most 32% of cells | 2.16% of cells (project check on the swap stage's database) | 22 |
+| SLVT share | at most 32% of cells | 1.55% of cells (project check on the swap stage's database) | 23 |
 | Routing on M1 to M7 | no overflow, no DRC marker | not met: 0 overflow, 0 router markers in the flow, 0 antenna violations, but the sign-off's routing check reads 14 spacing faults on M3 and M4 between signal wires and clock leaf wires and its DRC 1 M3 corner marker; the V1 marker of runs 21 and 22 is gone (run 22: 2 faults and 1 marker) | 23 |
 | Register placement after routing | at most 0.27 um from its site | sign-off placement passes; project check (`make handoff`): worst 0.108 um | 23 |
 | IR drop | at most 3% | 2.50% (17.5 mV; macro power an estimate) | 23 |
