@@ -50,7 +50,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 336.7 ps and 67.0 ps at SS after routing, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF (project clock report on the swap stage's database); 342.0 ps and 65.2 ps at SS after the tree (estimate); run 22: 345.3 ps and 72.2 ps at SS | 23 |
 | Port registers' spread | within 5% of the period (47.15 ps) of the mean | 36.6 ps (sign-off, functional mode, worst corner) | 23 |
 | Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | not met: 1 pin at 325.6 ps at SS (`_129450_/A2`, 90 um from its scan-flop driver); clock-pin slew 53.45 ps (run 22: 48.28 ps) | 23 |
-| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8, 31,183 at M = 12 (RTL before the command repair) | 23; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
+| Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8 and 31,183 at M = 12 on the RTL before the command repair | 23; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
 | Beam merge | at most 9 cycles | 8 cycles | 23 |
 | Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,468 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,460) | 23 |
 | Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.16% at the floorplan, 59.00% at sign-off (run 22: 59.04%) | 23 |
