@@ -19,12 +19,11 @@ from an empty build folder in a fresh clone at `b66e26e` (3 hours 11 minutes of 
 `make handoff` (`HANDOFF PASS`) and `make signoff SIGNOFF_ARGS=--record`. The sign-off command ended
 `SIGNOFF FAIL` with 24 checks passed, among them `slack` (setup +13.5 ps at SS, hold +1.5 ps at FF), `clocks`,
 `bench` (11 of 11, with a step for each edge case of the commands), `rtl`, `equiv`, `crossings`, `lvs` and
-`gatesim`. The V1 marker of runs 21 and 22 is gone, because the router now joins a clock gate's CLK pin on its M2 bar
-(`flow/clock_pin_lef.py`). Three checks failed, each now a row in `signoff/pending`:
+`gatesim`. Three checks failed, each now a row in `signoff/pending`:
 
 - `routing`: 14 router-rule faults on M3 and M4 (corner spacing, end-of-line spacing and keep-out), each between a
-  signal wire and a clock leaf net's wire held by the touch-up, where the router read 0 markers. Runs 21 and 22 had
-  one and two faults of this class; the cause is not found.
+  signal wire and a clock leaf net's wire held by the touch-up, where the router read 0 markers. The cause is not
+  found.
 - `drc`: 1 M3 corner-to-corner marker, at one of those faults.
 - `electrical`: 1 pin at 325.6 ps of slew at SS against 320 ps, at the far end of a 90 um net from a scan flop's QN.
 
@@ -45,17 +44,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +13.5 ps (sign-off, extracted; worst path in lane 0's write packer); run 22: +17.2 ps | 23 |
-| Hold at FF | WNS >= 0 | met: +1.5 ps, both modes (sign-off; a top-k list register's scan input; the swap stage read the same); 9,663 hold buffers (6,784 after the tree, 392 at global route, 2,487 in the touch-up; run 22: 10,290) | 23 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 336.7 ps and 67.0 ps at SS after routing, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF (project clock report on the swap stage's database); 342.0 ps and 65.2 ps at SS after the tree (estimate); run 22: 345.3 ps and 72.2 ps at SS | 23 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | met: +13.5 ps (sign-off, extracted; worst path in lane 0's write packer) | 23 |
+| Hold at FF | WNS >= 0 | met: +1.5 ps, both modes (sign-off; a top-k list register's scan input; the swap stage read the same); 9,663 hold buffers (6,784 after the tree, 392 at global route, 2,487 in the touch-up) | 23 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | met: 336.7 ps and 67.0 ps at SS after routing, 290.4 ps and 61.9 ps at TT, 270.9 ps and 62.1 ps at FF (project clock report on the swap stage's database); 342.0 ps and 65.2 ps at SS after the tree (estimate) | 23 |
 | Port registers' spread | within 5% of the period (47.15 ps) of the mean | 36.6 ps (sign-off, functional mode, worst corner) | 23 |
-| Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | not met: 1 pin at 325.6 ps at SS (`_129450_/A2`, 90 um from its scan-flop driver); clock-pin slew 53.45 ps (run 22: 48.28 ps) | 23 |
+| Slew and capacitance | 320 ps (Liberty and SDC); clock pins 60 ps at TT (sign-off) | not met: 1 pin at 325.6 ps at SS (`_129450_/A2`, 90 um from its scan-flop driver); clock-pin slew 53.45 ps | 23 |
 | Step cycles x multipliers per lane | at most 416,000 | 58,054 x 6 = 348,324; 43,256 at M = 8 and 31,183 at M = 12 on the RTL before the command repair | 23; M = 8 and 12 by `scripts/bench_lane_mults.sh` (run 16) |
 | Beam merge | at most 9 cycles | 8 cycles | 23 |
 | Cell count | about 49,000 first estimated, corrected at freeze to 94,361 | 94,468 synthesized standard cells and 8 macros (+0.1% from the corrected plan, +92.8% from the first estimate; the sign-off command counts 94,460) | 23 |
-| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.16% at the floorplan, 59.00% at sign-off (run 22: 59.04%) | 23 |
+| Outline | 53% starting utilization, aspect at most 1.3 | die 236.736 x 265.680 um (62,896 um2), core aspect 1.125; utilization 53.16% at the floorplan, 59.00% at sign-off | 23 |
 | SLVT share | at most 32% of cells | 1.55% of cells (project check on the swap stage's database) | 23 |
-| Routing on M1 to M7 | no overflow, no DRC marker | not met: 0 overflow, 0 router markers in the flow, 0 antenna violations, but the sign-off's routing check reads 14 spacing faults on M3 and M4 between signal wires and clock leaf wires and its DRC 1 M3 corner marker; the V1 marker of runs 21 and 22 is gone (run 22: 2 faults and 1 marker) | 23 |
+| Routing on M1 to M7 | no overflow, no DRC marker | not met: 0 overflow, 0 router markers in the flow, 0 antenna violations, but the sign-off's routing check reads 14 spacing faults on M3 and M4 between signal wires and clock leaf wires and its DRC 1 M3 corner marker | 23 |
 | Register placement after routing | at most 0.27 um from its site | sign-off placement passes; project check (`make handoff`): worst 0.108 um | 23 |
 | IR drop | at most 3% | 2.50% (17.5 mV; macro power an estimate) | 23 |
 | Power | reported | 95.5 mW (an estimate: the macros' power rests on their typical-only views) | 23 |
@@ -131,10 +130,10 @@ simulation open on the START case); `make handoff` then built every view and its
   routing. Hold moves after routing, and the touch-up closes it with about 2,500 buffers.
 - The leaf split (`flow/route.tcl`) splits each leaf over 56 ps at SS on the global route. The limit rests on one
   build's ratio of routed slew at TT to that figure (at most 0.99 over run 21's 15 slowest leaves). The split clocks
-  the moved registers a little earlier: run 22's routed extraction read +4.7 ps at SS before the touch-up, against
-  +21.1 ps in run 21, and the touch-up's reroute brought it to +17.2 ps. Leaves of 8 lane copies spread over 80 um
-  stay the slowest (49.6 ps at TT routed).
-- The clock insertion at SS has 4.7 ps of margin after routing (345.3 ps, run 22), and the skew 7.8 ps (72.2 ps).
+  the moved registers a little earlier, which costs setup before the touch-up (`runs/22-leaf-split.rst`). Leaves of
+  8 lane copies spread over 80 um stay the slowest (49.6 ps at TT routed, run 22).
+- The clock insertion at SS after routing is 13.3 ps under the specification's 350 ps, and the skew 13.0 ps under
+  its 80 ps (run 23).
 - Fourteen router-rule faults and one DRC marker stand at clock leaf wiring in run 23 (`signoff/pending`). Each
   lies between a signal wire routed by the touch-up and a clock wire it held; the touch-up's own route reports 0
   markers with the clock nets held, and the cause is not found. A rule check of the whole design by the router
@@ -145,10 +144,10 @@ simulation open on the START case); `make handoff` then built every view and its
   beside it and an AO21x1 90 um away. No stage of the flow buffers such a net once routed.
 - The clock gates' CLK pins are reduced to their M2 bar for the router (`flow/clock_pin_lef.py`), so the router's
   view of those cells differs from the kit's LEF. Only one build has been routed with it.
-- The hold buffers did not fall with the skew: 9,663 in run 23 (10,290 in run 22) against 8,753 in run 16. On the
-  tree before its repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF (run
-  18); the macros are clocked 7.5 to 55.4 ps before the register mean at SS after routing (run 22), where run 16's
-  tree clocked them up to 85 ps before it.
+- The hold buffers did not fall with the skew: 9,663 in run 23 against 8,753 in run 16. On the tree before its
+  repair, 1,645 scan-chain SI pins and 746 SRAM input pins were under the 5 ps margin at FF (run 18); the macros are
+  clocked 7.5 to 55.4 ps before the register mean at SS after routing (run 22), where run 16's tree clocked them up
+  to 85 ps before it.
 - `duplicates` finds two pairs in the leaf split of `flow/route.tcl`: its point centre repeats `centroid` of
   `flow/cts.tcl`, and its cut across the longer side has the shape of `split_loads` in `flow/touchup.tcl`. They are
   left as runs 22 and 23 ran them; a shared file for the three stages would change the scripts that the runs recorded.
